@@ -1,0 +1,551 @@
+Campbell-C3D interface
+======================
+
+Campbell-C3D is seen from outside through two 128-bit valid/ready streams on the core clock ``clk``, a register ring
+node on its own clock ``cfg_clk``, two active-low resets and the scan ports. Inside, the top (``c3d_top``) talks to each
+of its eight tiles (``c3d_tile``) through the sequencer command, the exchange and the load path. This document gives
+every port, packet format, register and ordering rule that a testbench needs.
+
+Conventions
+-----------
+
+A transfer on a valid/ready stream happens at a rising edge of ``clk`` at which both valid and ready are 1. A source
+holds its data and ``last`` stable, and keeps valid at 1, from the cycle in which it raises valid until the transfer.
+Ready may change in any cycle. Bit numbers start at 0. Byte ``c`` of a 128-bit channel vector (bits ``8c+7:8c``) holds
+channel ``c`` as a signed INT8 value. A pixel index ``p`` is ``16y + x`` for row ``y`` (0 to 11) and column ``x``
+(0 to 15), so pixels go in raster order.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - register ring reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - input stream valid
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk``
+     - input stream ready, driven by a register
+   * - ``in_data``
+     - in
+     - 128
+     - ``clk``
+     - input stream beat
+   * - ``in_last``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a packet
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - output stream valid, driven by a register
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk``
+     - output stream ready
+   * - ``out_data``
+     - out
+     - 128
+     - ``clk``
+     - output stream beat, driven by a register
+   * - ``out_last``
+     - out
+     - 1
+     - ``clk``
+     - last beat of an output frame, driven by a register
+   * - ``cfg_ring_in``
+     - in
+     - 1
+     - ``cfg_clk``
+     - serial data from the previous ring node
+   * - ``cfg_ring_shift``
+     - in
+     - 1
+     - ``cfg_clk``
+     - shift strobe
+   * - ``cfg_ring_capture``
+     - in
+     - 1
+     - ``cfg_clk``
+     - capture strobe
+   * - ``cfg_ring_update``
+     - in
+     - 1
+     - ``cfg_clk``
+     - update strobe
+   * - ``cfg_ring_out``
+     - out
+     - 1
+     - ``cfg_clk``
+     - serial data to the next ring node, driven by a register
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 bypasses the reset synchronizers for test
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 5
+     - ``clk``, ``cfg_clk``
+     - chain inputs, chains 0 to 3 on ``clk``, chain 4 on ``cfg_clk``
+   * - ``scan_out``
+     - out
+     - 5
+     - ``clk``, ``cfg_clk``
+     - chain outputs, as ``scan_in``
+
+In functional operation ``scan_en`` and ``test_mode`` are 0. The RTL ties ``scan_out`` to 0 and leaves ``scan_in``
+unread at the top's own flops. Scan chains are stitched after placement. Chains 0 to 3 pass through the matching
+chains of tiles 0 to 7 in order.
+
+Input packets
+-------------
+
+Every packet on the input stream is a header beat followed by its payload beats. ``in_last`` is 1 on the last payload
+beat and 0 on every other beat, the header included.
+
+.. list-table:: Input header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:0
+     - signature
+     - ``32'h5A3C_C3D0``
+   * - 39:32
+     - type
+     - ``8'h01`` frame, ``8'h02`` weights
+   * - 47:40
+     - reserved
+     - ignored
+   * - 63:48
+     - length
+     - payload beats, 192 for a frame and 1320 for weights
+   * - 127:64
+     - reserved
+     - ignored
+
+A header is valid when its signature matches, its type is one of the two, and its length is the one of that type.
+
+Frame payload
+~~~~~~~~~~~~~
+
+Beat ``p`` (0 to 191) is pixel ``p`` of the input frame, with all 16 channels (byte ``c`` is channel ``c``).
+
+Weight payload
+~~~~~~~~~~~~~~
+
+The weight payload carries all eight tiles' weight memories in parallel. Beat ``b`` (0 to 1319) carries 16 bits for
+every tile. Bits ``16k+15:16k`` go to tile ``k``, to word ``b / 8`` of weight memory ``(b / 4) mod 2`` of that tile, at
+lane ``b mod 4`` (bits ``16l+15:16l`` of the 64-bit word). Weight memory ``s`` of tile ``k`` belongs to output channel
+``o = 2k + s``.
+
+.. list-table:: Weight memory words of output channel o
+   :header-rows: 1
+
+   * - word
+     - contents
+   * - ``54l + 2t + h`` (0 to 161)
+     - byte ``j`` is weight ``w[o][8h+j][t]`` of layer ``l`` and tap ``t``
+   * - ``162 + l`` (162 to 164)
+     - bits 15:0 multiplier ``M`` (unsigned), bits 20:16 shift ``S``, other bits ignored
+
+The tap number is ``t = 9dt + 3(dy+1) + (dx+1)`` with ``dt`` in 0 to 2 and ``dy``, ``dx`` in -1 to 1. Weights are
+signed INT8.
+
+Computation
+-----------
+
+For output channel ``o``, pixel ``(y, x)`` and frame ``n``, layer ``l`` computes
+
+``acc = sum over i, dt, dy, dx of w[o][i][t] * a[i][n-dt][y+dy][x+dx]``
+
+where ``a`` is the layer's input (the input frame for layer 0, the previous layer's output otherwise). A pixel outside
+the 16 x 12 map reads as 0. A frame before the first frame processed after a core reset reads as 0. Frames that are
+dropped (see below) are not processed and leave no history. ``acc`` is exact in 24 bits. The output is
+
+``y = min(127, (max(acc, 0) * M + R) >> S)``
+
+with ``R = 2^(S-1)`` for ``S > 0`` and ``R = 0`` for ``S = 0``, using the layer's ``M`` and ``S`` of channel ``o``. The
+product is at most 39 bits and is computed without loss. The output of layer 2 is the engine's output.
+
+Output packets
+--------------
+
+Every processed frame leaves as an output frame of a header beat and 192 data beats. ``out_last`` is 1 on the last data
+beat only.
+
+.. list-table:: Output header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:0
+     - signature
+     - ``32'hA5C3_C3D0``
+   * - 39:32
+     - type
+     - ``8'h01``
+   * - 47:40
+     - reserved
+     - 0
+   * - 63:48
+     - length
+     - 192
+   * - 95:64
+     - frame number
+     - output frames sent since the core reset, before this one (0 for the first)
+   * - 127:96
+     - reserved
+     - 0
+
+Data beat ``p`` is pixel ``p`` of layer 2's output, byte ``c`` channel ``c`` (0 to 127 after ReLU and saturation).
+
+Packet handling
+---------------
+
+The ingress examines each beat that it expects to be a header. A valid frame header starts a frame packet and a valid
+weight header a weight packet. Any other beat in that place sets the packet error bit and is discarded, and the next
+beat is examined as a header again. Inside a packet, a beat with ``in_last`` at 1 before the last payload beat, or a
+last payload beat with ``in_last`` at 0, ends the packet as bad. The packet error bit is set, and the next beat is
+examined as a header.
+
+A frame packet is processed only if the weights are valid and the engine is enabled when its header is accepted.
+Otherwise its payload is accepted and discarded, and the no-weights or disabled error bit is set (no-weights wins when
+both apply). A processed frame's payload is written into the ring cache of every tile. The frame counts as accepted
+when its last beat is accepted with ``in_last`` at 1. A bad frame packet is forgotten. Its beats may have been written
+into a free ring slot, which the next frame overwrites.
+
+A weight header clears the weights-valid bit as it is accepted. Its payload is written into the weight memories. Only
+a weight packet whose last beat is correct sets the bit again. A bad weight packet therefore leaves the weights invalid,
+and frames that follow are dropped until a correct weight packet arrives.
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a weight packet after accepted frames
+     - The header is accepted, and ``in_ready`` stays low until every accepted frame has been drained. The weights then
+       apply exactly to the frames that follow the weight packet on the stream.
+   * - a frame packet while two frames are accepted and not drained, or while the previous frame's layer 0 runs
+     - The header is accepted, and ``in_ready`` stays low until the frame's ring slot is free.
+   * - a frame packet and a register ring update of the enable
+     - The enable is sampled when the frame header is accepted. Frames already accepted run and drain whatever the
+       enable becomes.
+   * - ring reads against load and requantization writes
+     - Reads win. Writes wait in a queue of four words for each ring memory. The ingress holds ``in_ready`` low while
+       the queue for its next word is near full. Requantization never waits. If it ever found its queue full, the word
+       would be lost and the ring overflow error bit set.
+   * - error clear and a new error
+     - While the error clear bit is 1 in the core, every error bit reads 0.
+
+Throughput
+----------
+
+A processed frame takes three layers of 27 tap passes of 192 pixels, one pixel a cycle with 16 lanes per tile and one
+every two cycles with 8, then a drain of 193 beats. ``frame_cycles`` is the largest, over the frames of a run, of the
+cycles from the later of the frame's first accepted input beat and the previous output frame's last accepted beat, to
+the frame's own last accepted output beat, with neither stream stalling. It is at most ``17,500 x 16 / LANES``. A frame
+packet is accepted while the previous frame runs its layers 1 and 2, so back-to-back frames do not wait for the input.
+
+Register ring
+-------------
+
+The ring node is a 64-bit shift register ``DR`` on ``cfg_clk``. At each rising edge of ``cfg_clk``:
+
+- with ``cfg_ring_capture`` at 1, ``DR`` is loaded with the status word below;
+- otherwise, with ``cfg_ring_shift`` at 1, ``DR`` becomes ``{cfg_ring_in, DR[63:1]}``;
+- with ``cfg_ring_update`` at 1, the control register is loaded from ``DR[1:0]`` as it was before the edge.
+
+``cfg_ring_out`` is ``DR[0]``. A host therefore captures, shifts 64 bits (reading the status, least significant bit
+first, while shifting in the new control word), and updates.
+
+.. list-table:: Ring word
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - description
+   * - 0
+     - ``enable``
+     - read, write
+     - engine enable, 0 after a register ring reset
+   * - 1
+     - ``error_clear``
+     - read, write
+     - while 1, the core holds every error bit at 0
+   * - 2
+     - ``core_enable``
+     - read
+     - the enable as the core holds it
+   * - 3
+     - ``weights_valid``
+     - read
+     - a correct weight packet has been loaded since the last core reset or weight header
+   * - 7:4
+     - reserved
+     - read
+     - 0
+   * - 8
+     - ``packet_error``
+     - read
+     - a bad header or a packet of the wrong length was seen
+   * - 9
+     - ``no_weights_error``
+     - read
+     - a frame arrived without valid weights and was dropped
+   * - 10
+     - ``disabled_error``
+     - read
+     - a frame arrived while the engine was disabled and was dropped
+   * - 11
+     - ``overflow_error``
+     - read
+     - requantization found a ring write queue full in some tile
+   * - 15:12
+     - reserved
+     - read
+     - 0
+   * - 31:16
+     - ``frame_count``
+     - read
+     - output frames sent since the core reset, modulo 65,536
+   * - 63:32
+     - ``identification``
+     - read
+     - ``32'hC3D0_0100``
+
+Bits 2 to 31 are read from the core's status copy, which may be two handshake round trips old. The control bits cross
+to the core, and the status bits back, through handshakes that repeat without end. Each side sends its whole word again
+as soon as the previous transfer has completed.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and act synchronously inside after their own synchronizer. With ``test_mode``
+at 1 the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does
+   * - ``rst_n``
+     - 16 cycles of ``clk``
+     - Clears every core register and the frame history, loses every packet and frame in flight, clears weights-valid,
+       the error bits, the frame counter and the core's copy of the enable. ``in_ready``, ``out_valid`` and every
+       handshake output of the core fall within four ``clk`` cycles after ``rst_n`` falls, and stay low until reset
+       ends. The register ring keeps working.
+   * - ``cfg_rst_n``
+     - 4 cycles of ``cfg_clk``
+     - Clears the ring shift register and the control register (engine disabled). ``cfg_ring_out`` reads 0. The core
+       keeps running. The new enable reaches the core within two handshake round trips and takes effect at the next frame
+       header.
+
+Beats that are transferred in the cycles between the fall of ``rst_n`` and the fall of ``in_ready`` are discarded, and
+so is the output frame that was being sent. After ``rst_n`` rises, ``in_ready`` stays low until the first control
+transfer from the register ring has landed in the core, at most 300 ``clk`` cycles with ``cfg_clk`` running at
+100 MHz and ``cfg_rst_n`` high. The first input beat after that is examined as a header, and the first frame processed
+has no history. After ``cfg_rst_n`` rises, a capture and 64 shifts read a status word that is at most two round
+trips old.
+
+Tile ports
+----------
+
+Every tile has the same ports. Tile ``k`` owns output channels ``2k`` and ``2k+1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous core reset, active low, from the top's reset register
+   * - ``test_mode``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_en``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``
+     - in
+     - 4
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 4
+     - chain outputs
+   * - ``seq_valid``
+     - in
+     - 1
+     - a command is present
+   * - ``seq_drain``
+     - in
+     - 1
+     - 1 for a drain command, 0 for a compute command
+   * - ``seq_layer``
+     - in
+     - 2
+     - layer 0 to 2
+   * - ``seq_tap``
+     - in
+     - 5
+     - tap ``t``, 0 to 26
+   * - ``seq_pixel``
+     - in
+     - 8
+     - output pixel ``p``, 0 to 191
+   * - ``seq_first``
+     - in
+     - 1
+     - first pass of the layer (tap 0)
+   * - ``seq_last``
+     - in
+     - 1
+     - last pass of the layer (tap 26)
+   * - ``seq_slot``
+     - in
+     - 2
+     - ring slot of the frame being computed
+   * - ``seq_hist``
+     - in
+     - 2
+     - earlier frames of history, 0 to 2
+   * - ``xg_data``
+     - out
+     - 16
+     - gather output register (R1)
+   * - ``xg_error``
+     - out
+     - 1
+     - one cycle for each word that requantization could not queue
+   * - ``xb_data``
+     - in
+     - 128
+     - exchange broadcast, captured by the tile's input register (R5)
+   * - ``ld_valid``
+     - in
+     - 1
+     - a load beat is present
+   * - ``ld_weight``
+     - in
+     - 1
+     - 1 for a weight memory word, 0 for a ring word
+   * - ``ld_sel``
+     - in
+     - 1
+     - weight memory (output channel ``2k + ld_sel``)
+   * - ``ld_addr``
+     - in
+     - 9
+     - word address, 0 to 479 in the ring, 0 to 164 in a weight memory
+   * - ``ld_lane``
+     - in
+     - 2
+     - 16-bit lane of the word
+   * - ``ld_data``
+     - in
+     - 16
+     - lane data
+   * - ``ld_ready``
+     - out
+     - 1
+     - the ring write queues can take two more words, driven by a register
+
+Every tile input except ``clk`` is captured by a register at the tile's edge, and every output leaves from one.
+
+Ring cache map
+~~~~~~~~~~~~~~
+
+The ring cache holds ten regions of 48 words. Region ``3l + s`` is slot ``s`` of layer ``l``'s input, and region 9
+stages layer 2's output for the drain. Pixel ``(y, x)`` of a region lies in word ``48r + 4y + x/4`` at lane ``x mod 4``.
+The lane holds channel ``2k`` in bits 7:0 and channel ``2k+1`` in bits 15:8. Even words lie in ring memory 0 and odd
+words in ring memory 1, at address ``word / 2``.
+
+Frame ``n`` (counted from 0 over the frames processed since the core reset) uses slot ``n mod 3`` at every layer.
+
+Command timing
+~~~~~~~~~~~~~~
+
+The top sends the same command to all tiles in the same cycle. For a compute command captured at edge ``C`` with layer
+``l``, tap ``t`` and pixel ``(y, x)``, the tile reads the input pixel ``(y+dy, x+dx)`` of region
+``3l + ((seq_slot - dt) mod 3)``. The read is replaced by 0 when the pixel lies outside the map or ``dt`` exceeds
+``seq_hist``. The ring memory samples the read address at edge ``C+2`` (R0), and ``xg_data`` shows the selected lane
+from edge ``C+3`` (R1). A drain command reads pixel ``seq_pixel`` of region 9 in the same way.
+
+The top places exactly three registers between every tile's ``xg_data`` and every tile's ``xb_data`` (R2 beside the
+tile, R3 at the die center, R4 beside the tile row), with ``xb_data[16k+15:16k]`` taken from tile ``k``. The tile's
+input register (R5) captures the broadcast at ``C+7`` and its operand register (R6) at ``C+8``.
+
+With 16 lanes the top issues one compute command a cycle. With 8 lanes it issues one every second cycle, and the tile
+uses the two cycles for the two halves of the channel vector. Drain commands come at most one a cycle, paced by the
+output FIFO's credits.
+
+A layer's passes follow each other without gaps. The first command of the next layer, or the first drain command, is
+captured ``LAYER_GAP`` cycles (32 with 16 lanes, 64 with 8) after the last command of the layer. Every ring write that a
+layer causes has landed by then. With 16 lanes a frame therefore takes ``3 x (5,184 + 32) + 193`` cycles plus the
+drain's latency.
+
+Load path timing
+~~~~~~~~~~~~~~~~
+
+A load beat is captured by the tile at an edge where ``ld_valid`` is 1. A word is written when its lane 3 arrives, and
+the beats of one word come in lane order with the same address. Ring words enter the write queue of their memory.
+Weight words are written into the weight memory directly, since no frame is in flight while weights load. After
+``ld_ready`` falls, the tile accepts at least eight more beats.
