@@ -1,0 +1,684 @@
+Campbell-C3D plan
+=================
+
+Campbell-C3D computes three causal 3x3x3 convolution layers of 16 INT8 channels on a 16 x 12 feature map, once for
+every video frame, in ASAP7 at 1.0 GHz. It is built on two hardened levels. The tile (``c3d_tile``) owns two output
+channels and is laid out once and placed eight times. The top (``c3d_top``) holds the frame and layer sequencer, the
+activation exchange, the two 128-bit streams and the register ring node, and places the tiles. The engine has about
+220,000 placed cells (8 x 26,000 in the tiles and 12,000 in the top) and 48 SRAM macros (six in each tile).
+
+This document is the specification of the design. Ports, packet formats, registers and the ordering rules seen at the
+ports are given in *Campbell-C3D interface* and are not repeated here.
+
+Computation
+-----------
+
+Each layer forms, for every output channel and pixel, a sum of 27 taps x 16 input channels = 432 products of signed
+INT8 values. The largest product magnitude is 128 x 128 = 16,384, so a sum is at most 432 x 16,384 = 7,077,888 in
+magnitude, which is below 2^23 = 8,388,608 and fits a signed 24-bit accumulator without overflow. Requantization
+multiplies the non-negative sum after ReLU (below 2^23) by the 16-bit multiplier ``M``. The product and the rounding
+term stay below 2^39, so requantization works on 39 bits and loses nothing before the shift. The exact formula, the
+rounding and the padding rules are given in *Campbell-C3D interface*, section Computation.
+
+Schedule
+--------
+
+Loop order
+~~~~~~~~~~
+
+The loop order is weight-stationary. A layer runs 27 tap passes in tap order ``t = 9dt + 3(dy+1) + (dx+1)``, so the
+current frame comes first, then the two earlier ones, and inside each frame ``dy`` and then ``dx`` go from -1 to +1.
+During a pass the weights of one tap stay in the stationary registers of the MAC array, and the 192 output pixels
+stream past in raster order, one pixel a cycle. In each cycle the exchange broadcasts the 16 channels of the input
+pixel ``(y+dy, x+dx)`` of frame ``n-dt`` (128 bits) to all tiles. Each tile forms two 16-term dot products, one for
+each of its output channels, and adds them to the partial sums of that output pixel. The first pass writes the partial
+sums, the middle passes read, add and write them, and the last pass sends the final sums to requantization, whose INT8
+results are written into the ring cache as the next layer's input (or, for layer 2, into the staging region that the
+drain reads).
+
+``LANES`` is the number of input channels that a tile multiplies in one cycle. With ``LANES`` = 8 a pixel takes two
+cycles. The two half dot products are added in a register after the adder trees, and the partial-sum read-modify-write
+runs once per pixel, every second cycle. ``LANES`` must divide 16 so that a pixel takes a whole number of cycles,
+which leaves 16 and 8 in the accepted range of 8 to 16.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The sequencer's schedule is fixed. Layer ``l+1`` of a frame starts only after the last ring write of layer ``l`` has
+landed, and layer 0 starts only after the whole input frame is in the ring cache. The sequencer waits ``LAYER_GAP``
+cycles after each layer and before the first layer of every frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cycles, ``LANES`` = 16
+     - cycles, ``LANES`` = 8
+   * - one tap pass, 192 pixels
+     - 192
+     - 384
+   * - one layer, 27 passes
+     - 5,184
+     - 10,368
+   * - ``LAYER_GAP``
+     - 32
+     - 64
+   * - three layers, each with the gap that follows it
+     - 15,648
+     - 31,296
+   * - input load of the first frame, a header and 192 beats, and the ingress pipeline
+     - 200
+     - 200
+   * - gap before layer 0
+     - 32
+     - 64
+   * - drain, a header and 192 beats, and up to 22 cycles of latency
+     - 215
+     - 215
+   * - first frame after a reset, in all
+     - 16,095
+     - 31,775
+   * - limit, 17,500 x 16 / ``LANES``
+     - 17,500
+     - 35,000
+   * - margin
+     - 1,405 (8.0%)
+     - 3,225 (9.2%)
+
+The passes and the gaps double at ``LANES`` = 8, while the input load and the drain, which run at one beat a cycle, do
+not. The frame time therefore nearly doubles. Doubling the whole frame (32,190 cycles) still stays under 35,000, so
+the ``LANES`` = 8 figure holds even if the drain were paced at the compute rate. The sign-off figure
+``frame_cycles_at_16_lanes`` scales the measured frame by ``LANES`` / 16, which gives about 15,890 at ``LANES`` = 8.
+
+``LAYER_GAP`` = 32 is derived from the pipeline of the last command of a layer, captured by the tile at edge ``C``.
+Its operand reaches the operand register at ``C+8``. The multipliers' partial-product reduction, the product adder and
+four adder-tree levels give the dot product after ``C+14``, the partial-sum add ends at ``C+15``, the three
+requantization stages at ``C+18`` and the lane assembly at ``C+19``. The word then waits behind at most four queued
+words, which drain one a cycle because no reads run during the gap, so the last write lands by ``C+24``. The next
+layer's first command is captured at ``C+32`` and samples its ring address at ``C+34``, ten cycles later. At ``LANES``
+= 8 the same pipeline is at most two cycles longer, against a gap of 64.
+
+The drain latency is counted from the sequencer's command register. A drain command reaches the tile two cycles later,
+its word is in R3 (see below) after seven cycles, and it leaves the output register after nine. The 22 cycles of the
+budget hold these nine and the start of the credit loop with margin. Frames after the first one are loaded while the
+previous frame runs layers 1 and 2, so back-to-back frames repeat every 15,648 + 192 + 32 = 15,872 cycles, below the
+first frame's figure.
+
+Choice of LANES
+~~~~~~~~~~~~~~~
+
+``LANES`` is planned at 16. It is set from the cell count of the tile's first synthesis at ``LANES`` = 16, which is
+compared with the 26,000 cells per tile on which the tile outline is based (see Floorplan). At or below 26,000 cells
+``LANES`` stays at 16. Above it ``LANES`` becomes 8, which halves the multipliers (2 x ``LANES`` = 32 to 16) and the
+adder trees and keeps the frame within its limit as shown above. The count of that first synthesis is recorded in the
+records of the runs. The RTL takes ``LANES`` from the define ``C3D_LANES``, and the ``LANES`` = 8 build is simulated
+whatever the choice.
+
+Memory maps
+-----------
+
+Every tile holds six macros. The word layouts of the ring cache and of the weight memories are part of the interface
+(*Campbell-C3D interface*, sections Ring cache map and Weight payload). This section adds why they fit and how the
+macros are shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - words per macro
+     - used
+     - share
+   * - ring cache
+     - ``fakeram_256x64``, single port
+     - 2
+     - 256
+     - 240 (480 words in both)
+     - 94%
+   * - weights
+     - ``fakeram_256x64``, single port
+     - 2
+     - 256
+     - 165 (162 weight words and 3 parameter words)
+     - 64%
+   * - partial sums
+     - ``fakeregfile_128x64``, one read and one write port
+     - 2
+     - 128
+     - 96
+     - 75%
+
+Ring cache
+~~~~~~~~~~
+
+A ring word holds four horizontally adjacent pixels of the tile's two channels (4 x 2 x 8 = 64 bits), so a region of
+192 pixels takes 48 words. Each layer's input needs three frame slots, because a tap reaches back two frames, and the
+layer 2 output needs one staging region for the drain. The 3 x 3 + 1 = 10 regions take 480 words, 240 in each macro.
+
+Word ``w`` lies in macro ``w mod 2`` at address ``w / 2``. Every region starts at an even word (48r), and a row takes
+the four words ``4y`` to ``4y+3``, so columns 0 to 3 and 8 to 11 lie in macro 0 and columns 4 to 7 and 12 to 15 in
+macro 1. Every compute command reads the word of its input pixel, and the reads of a pass alternate between the two
+macros in runs of at most four cycles at every tap offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dx``
+     - macro read in the 16 cycles of one row (0 or 1, or z for padding without a read)
+   * - -1
+     - z, 0 0 0 0, 1 1 1 1, 0 0 0 0, 1 1 1
+   * - 0
+     - 0 0 0 0, 1 1 1 1, 0 0 0 0, 1 1 1 1
+   * - +1
+     - 0 0 0, 1 1 1 1, 0 0 0 0, 1 1 1 1, z
+
+Rows outside the map (``dy`` at the border) and frames outside the history are read as zero without a read. Each macro
+is therefore idle at least four cycles in every eight (eight in sixteen at ``LANES`` = 8). Writes come from
+requantization, one word per four output pixels, and from the load path, one word per four beats. Both alternate
+between the macros, so each macro receives at most two words in eight cycles (three in sixteen at ``LANES`` = 8), well
+within its idle cycles.
+
+Each macro has its own write queue of four words, written whenever that macro is not read. A single queue for both
+macros does not work, because a word for the macro being read blocks words for the idle one. ``ld_ready`` is 1 while
+each queue holds at most one word. After it falls the ingress sends at most eight more beats, which the tile accepts.
+They complete at most two words, one for each macro, so each queue keeps room for a requantization word.
+Requantization never waits. A full queue would drop its word and raise ``xg_error``, which the top turns into the
+sticky ring overflow error.
+
+Weight memories
+~~~~~~~~~~~~~~~
+
+Weight memory ``s`` of tile ``k`` holds output channel ``2k+s``. One tap of one output channel is 16 weights of 8
+bits, two words. The 27 taps of a layer take 54 words and the three layers 162 (words 0 to 161), followed by one
+parameter word per layer (words 162 to 164) with ``M`` in bits 15:0 and ``S`` in bits 20:16. The weight packet carries
+2 x 165 words x 4 lanes = 1,320 beats, so a weight load takes 1,321 cycles at full rate.
+
+During a pass the weight unit reads the next tap's two words from each weight memory into shadow registers and copies
+them into the stationary registers when the next pass reaches the operand register. It never fetches across a frame
+boundary. At every frame start it fetches layer 0's first tap before the frame's first operand reaches the operand
+register, eight cycles after the first command. Weight words are written only from the load path, as whole words, and
+only while no frame is in flight.
+
+Partial sums
+~~~~~~~~~~~~
+
+Partial-sum memory ``s`` holds output channel ``2k+s``. A word holds two pixels of 24 bits, pixel ``2w`` in bits 23:0
+and pixel ``2w+1`` in bits 47:24 of word ``w``, with bits 63:48 unused. The 192 pixels take 96 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pixel
+     - bits
+     - write mask
+   * - ``2w``
+     - 23:0
+     - ``64'h0000_0000_00FF_FFFF``
+   * - ``2w+1``
+     - 47:24
+     - ``64'h0000_FFFF_FF00_0000``
+
+The read of a pixel comes two cycles before its write. The other pixel of the same word is read in between and writes
+its own half under the complementary mask, so it cannot overwrite the first pixel's sum with a stale copy. The same
+half word is touched again only one pass (192 pixels) later, and no bypass is needed. The first pass does not read,
+and the last pass sends the sum to requantization without writing it back.
+
+Exchange path
+-------------
+
+The exchange carries a 16-bit slice from every tile's ring cache to the die center and broadcasts the 128-bit vector
+back to all tiles. The tap schedule allows six register stages from the ring read to the operand register, equal for
+all tiles. The edges below are counted from the capture of the command at the tile (edge ``C``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - place
+     - edge
+     - path to the next register
+     - length
+   * - R0
+     - ring macro, samples the read address
+     - ``C+2``
+     - macro read and lane select
+     - below 30 um
+   * - R1
+     - ``xg_data``, the tile's gather output register
+     - ``C+3``
+     - tile pin to the top
+     - below 30 um
+   * - R2
+     - top gather register beside each tile, in the spine
+     - ``C+4``
+     - along the spine to the center
+     - about 200 um
+   * - R3
+     - 128-bit assembly register at the die center
+     - ``C+5``
+     - along the spine to the tile row, or to the output FIFO in the drain
+     - up to about 185 um
+   * - R4
+     - broadcast register beside each tile row
+     - ``C+6``
+     - into both tiles of the row
+     - up to about 40 um
+   * - R5
+     - ``xb_data``, the tile's input register
+     - ``C+7``
+     - to the MAC array beside the pin edge
+     - below 40 um
+   * - R6
+     - operand register in the MAC array
+     - ``C+8``
+     -
+     -
+
+The long hops are R2 to R3 and R3 to R4, and their length follows from the floorplan. The gather pins lie about 10 um
+into each tile's pin band, at y = 52 um in the south row and y = 400 um in the north row, while R3 sits at the die
+center (144, 228 um). The south row's R2 to R3 route therefore runs 176 um along the spine and about 26 um across it,
+about 200 um in all, and the north row's about 198 um. A hop of 200 um at the slow corner is estimated from the kit's
+data as a flop's clock to output of about 100 ps, four repeater stages of about 65 ps on M4 to M7 (at most 20 ohm/um
+and 0.19 fF/um), and a setup time of about 25 ps, about 400 ps with the 5% derate. The 1,000 ps period less 30 ps of
+uncertainty leaves 970 ps, so each hop keeps more than 500 ps for clock skew between the spine's ends and for the
+error of this estimate. R0 to R1 starts at the macro, whose model gives 218 ps from clock to read data at the typical
+corner only, so its figure is an estimate.
+
+The top's clock tree reaches each tile's clock pin earlier than the top's own registers by the tile's clock insertion
+delay, so that R1 and R5 switch with R2 and R4.
+
+Tile units
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``c3d_tile``
+     - Instantiates the units and the six macros, and registers every input at the tile edge, the core reset included.
+   * - ``c3d_tile_ctrl``
+     - Decodes the sequencer command into the ring read (tap offset, region, padding, history) and carries it down
+       the pipeline to meet its operand, its partial sum and its requantization.
+   * - ``c3d_ring``
+     - Issues ring reads and selects the 16-bit lane into ``xg_data``. Assembles load beats and requantized pixels
+       into 64-bit words and writes them through one queue per macro. Drives ``ld_ready`` and ``xg_error``.
+   * - ``c3d_wbuf``
+     - Fetches each tap's weights into shadow registers, loads the stationary registers at the pass boundary and holds
+       the layer's requantization parameters. Writes assembled weight words from the load path.
+   * - ``c3d_mac_array``
+     - Holds the input and operand registers (R5, R6), 2 x ``LANES`` signed 8 x 8 multipliers and two adder trees.
+       No stage holds more than a partial-product reduction or one carry-propagate adder. At ``LANES`` = 8 it adds
+       the two halves of a pixel in a register after the trees.
+   * - ``c3d_psum``
+     - Runs the read-modify-write of both output channels on the two partial-sum macros.
+   * - ``c3d_requant``
+     - Applies ReLU, the multiplier and rounding, the shift and saturation in three stages.
+   * - ``c3d_sram_sp``, ``c3d_sram_2p``, ``c3d_clock_gate``, ``c3d_sync``
+     - Wrap ``fakeram_256x64``, ``fakeregfile_128x64``, ``ICGx1`` and the two-stage synchronizer. The project's macro
+       models replace the whole word (single port) or the masked bits (two port) on a write, as the macros do.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``c3d_top``
+     - Instantiates the units and the tiles, synchronizes both resets and registers the core reset before it fans out.
+   * - ``c3d_seq``
+     - Runs the frame and layer sequence and issues one command a cycle (one every second cycle in compute at
+       ``LANES`` = 8) through a register at the center and one beside each tile row. Paces the drain by the output
+       FIFO's credits and starts no frame while a weight packet is written.
+   * - ``c3d_xchg``
+     - Holds R2 beside every tile, R3 at the center and R4 beside every tile row, and collects ``xg_error`` into the
+       overflow error bit.
+   * - ``c3d_ingress``
+     - Checks packet headers, lengths and ``in_last``, scatters each beat as eight 16-bit slices over the load path
+       (through a register at the center and one beside each row), counts accepted frames that are not yet drained,
+       and holds ``in_ready`` low for the interlocks of *Campbell-C3D interface*, section Ordering rules.
+   * - ``c3d_egress``
+     - Holds the 12-entry output FIFO, adds the header beat and ``out_last``, and drives the output stream from
+       registers.
+   * - ``c3d_cfg_ring``
+     - Holds the 64-bit ring shift register and the control register on ``cfg_clk``, and both repeating handshakes
+       between ``cfg_clk`` and ``clk``.
+   * - ``c3d_handshake_send``, ``c3d_handshake_receive``
+     - The two halves of a four-phase request and acknowledge handshake, each on its own clock, with ``c3d_sync`` on
+       the signals that it receives.
+
+The output FIFO must hold the drain's credit round trip of eight to nine cycles plus two, or the drain would run at
+eight beats in nine cycles. Twelve entries give that with one to spare.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - pin
+     - drives
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - south edge, beside the PLL keep-out
+     - the tiles, the sequencer, the exchange and both streams
+   * - ``cfg_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - north edge, at the spine
+     - the ring node and the ring side of both handshakes
+
+The ``func`` mode holds ``scan_en`` and ``test_mode`` at 0. The ``shift`` mode holds both at 1 and runs both clocks at
+100 MHz. The two clocks are asynchronous in both modes and are timed as separate clock groups. Only the resets and the
+two handshakes cross between them, each through ``c3d_sync``. A handshake holds its data stable from the request to
+the acknowledge, so the data bits need no timed path across the clocks.
+
+Both handshakes are four-phase and repeat without end. Each side acts only on the level of the other side's signal, so
+after a reset of either side the pair returns to a clean transfer by itself. One round trip takes up to ten cycles of
+the receiving clock (the first edge, two synchronizer stages, a settling stage and the acknowledge register, twice)
+and eight cycles of the sending clock. The control handshake (sent on ``cfg_clk``) takes at most 8 x 10 + 10 x 1 = 90
+ns and the status handshake (sent on ``clk``) at most 8 x 1 + 10 x 10 = 108 ns. After a reset of one side, the first
+complete transfer lands within two round trips, 180 ns for control and 216 ns for status. The core reset's release
+adds up to four ``clk`` cycles, so the first control transfer lands at most about 184 ``clk`` cycles after ``rst_n``
+rises, within the 300 cycles of *Campbell-C3D interface*, section Resets.
+
+Resets
+------
+
+Both resets are asynchronous at their pins. Each passes through its own ``c3d_sync`` and then acts synchronously on
+every flop, and ``test_mode`` bypasses the synchronizer. The synchronized core reset is registered once at the top and
+once at the edge of each tile before it fans out. What each reset does on its own is given in *Campbell-C3D
+interface*, section Resets. The macros are not reset. A core reset clears the history and weights-valid, so no stale
+word is read before it is written again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - edges needed
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - 1 first edge that may find the synchronizer unresolved, 2 synchronizer stages, 1 top reset register, 1 tile
+       reset register, 1 for a clock gate whose enable comes from a register, 1 edge at which every flop takes the
+       reset, 7 in all
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - 1 first edge, 2 synchronizer stages, 1 edge at which every ring flop takes the reset, 4 in all
+
+The core reset needs seven edges and is specified at 16, which leaves nine for a slower release of the synchronizer
+and for reset registers added in timing closure. The ring node's clock gate takes its enable straight from the
+synchronized reset, so it adds no edge, and the ``cfg_clk`` domain has no reset register, so four cycles cover it.
+``in_ready``, ``out_valid`` and the core's handshake outputs come from registers that this registered reset clears.
+They fall within four ``clk`` cycles (sampling edge, second synchronizer stage, top reset register, output register)
+and only at ``clk`` edges.
+
+Neither reset needs to cover the handshakes. The handshakes recover by themselves within two round trips, as shown
+above, and ``in_ready`` stays low after a core reset until the first control transfer has landed.
+
+Clock gating and scan
+---------------------
+
+Register groups that hold a value for many cycles or idle between frames are clocked through ``c3d_clock_gate``. These
+are the exchange registers R2 to R4 and the command registers beside the rows, which idle between frames, the weight
+shadow and stationary registers, which load once per pass, and the ring shift register, which moves only on a strobe.
+Every gate's enable includes the reset of its domain, so every gated flop sees an edge during reset. The gate's test
+enable is ``scan_en``.
+
+Scan is full. Every flop is a scan flop except the first stage of each synchronizer, which stays out of every chain,
+so no chain starts or ends on it. Chains do not mix clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top chain
+     - clock
+     - path
+   * - 0 to 3
+     - ``clk``
+     - ``scan_in[c]``, the top's own ``clk`` flops of chain ``c``, chain ``c`` of tiles 0 to 7 in order,
+       ``scan_out[c]``
+   * - 4
+     - ``cfg_clk``
+     - ``scan_in[4]``, every scan flop on ``cfg_clk``, ``scan_out[4]``
+
+Each tile has four chains on ``clk`` with their own ports in the RTL. The chains are stitched after placement, so that
+each chain follows the placement. With the tile placement given under Floorplan, each tile-to-tile hop of a chain
+either crosses the spine or climbs one row.
+
+Floorplan
+---------
+
+The die is portrait. The tiles stand in two columns of four, west and east of a vertical spine at the die center,
+which holds all the top's logic. Tile ``k`` stands in row ``k / 2``, counted from the south, in the west column for
+even ``k`` and the east column for odd ``k``. The east column is mirrored about the vertical axis, so every tile's pin
+edge faces the spine and every tile uses the same pin order. Three horizontal channels separate the four rows on each
+side.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - tile standard cells
+     - 26,000 cells x 0.12 um2 (estimate)
+     - 3,120 um2
+   * - tile macros
+     - 4 x (16.72 x 42.00) + 2 x (8.36 x 33.60) = 4 x 702.2 + 2 x 280.9
+     - 3,371 um2
+   * - tile core at 54% utilization
+     - (3,120 + 3,371) / 0.54
+     - 12,020 um2
+   * - tile outline
+     - the nearest size to 1.6:1 for the die (below)
+     - 116 x 104 um, 12,064 um2 (53.8%)
+   * - cell density beside the macros
+     - 3,120 / (12,064 - 3,371)
+     - 36%
+   * - spine width
+     - 45 um keep-out and 3.5 um on each side
+     - 52 um
+   * - channel width
+     - at most 12 um
+     - 12 um
+   * - edge margin
+     - 2 um at each die edge
+     - 2 um
+   * - die width
+     - 2 x 116 + 52 + 4
+     - 288 um
+   * - die height
+     - 4 x 104 + 3 x 12 + 4
+     - 456 um
+   * - die aspect
+     - 456 / 288
+     - 1.58:1
+   * - die area
+     - 288 x 456
+     - 131,328 um2
+
+The tile outline follows from the die's aspect. A die of exactly 1.6:1 needs 4H + 40 = 1.6 (2W + 56), so H = 0.8W +
+12.4, and with W x H = 12,020 um2 this gives W = 115.1 and H = 104.5 um. The outline of 116 x 104 um holds the area
+(12,064 um2) and gives 1.58:1. The tile fills its outline with core rows, and the outline is snapped to the placement
+grid when it is fixed.
+
+The spine's width is set by the keep-out, not by the logic. The 12,000 top cells take about 1,440 um2 (estimate), and
+the spine offers 52 x 456 - 45 x 35 = 22,137 um2, so its density stays near 7%. The 3.5 um beside the keep-out carry
+the ``clk`` entry and the routes that pass the keep-out.
+
+Keep-out and pins
+~~~~~~~~~~~~~~~~~
+
+The PLL keep-out (45 x 35 um, centered on the south edge) spans x = 121.5 to 166.5 um and y = 0 to 35 um, inside the
+spine (x = 118 to 170 um). It holds no cells and no metal below M8. The south row of tiles starts at y = 2 um and its
+pin band 40 um higher, at y = 42 um, so the lowest tile pin and its route into the spine pass 7 um above the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - place and layers
+   * - tile pins
+     - spine-facing edge of each tile
+     - band from 40 um above the tile's lower edge, on M4 and M6, the same order in every tile
+   * - ``in_`` stream
+     - west
+     - span of the middle west channel (y = 222 to 234 um), on M4 and M6
+   * - ``out_`` stream
+     - east
+     - span of the middle east channel, on M4 and M6
+   * - ``cfg_ring_``, ``cfg_clk``, ``cfg_rst_n``, ``rst_n``, ``test_mode``, ``scan_``
+     - north
+     - within the spine's span, on M5
+   * - ``clk``
+     - south
+     - in the 3.5 um beside the keep-out, on M5
+
+Each stream has 131 pins (128 data bits, valid, last and ready). At two tracks a pin, the 12 um channel gives 125 pin
+slots on M4 (pitch 48 nm) and 93 on M6 (pitch 64 nm). M4 alone is too short by six, and M4 and M6 together give 218.
+The middle channel holds the die's horizontal center line (y = 228 um), so the stream wires reach the spine next to
+R3, where the ingress and egress sit. A tile has 211 signal pins, which take about 12 um of its band on M4 and M6 and
+leave the rest of the 64 um band to spread them.
+
+The top routes over the tiles only on M7, which is vertical, so all horizontal top wiring runs in the spine and the
+channels.
+
+Tile floorplan
+~~~~~~~~~~~~~~
+
+The ring macros and the MAC array lie next to the pin edge, the weight macros along the far edge, and the partial-sum
+macros between the MAC array and the requantizer. The macros have their pins on one long edge, on M4, and each is
+oriented so that this edge faces the logic it talks to. A strip of standard-cell rows stays between the ring macros
+and the pin edge for the port registers.
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - power
+   * - tile
+     - M1 to M6
+     - M1 and M2 rails along the rows, M5 vertical straps joined to the macros' M4 supply pins, M6 horizontal straps,
+       which are the tile's supply pins
+   * - top
+     - M1 to M7
+     - M7 vertical straps joined to every tile M6 strap that they cross, M8 horizontal and M9 vertical straps,
+       supply pins on M9, and in the spine the tile's rail and M5 and M6 strap pattern
+   * - keep-out
+     - none
+     - M8 and M9 only, the M7 straps stop at its edge
+
+Static IR drop is within 3% of the supply on each rail in total. The tile and the top grid drops add along the path,
+so the limit is shared as 1.0% inside the tile and 2.0% in the top grid. The top takes the larger share because it
+carries the current of all eight tiles through its straps and via stacks, while a tile carries its own over at most
+116 um of a dense M5 and M6 grid. At the nominal 0.7 V the shares are 7 mV and 14 mV. Every SRAM macro counts 2.5 mW,
+15 mW per tile and 120 mW for the engine, about 171 mA at 0.7 V before the logic's own power, which is taken from the
+workload run's activity. The drop figures rest on this macro power and are estimates.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - setup
+     - SS, 0.63 V, 100 C, with 5% OCV
+   * - hold
+     - SS and FF, with 5% OCV
+   * - clock uncertainty
+     - 30 ps setup, 8 ps hold
+   * - ``clk`` period
+     - 1.0 ns in ``func``, 10 ns in ``shift``
+   * - ``cfg_clk`` period
+     - 10 ns
+   * - ``in_`` ports (``in_valid``, ``in_data``, ``in_last``, ``in_ready``)
+     - 450 ps input and output delay, in ``func``
+   * - ``out_`` ports (``out_valid``, ``out_data``, ``out_last``, ``out_ready``)
+     - 400 ps input and output delay, in ``func``
+   * - ``cfg_ring_`` ports
+     - 4 ns input and output delay, in ``func``
+   * - SLVT cells
+     - at most 35% of each level's cells, measured by the project's own script
+
+The stream budgets leave 1,000 - 450 - 30 = 520 ps inside the die for ``in_`` and 570 ps for ``out_``, for about 120
+um of wire between the edge and the first or last register in the spine. The ring ports leave 5.97 ns of their 10 ns
+period. The macros have a timing model at the typical corner only, which the slow and fast corners reuse, so every
+timing figure of a path that starts or ends at a macro is an estimate.
+
+Tile port budgets
+-----------------
+
+The tile's port budgets are written from the top's exchange, command and load paths. Every tile input except ``clk``
+is captured by a register at the tile edge and every output leaves from one, so each budget covers one top hop between
+a tile port register and a top register. Each port gets 550 ps outside the tile and 450 ps inside, with a minimum of 0
+ps outside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - outside the tile
+     - top path
+   * - ``seq_*``
+     - in
+     - 550 ps
+     - command register beside the tile row
+   * - ``xb_data``
+     - in
+     - 550 ps
+     - R4 beside the tile row
+   * - ``ld_valid``, ``ld_weight``, ``ld_sel``, ``ld_addr``, ``ld_lane``, ``ld_data``
+     - in
+     - 550 ps
+     - load register beside the tile row
+   * - ``rst_n``
+     - in
+     - 550 ps
+     - top reset register in the spine
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - in
+     - 550 ps
+     - test pins, or the previous tile's chain output in ``shift``
+   * - ``xg_data``, ``xg_error``
+     - out
+     - 550 ps
+     - R2 beside the tile
+   * - ``ld_ready``
+     - out
+     - 550 ps
+     - ingress ready logic
+   * - ``scan_out``
+     - out
+     - 550 ps
+     - the next tile's chain input in ``shift``
+
+The top takes the larger share because of its longest sides. The core reset reaches all eight tiles from one register,
+and ``ld_ready`` returns to the ingress at the center. Both run about 200 um and are estimated like a long exchange
+hop at about 400 ps. The other top sides run below about 40 um from a register beside the tile or its row, and inside
+the tile the port register sits beside the pin. These budgets are checked against flat timing with extracted
+parasitics across both levels.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. The freeze will be declared with a commit. From that commit on, ``LANES`` and the tile
+outline are fixed, the outline joins the sign-off limits of both levels, and coverage runs on every landing.
