@@ -1,0 +1,110 @@
+Campbell-C3D design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. Rows 1 to
+10 are the faults that the review showed, each with its failing case. Rows 11 to 13 were found later by reading the
+plan. A fault is serious when it gives wrong results, loses data or hangs the engine, and moderate when it costs
+throughput or a floorplan or test margin. Every fix is in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - One four-word write queue is shared by both ring macros, so a word for the macro being read blocks words for
+       the idle one. In the last pass of layer 1 or 2 at ``dx`` = +1, with the next frame loading at one beat a cycle,
+       the queue needs five entries at ``LANES`` = 16 and up to 39 at ``LANES`` = 8, and a lost word corrupts the
+       next layer's input.
+     - serious
+     - A four-word queue for each ring macro, written whenever that macro is not read. ``ld_ready`` and ``in_ready``
+       fall while a queue is near full, and requantization never waits.
+     - ``+test=fullrate``, also in the ``LANES`` = 8 simulation
+   * - 2
+     - At ``LANES`` = 8 the second half of a pixel reads the partial-sum word before the first half's write has
+       landed. Channels 0 to 7 drop out of every middle pass, and the first pass keeps only the second half.
+     - serious at ``LANES`` = 8
+     - The two half dot products are added in a register after the adder trees, and the read-modify-write runs once
+       per pixel, every second cycle.
+     - the ``LANES`` = 8 simulation (``+test=workload``, ``+test=vectors``)
+   * - 3
+     - Stream order frame A, frame B, weights W2, frame C. B is accepted during A's layers 1 and 2, W2 waits only for
+       A and rewrites the weights while B's layer 0 runs, so B mixes W1 and W2 and weight writes collide with reads.
+     - serious
+     - The ingress counts frames accepted and not yet drained and takes a weight payload only at a count of zero. No
+       frame starts while weights are written.
+     - ``+test=reload``
+   * - 4
+     - The load path writes 16 bits a beat into 64-bit words of a macro without a write mask, so each write wipes the
+       lanes written before it. Three quarters of every input frame and seven eighths of the weights are lost. The
+       kit's macro model merges writes and hides the fault.
+     - serious
+     - Four lanes are assembled in a 64-bit register and written as a whole word. The project's macro model replaces
+       the whole word.
+     - every bench run on the project's macro models (``+test=vectors``, ``+test=workload``), gate-level simulation
+   * - 5
+     - The weights of frame 6's first tap are prefetched during frame 5's last pass. A weight packet between the two
+       frames leaves that tap on the old weights, and the first frame after a reset uses shadow registers that were
+       never loaded.
+     - serious
+     - No prefetch across a frame boundary. Layer 0's first tap is fetched at every frame start, before the first
+       operand arrives.
+     - ``+test=reload``, ``+test=first_frame``
+   * - 6
+     - The ring holds enable = 1 and ``rst_n`` alone clears the core's copy. Transfers start only on an update, so
+       none follows, the next weight packet waits forever and status reads stay stale.
+     - serious
+     - Both handshakes repeat without end. After a core reset ``in_ready`` stays low until the first control transfer
+       has landed, within two round trips.
+     - ``+test=core_reset``, ``+test=cfg_reset``, ``+test=both_resets``
+   * - 7
+     - Packets are framed only by length. A core reset at beat 700 of a weight packet makes beat 701 a header, a
+       191-beat frame shifts every later packet, and a reset in the drain leaves the classifier out of step.
+     - serious
+     - Every packet starts with a header of a 32-bit signature, type and exact length and ends on ``in_last``. A bad
+       packet is discarded up to the next valid header and sets an error bit. Output frames carry a header beat and
+       ``out_last``.
+     - ``+test=packets``, ``+test=core_reset``
+   * - 8
+     - The drain's credit loop takes eight to nine cycles, so an eight-entry output FIFO gives eight beats in nine
+       cycles and the drain takes about 223 cycles instead of 200.
+     - moderate
+     - Twelve entries, at least the round trip plus two.
+     - ``+test=workload`` (frame time and drain-rate assertion), ``+test=stalls``
+   * - 9
+     - A flop behind a clock gate whose enable is low during reset gets no edge and keeps a random value.
+     - moderate
+     - The reset is part of every gate's enable, and the minimum reset length counts the gate's cycle.
+     - gate-level simulation from a random start state, ``+test=core_reset``
+   * - 10
+     - The 12 um channel span holds 125 pin slots on M4 at two tracks a pin, against 131 pins of a stream.
+     - moderate
+     - The stream pins use M4 and M6, 218 slots.
+     - ``scripts/check_floorplan.py``
+   * - 11
+     - A truncated weight packet after a valid weight set is rejected but leaves half-overwritten weights marked
+       valid, and the next frames run on them.
+     - serious
+     - Weights-valid is cleared when a weight header is accepted and set only by a correct, complete weight packet.
+     - ``+test=packets`` (a truncated weight packet after a valid set, and the next frame dropped with
+       ``no_weights_error``)
+   * - 12
+     - The engine is disabled to change weights. An accepted frame that waits while disabled keeps the frame count
+       above zero, so the weight packet waits forever and the input stream hangs.
+     - serious
+     - Every accepted frame runs and drains whatever the enable. Frames that arrive while disabled are consumed and
+       dropped with ``disabled_error``.
+     - ``+test=packets``, ``+test=cfg_reset``
+   * - 13
+     - ``in_ready`` and ``out_valid`` are gated by the raw ``rst_n``, so they change asynchronously to ``clk``.
+     - serious
+     - Both come from registers cleared by the registered synchronized reset. They fall within four ``clk`` cycles of
+       ``rst_n`` and only at ``clk`` edges, and their paths are timed against the port budgets.
+     - ``+test=core_reset`` (protocol assertions), timing of the stream ports
+
+The bench runs named in the last column are written at this point. The results of every run named here are recorded
+in the records of the runs, and this table claims none of them.
