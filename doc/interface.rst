@@ -164,7 +164,8 @@ beat and 0 on every other beat, the header included.
      - reserved
      - ignored
 
-A header is valid when its signature matches, its type is one of the two, and its length is the one of that type.
+A header is valid when its signature matches, its type is one of the two, its length is the one of that type, and
+``in_last`` is 0.
 
 Frame payload
 ~~~~~~~~~~~~~
@@ -234,7 +235,7 @@ beat only.
      - 192
    * - 95:64
      - frame number
-     - output frames sent since the core reset, before this one (0 for the first)
+     - output frames sent since the core reset, before this one (0 for the first), modulo 2^32
    * - 127:96
      - reserved
      - 0
@@ -251,14 +252,15 @@ last payload beat with ``in_last`` at 0, ends the packet as bad. The packet erro
 examined as a header.
 
 A frame packet is processed only if the weights are valid and the engine is enabled when its header is accepted.
-Otherwise its payload is accepted and discarded, and the no-weights or disabled error bit is set (no-weights wins when
-both apply). A processed frame's payload is written into the ring cache of every tile. The frame counts as accepted
+Otherwise its payload is accepted and discarded, and the no-weights or disabled error bit is set when the header is
+accepted (no-weights wins when both apply). A processed frame's payload is written into the ring cache of every tile. The frame counts as accepted
 when its last beat is accepted with ``in_last`` at 1. A bad frame packet is forgotten. Its beats may have been written
 into a free ring slot, which the next frame overwrites.
 
 A weight header clears the weights-valid bit as it is accepted. Its payload is written into the weight memories. Only
 a weight packet whose last beat is correct sets the bit again. A bad weight packet therefore leaves the weights invalid,
-and frames that follow are dropped until a correct weight packet arrives.
+and frames that follow are dropped until a correct weight packet arrives. A weight packet leaves the frame history as
+it is, so the first frames after it read history computed with the earlier weights.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -281,7 +283,7 @@ Ordering rules
        the queue for its next word is near full. Requantization never waits. If it ever found its queue full, the word
        would be lost and the ring overflow error bit set.
    * - error clear and a new error
-     - While the error clear bit is 1 in the core, every error bit reads 0.
+     - While the error clear bit is 1 in the core, every error bit is held at 0, and errors in that time are lost.
 
 Throughput
 ----------

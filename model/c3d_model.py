@@ -326,7 +326,7 @@ class Engine:
 
     def push(self, data, last):
         if self.packet_type is None:
-            self.examine_header(data)
+            self.examine_header(data, bool(last))
         else:
             self.payload_beat(data, bool(last))
 
@@ -334,11 +334,11 @@ class Engine:
         for data, last in beats:
             self.push(data, last)
 
-    def examine_header(self, data):
-        # in_last is not examined on a header beat, and a dropped frame flags its error at the header
-        # even when its payload later turns out bad.
+    def examine_header(self, data, last=False):
+        # a header beat with in_last set has no payload and is bad, and a dropped frame flags its error
+        # at the header even when its payload later turns out bad
         packet_type = header_type(data)
-        if packet_type is None:
+        if packet_type is None or last:
             self.flag("packet_error")
             return
         self.packet_type = packet_type

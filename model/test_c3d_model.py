@@ -317,6 +317,18 @@ def test_stray_beats_are_discarded_one_by_one(setup):
     assert same_frames([f for _, f in engine.output_frames], outputs_of(weights, frames[:1]))
 
 
+def test_header_with_last_is_bad(setup):
+    weights, _, frames = setup
+    engine = model.run_stream(model.weight_packet(weights))
+    engine.push(model.input_header(model.TYPE_FRAME), 1)
+    assert engine.packet_type is None
+    assert error_names(engine) == {"packet_error"}
+    engine.push(model.input_header(model.TYPE_WEIGHTS), 1)
+    assert engine.weights_valid
+    engine.push_all(model.frame_packet(frames[0]))
+    assert same_frames([f for _, f in engine.output_frames], outputs_of(weights, frames[:1]))
+
+
 def test_frame_without_weights_is_dropped(setup):
     weights, _, frames = setup
     engine = model.Engine()

@@ -1,0 +1,38 @@
+include = "signoff/c3d_tile.limits.toml"
+design = "designs/c3d_tile.json"
+
+[files]
+synth = "build/c3d_tile/synth/c3d_tile.v"
+def = "build/c3d_tile/final.def"
+gds = "build/c3d_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/c3d_tile.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/c3d_tile.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# budgets written from the top's exchange, command and load paths
+[[timing.port]]
+name = ["seq_*", "xb_*", "ld_*", "xg_*", "scan_*", "rst_n", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
