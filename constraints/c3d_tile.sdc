@@ -1,0 +1,69 @@
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# clk
+set clock_period 1000
+if {$mode eq "shift"} {
+  set clock_period 10000
+}
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, which the slow and fast corners reuse, so they get twice the derate.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# test controls
+# The flow leaves scan_en and test_mode free so that both the functional and the shift paths are timed and repaired.
+if {$mode eq "func"} {
+  # functional operation holds scan and test off
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+if {$mode eq "shift"} {
+  # scan shift holds the chains in shift and the reset synchronizers bypassed
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# drivers and loads
+set tile_inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $tile_inputs
+set_load 4 [all_outputs]
+
+# port budgets
+# The top's exchange, command and load paths give these budgets: from R4 beside the tile row, or the sequencer and
+# load registers, to the tile's input register, and from the tile's output register to R2 beside the tile.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# command
+set_input_delay {*}$outside -max 550 [get_ports {seq_*}]
+set_input_delay {*}$outside -min 0 [get_ports {seq_*}]
+
+# exchange
+set_input_delay {*}$outside -max 550 [get_ports {xb_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {xb_data[*]}]
+set_output_delay {*}$outside -max 550 [get_ports {xg_*}]
+set_output_delay {*}$outside -min 0 [get_ports {xg_*}]
+
+# load path
+set_input_delay {*}$outside -max 550 [get_ports {ld_valid ld_weight ld_sel ld_addr[*] ld_lane[*] ld_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {ld_valid ld_weight ld_sel ld_addr[*] ld_lane[*] ld_data[*]}]
+set_output_delay {*}$outside -max 550 [get_ports ld_ready]
+set_output_delay {*}$outside -min 0 [get_ports ld_ready]
+
+# reset and test
+set_input_delay {*}$outside -max 550 [get_ports {rst_n test_mode scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n test_mode scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 550 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
