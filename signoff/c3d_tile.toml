@@ -2,19 +2,17 @@ include = "signoff/c3d_tile.limits.toml"
 design = "designs/c3d_tile.json"
 
 [files]
-synth = "build/c3d_tile/synth/c3d_tile.v"
+synth = "build/c3d_tile/1_synth/synth.v"
 def = "build/c3d_tile/final.def"
 gds = "build/c3d_tile/final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/c3d_tile.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/c3d_tile.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "fakeram_256x64"
