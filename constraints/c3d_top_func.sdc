@@ -1,0 +1,22 @@
+# clocks
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+
+# test controls
+# Functional operation holds scan shift and the test bypasses off.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+source [file join [file dirname [info script]] c3d_top.sdc]
+
+# resets
+# Both resets are asynchronous at their synchronizers. Each path there is bounded to one core period, so that a
+# reset lands in a known cycle, and has no hold check, since the second stage takes up any late change. The input
+# delay of 0 only names each reset's clock.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$ring_clock 0 [get_ports cfg_rst_n]
+set core_reset_stage [get_cells -hierarchical *u_core_reset_sync*meta_q*]
+set ring_reset_stage [get_cells -hierarchical *u_cfg_reset_sync*meta_q*]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
+set_max_delay 1000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to $ring_reset_stage
+set_false_path -hold -from [get_ports cfg_rst_n] -to $ring_reset_stage

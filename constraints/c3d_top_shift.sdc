@@ -1,0 +1,16 @@
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+
+# test controls
+# Scan shift holds every chain in shift and bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+source [file join [file dirname [info script]] c3d_top.sdc]
+
+# resets
+# With the synchronizers bypassed, the tester drives each reset in step with its own clock.
+set_input_delay {*}$core_clock -max 450 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_clock -max 4000 [get_ports cfg_rst_n]
+set_input_delay {*}$ring_clock -min 0 [get_ports cfg_rst_n]
