@@ -2,7 +2,7 @@ include = "signoff/c3d_top.limits.toml"
 design = "designs/c3d_top.json"
 
 [files]
-synth = "build/c3d_top/synth/c3d_top.v"
+synth = "build/c3d_top/1_synth/synth.v"
 def = "build/c3d_top/final.def"
 gds = "build/c3d_top/final.gds"
 
