@@ -1,0 +1,4 @@
+run,level,stage,setup_slack_ps,tns_ps,hold_slack_ps,overflow,drc,area_um2,cells,record
+c3d_top_1_synth,c3d_top,synthesis,-104.7,-336.8,,,,1258,6739,c3d_top_first_placement.rst
+c3d_top_1_unfenced,c3d_top,detailed placement,133.0,0.0,15.5,,,1876,9337,c3d_top_first_placement.rst
+c3d_top_1_place,c3d_top,detailed placement,120.6,0.0,19.8,,,1892,9484,c3d_top_first_placement.rst
