@@ -60,7 +60,8 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/lib/picture.tcl
 
 # floorplan targets of both levels
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --tile $(TILE_DIR)/3_place.def --lef $(CELL_LEFS) $(TOP_TILE_LEF) \
-  --top-settings flow/c3d_top/setup.tcl --tile-settings flow/c3d_tile/floorplan.tcl
+  --top-settings flow/c3d_top/setup.tcl --tile-settings flow/c3d_tile/floorplan.tcl \
+  --tile-pin-order flow/c3d_tile/pin_order.txt
 check-floorplan: $(TOP_DIR)/3_place.odb $(TILE_DIR)/3_place.odb
 	$(CHECK_FLOORPLAN) --top $(TOP_DIR)/3_place.def
 

@@ -166,6 +166,15 @@ def check(args):
     if len(edges) != 1 or edges == {"other"}:
         faults.append(f"tile pins: on the edges {sorted(edges)}, one side edge planned")
     pin_edge = min(edges)
+    order = []
+    for name in open(args.tile_pin_order).read().split():
+        bits = sorted((int(match.group(1)), pin["name"]) for pin in signal_pins
+                      for match in [re.fullmatch(re.escape(name) + r"\[(\d+)\]", pin["name"])] if match)
+        order += [name] if any(pin["name"] == name for pin in signal_pins) else [bit[1] for bit in bits]
+    by_height = [pin["name"] for pin in sorted(signal_pins, key=lambda pin: pin["box"][1])]
+    if by_height != order:
+        wrong = next(index for index, (seen, planned) in enumerate(zip(by_height + [""] * len(order), order)) if seen != planned)
+        faults.append(f"tile pins: not in the order of {args.tile_pin_order}, from {order[wrong]} on")
     for pin in signal_pins:
         if pin["box"][1] < tile_die[1] + PIN_BAND_START:
             faults.append(f"tile pin {pin['name']}: {pin['box'][1] - tile_die[1]:.3f} um above the lower edge, under the band")
@@ -274,6 +283,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell, memory and tile LEFs")
     parser.add_argument("--top-settings", required=True)
     parser.add_argument("--tile-settings", required=True)
+    parser.add_argument("--tile-pin-order", required=True, help="the tile's port order, from the band's start up")
     faults = check(parser.parse_args())
     for fault in faults:
         print(f"FAIL {fault}")
