@@ -24,12 +24,46 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "c3d_tile"
-lef = "build/c3d_tile/views/c3d_tile.lef"
+lef = "build/c3d_top/tile/c3d_tile.lef"
 gds = "build/c3d_tile/final.gds"
-lib = { slow = "build/c3d_tile/views/c3d_tile_ss.lib", typical = "build/c3d_tile/views/c3d_tile_tt.lib", fast = "build/c3d_tile/views/c3d_tile_ff.lib" }
+lib = { slow = "build/c3d_top/tile/c3d_tile_ss.lib", typical = "build/c3d_top/tile/c3d_tile_tt.lib", fast = "build/c3d_top/tile/c3d_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+# scan and test ports, and the stream and ring ports in shift mode
+[[timing.port]]
+name = ["scan_in[4]", "scan_out[4]"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["in_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["cfg_ring_*", "cfg_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
