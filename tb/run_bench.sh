@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+lanes=16
+simulator=verilator
+only=""
+jobs=8
+period_ns=1.0
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --lanes) lanes=$2; shift 2 ;;
+    --simulator) simulator=$2; shift 2 ;;
+    --only) only=$2; shift 2 ;;
+    --jobs) jobs=$2; shift 2 ;;
+    *) echo "usage: tb/run_bench.sh [--lanes 16|8] [--simulator verilator|other] [--only TEST] [--jobs N]" >&2
+       exit 2 ;;
+  esac
+done
+
+folder=build/tb/lanes$lanes-$simulator
+mkdir -p "$folder/logs"
+
+# the runs are the bench entries of the design description
+mapfile -t runs < <(python3 -c '
+import json
+for entry in json.load(open("designs/c3d_top.json"))["bench"]["plusargs"]:
+    print(entry)
+')
+
+# build once
+if [ "$simulator" = verilator ]; then
+  start=$(date +%s)
+  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps +define+C3D_LANES="$lanes" \
+    -f tb/c3d_tb.f --top-module c3d_tb -Mdir "$folder/obj" -o c3d_tb -j "$jobs" \
+    > "$folder/build.log" 2>&1 || { tail -20 "$folder/build.log"; exit 1; }
+  echo "built in $(( $(date +%s) - start )) s"
+# any other simulator comes as a command prefix that takes Verilator's source options
+elif [ -z "${SIMULATOR:-}" ]; then
+  echo "SIMULATOR is not set" >&2
+  exit 2
+fi
+
+passed=0
+failed=0
+total_ms=0
+printf '%-55s %-6s %8s  %s\n' run result seconds figures
+for plusargs in "${runs[@]}"; do
+  test=$(sed -n 's/.*+test=\([a-z_]*\).*/\1/p' <<< "$plusargs")
+  if [ -n "$only" ] && [ "$test" != "$only" ]; then
+    continue
+  fi
+  name=$(sed 's/^+//; s/ +/,/g' <<< "$plusargs")
+  log="$folder/logs/$(tr '/=,' '___' <<< "$name").log"
+  seed=$(sed -n 's/.*+seed=\([0-9]*\).*/\1/p' <<< "$plusargs")
+  # shellcheck disable=SC2086
+  set -- $plusargs +period_ns=$period_ns
+  start=$(date +%s%N)
+  if [ "$simulator" = verilator ]; then
+    "$folder/obj/c3d_tb" "$@" > "$log" 2>&1 || true
+  else
+    $SIMULATOR --timescale 1ns/1ps +define+C3D_LANES="$lanes" -f tb/c3d_tb.f --top c3d_tb --seed "${seed:-1}" \
+      "$@" > "$log" 2>&1 || true
+  fi
+  ms=$(( ($(date +%s%N) - start) / 1000000 ))
+  total_ms=$(( total_ms + ms ))
+
+  # the simulator's own closing report lines start with "- "
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    result=pass
+    passed=$(( passed + 1 ))
+  else
+    result=FAIL
+    failed=$(( failed + 1 ))
+  fi
+  figures=$(grep '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ' || true)
+  printf '%-55s %-6s %8.2f  %s\n' "$name" "$result" "$(bc <<< "scale=2; $ms / 1000")" "$figures"
+done
+printf 'all runs together: %.2f s\n' "$(bc <<< "scale=2; $total_ms / 1000")"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
