@@ -386,16 +386,19 @@ at 1 the synchronizers are bypassed.
        ends. The register ring keeps working.
    * - ``cfg_rst_n``
      - 4 cycles of ``cfg_clk``
-     - Clears the ring shift register and the control register (engine disabled). ``cfg_ring_out`` reads 0. The core
-       keeps running. The new enable reaches the core within two handshake round trips and takes effect at the next frame
-       header.
+     - Clears the ring shift register, the control register (engine disabled) and the ring's copy of the status.
+       ``cfg_ring_out`` reads 0. The core keeps running. The new enable reaches the core within two handshake round
+       trips and takes effect at the next frame header.
 
 Beats that are transferred in the cycles between the fall of ``rst_n`` and the fall of ``in_ready`` are discarded, and
 so is the output frame that was being sent. After ``rst_n`` rises, ``in_ready`` stays low until the first control
 transfer from the register ring has landed in the core, at most 300 ``clk`` cycles with ``cfg_clk`` running at
 100 MHz and ``cfg_rst_n`` high. The first input beat after that is examined as a header, and the first frame processed
-has no history. After ``cfg_rst_n`` rises, a capture and 64 shifts read a status word that is at most two round
-trips old.
+has no history.
+
+The ring node leaves reset at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, when its synchronizer
+has let go. Strobes before that edge are ignored, and the first access may start at it. Until the first status
+transfer after a reset of either domain has landed in the ring, at most two round trips later, bits 2 to 31 read 0.
 
 Tile ports
 ----------
