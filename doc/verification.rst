@@ -1,0 +1,243 @@
+Campbell-C3D verification
+=========================
+
+The top level is verified by one self-checking testbench, ``c3d_tb`` in ``tb/c3d_tb.sv``, written from
+*Campbell-C3D interface*. It instantiates ``c3d_top`` once as ``dut`` with its default parameters, drives both streams
+and the register ring, and predicts every output beat with a transaction-level reference model. The bench reads
+files but writes none, uses no DPI and refers to no signal inside the design. Each run is selected by plusargs and
+ends on the line ``BENCH PASS``, or prints ``BENCH FAIL`` and stops through ``$fatal``.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/c3d_tb_pkg.sv``
+     - package ``c3d_tb_pkg``: the beat type, header builders, a xorshift generator, the frame and weight set
+       classes that build packets, and the reference model class ``c3d_reference``
+   * - ``tb/c3d_tb.sv``
+     - module ``c3d_tb``: clocks and resets, the stream drivers, the register ring driver, the monitors and the runs
+   * - ``tb/c3d_tb.f``
+     - file list of the RTL, the macro and clock gate models and the bench
+   * - ``tb/run_bench.sh``
+     - builds the bench in Verilator at a chosen ``LANES`` and runs every bench entry of ``designs/c3d_top.json``
+
+The stimulus comes from the bench's own generator, seeded by ``+seed``, so that a run repeats alike in every
+simulator and from every start state of the design.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The monitor hands every input beat that is transferred outside core reset to ``c3d_reference``. The model examines
+headers, follows packets to their ``in_last`` and length, keeps the weight memories as the tiles hold them, and tracks
+weights-valid, the error bits and the frame count. A frame that completes while the weights are valid and the enable
+was 1 at its header is computed at once, through the three layers with spatial and causal zero padding, exact
+accumulation in 32 bits and the requantization rule, with the history of the last three processed frames of each
+layer. Its header and 192 data beats are queued as the expected output. A core reset seen at the pins clears the model's
+history, weights-valid, errors, frame count and expected queue.
+
+The enable that the model uses is the one that the core holds. The bench knows it only after a ring read has shown
+``core_enable`` at the written value, or after ``in_ready`` has risen from a core reset while the ring's control had
+been stable for 30 ``cfg_clk`` cycles. A frame header accepted while the enable is not known is a bench error.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - ``clk``
+     - period from ``+period_ns`` (1.0 ns if absent)
+   * - ``cfg_clk``
+     - 10.0 ns, first rising edge at 3.3 ns; 10.07 ns in the ``stalls`` and ``cfg_reset`` runs
+   * - ``rst_n``
+     - low from time 0 for 16 ``clk`` cycles, and 16 cycles for every later core reset
+   * - ``cfg_rst_n``
+     - low from time 0 for 4 ``cfg_clk`` cycles, and 4 cycles for every later ring reset
+   * - ``test_mode``
+     - 0, except in one part of ``both_resets``
+   * - ``scan_en``, ``scan_in``
+     - 0
+
+Every bench input changes at a falling edge of its clock. The design's gated clocks rise a delta cycle after ``clk``,
+and inputs driven at the rising edge would race them. The monitors sample at the rising edge.
+
+A ring access raises ``cfg_ring_capture`` for one cycle, shifts 64 bits with ``cfg_ring_shift`` (reading the status
+from ``cfg_ring_out`` and shifting in the new control word) and raises ``cfg_ring_update`` for one cycle, 66
+``cfg_clk`` cycles in all. Status is compared once traffic has been idle for 30 ``cfg_clk`` cycles, which covers the two
+round trips by which the status copy may lag.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - condition
+   * - output beats
+     - every beat transferred outside core reset equals the model's next expected beat, header and ``out_last``
+       included, and no beat arrives with none expected
+   * - output stability
+     - while ``out_valid`` is 1 and ``out_ready`` is 0, ``out_valid``, ``out_data`` and ``out_last`` hold
+   * - input stability
+     - the bench's own driver holds its beat until the transfer
+   * - core reset outputs
+     - ``in_ready`` and ``out_valid`` are 0 from the fifth rising edge after ``rst_n`` falls until it rises, so no
+       beat is accepted in reset. Transfers in the first four cycles are discarded.
+   * - known controls
+     - once a reset has acted, ``in_ready``, ``out_valid`` and ``out_last`` are never unknown outside reset, and beats
+       are compared with case inequality
+   * - ``in_ready`` after reset
+     - ``in_ready`` rises within 300 ``clk`` cycles once both resets are high
+   * - ring reset
+     - ``cfg_ring_out`` is 0 at the end of a 4-cycle ring reset. The first access, captured at the third rising
+       ``cfg_clk`` edge after ``cfg_rst_n`` rises, reads control 00 and the identification 32'hC3D0_0100, and bits 2 to
+       31 read either 0 or the core's status.
+   * - weight ordering
+     - no weight payload beat is accepted before every frame accepted ahead of the weight header has sent its output
+       header
+   * - status
+     - control bits as written, ``core_enable``, ``weights_valid``, the four error bits (``overflow_error`` always 0),
+       the reserved bits at 0, ``frame_count`` and the identification, all against the model
+   * - enable
+     - ``core_enable`` follows a written enable by the second ring read after the write
+   * - drain rate
+     - in ``workload``, each output frame's 192 data beats follow one another in consecutive cycles
+   * - frame time
+     - in ``workload``, ``frame_cycles`` is at most 17,500 x 16 / ``LANES``
+   * - case file
+     - in ``vectors``, every output beat also equals the case file's next beat, and all of them arrive
+   * - watchdog
+     - each run ends within its own cycle limit, derived from its frame count and the frame budget
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - stimulus and purpose
+   * - ``+test=workload``
+     - Weights, then four random frames back to back with neither stream stalling. Prints ``FIGURE frame_cycles``,
+       ``FIGURE lanes`` and the power window ``FIGURE power_from_ns`` and ``FIGURE power_to_ns``, from the first frame
+       header to the last output beat. The activity for power comes from this run.
+   * - ``+test=stalls +seed=N``
+     - Input gaps of 10 to 50% and output stalls of 10 to 60%, drawn from the seed, over weights and three frames,
+       with status reads over the ring throughout.
+   * - ``+test=reload``
+     - Weights A, two frames, weights B, a frame, then an extreme weight set and three frames of -128 that reach the
+       largest sum of 7,077,888. Each weight packet follows accepted frames at once.
+   * - ``+test=fullrate``
+     - A frame from idle, then a second one timed to load during the first frame's last pass of layer 1, and the same
+       again for layer 2, with ``out_ready`` at 1. The status read at the end must show no ring overflow.
+   * - ``+test=packets``
+     - Stray beats, headers with a bad signature, type, length or ``in_last``, short and long frames, a bad header
+       while ``error_clear`` is 1, a weight packet cut at beat 700 after a valid set (the next frame is dropped with
+       ``no_weights_error``), disabling with a frame in flight, weights and a frame while disabled (dropped with
+       ``disabled_error``), and a long weight packet while disabled (``no_weights_error`` alone).
+   * - ``+test=first_frame``
+     - With ``+verilator+rand+reset+2``, weights and the first two frames from a random start.
+   * - ``+test=core_reset``
+     - A 16-cycle core reset in a weight packet, in a frame payload and in a drain. In each, a beat is offered
+       through the reset and a header in the first cycle after it, which must be taken as a header when ``in_ready``
+       rises. Weights are reloaded and the next frames are checked.
+   * - ``+test=cfg_reset``
+     - A 4-cycle ring reset in a frame payload and in a ring access, the first access that the ring node takes after
+       it, a status read two round trips later, the frame in flight completed, the next frame dropped, and processing
+       restored by writing the enable.
+   * - ``+test=both_resets``
+     - With ``+verilator+rand+reset+2``, both resets together from the random start with the first ring access
+       after them, four staggered pairs, and a
+       16-cycle core reset started 0 to 99 ``clk`` cycles after a ring update that changes the enable, which covers
+       every cycle of a control round trip. Then both resets once with ``test_mode`` raised inside them, and once
+       with it lowered again. Each is followed by a status check, and the run ends with weights and a frame.
+   * - ``+test=vectors +case=DIR``
+     - Drives ``DIR/input.hex`` back to back and compares the output with ``DIR/output.hex`` and with the model, so
+       that the bench's model is checked against the Python model.
+
+Other plusargs are ``+frames=N`` (``workload``, ``stalls``), ``+sweep=N`` (cycles of the reset sweep),
+``+cfg_period_ns`` and ``+cfg_phase_ns``, ``+max_errors=N`` (errors before the run stops, 1 by default) and
+``+verbose``.
+
+Running
+-------
+
+``tb/run_bench.sh`` builds the bench in Verilator with ``--binary --timing`` and runs every entry. ``--lanes 8`` builds
+with ``+define+C3D_LANES=8``. ``--simulator other`` runs the same entries with the command prefix in ``SIMULATOR``,
+for the simulator named in ``tools/README.rst``.
+
+Results
+-------
+
+Measured on the RTL of commit ``af649df`` with the tile units of the working tree, Verilator 5.046, one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - LANES = 16
+     - seconds
+     - LANES = 8
+     - seconds
+   * - ``workload``
+     - pass, ``frame_cycles`` 16,073
+     - 1.49
+     - pass, ``frame_cycles`` 31,750
+     - 1.94
+   * - ``stalls +seed=1``
+     - pass
+     - 1.14
+     - pass
+     - 1.72
+   * - ``reload``
+     - fail, weight payload beat accepted before the drain
+     - 0.14
+     - fail, same
+     - 0.23
+   * - ``fullrate``
+     - pass
+     - 1.58
+     - pass
+     - 2.10
+   * - ``packets``
+     - pass
+     - 1.39
+     - pass
+     - 1.71
+   * - ``first_frame``
+     - pass
+     - 0.74
+     - pass
+     - 0.96
+   * - ``core_reset``
+     - pass
+     - 1.67
+     - pass
+     - 2.43
+   * - ``cfg_reset``
+     - fail, first access after the ring reset reads 0
+     - 0.37
+     - fail, same
+     - 0.53
+   * - ``both_resets``
+     - fail, first access after the resets reads 0
+     - 0.01
+     - fail, same
+     - 0.01
+   * - ``vectors basic``
+     - pass
+     - 1.15
+     - pass
+     - 1.54
+   * - ``vectors bad_packets``
+     - fail, weight payload beat accepted before the drain
+     - 0.59
+     - fail, same
+     - 0.70
