@@ -35,9 +35,7 @@ if {$mode eq "shift"} {
 }
 
 # drivers and loads
-set tile_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $tile_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # port budgets
