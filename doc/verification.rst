@@ -176,7 +176,8 @@ for the simulator named in ``tools/README.rst``.
 Results
 -------
 
-Measured on the RTL of commit ``af649df`` with the tile units of the working tree, Verilator 5.046, one thread.
+Measured at commit ``50dfef1`` with ``tb/run_bench.sh``, Verilator 5.046 on one thread, ``clk`` at 1.0 ns. The
+seconds are wall time of each run on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -187,57 +188,69 @@ Measured on the RTL of commit ``af649df`` with the tile units of the working tre
      - LANES = 8
      - seconds
    * - ``workload``
-     - pass, ``frame_cycles`` 16,073
-     - 1.49
-     - pass, ``frame_cycles`` 31,750
-     - 1.94
+     - pass, ``frame_cycles`` 16,074
+     - 1.30
+     - pass, ``frame_cycles`` 31,751
+     - 2.60
    * - ``stalls +seed=1``
      - pass
-     - 1.14
+     - 1.16
      - pass
-     - 1.72
+     - 2.42
    * - ``reload``
-     - fail, weight payload beat accepted before the drain
-     - 0.14
-     - fail, same
-     - 0.23
+     - pass
+     - 1.83
+     - pass
+     - 4.17
    * - ``fullrate``
      - pass
-     - 1.58
+     - 1.32
      - pass
-     - 2.10
+     - 2.96
    * - ``packets``
      - pass
-     - 1.39
+     - 1.42
      - pass
-     - 1.71
-   * - ``first_frame``
+     - 2.51
+   * - ``first_frame``, random start seed 7
      - pass
-     - 0.74
+     - 0.63
      - pass
-     - 0.96
+     - 1.69
    * - ``core_reset``
      - pass
-     - 1.67
+     - 1.61
      - pass
-     - 2.43
+     - 3.32
    * - ``cfg_reset``
-     - fail, first access after the ring reset reads 0
-     - 0.37
-     - fail, same
-     - 0.53
-   * - ``both_resets``
-     - fail, first access after the resets reads 0
-     - 0.01
-     - fail, same
-     - 0.01
-   * - ``vectors basic``
      - pass
-     - 1.15
+     - 1.06
      - pass
-     - 1.54
-   * - ``vectors bad_packets``
-     - fail, weight payload beat accepted before the drain
-     - 0.59
-     - fail, same
-     - 0.70
+     - 2.03
+   * - ``both_resets``, random start seed 11
+     - pass
+     - 1.59
+     - pass
+     - 2.47
+   * - ``vectors`` on ``basic``
+     - pass
+     - 1.05
+     - pass
+     - 2.55
+   * - ``vectors`` on ``bad_packets``
+     - pass
+     - 1.40
+     - pass
+     - 3.09
+   * - all runs together
+     - 11 of 11 pass
+     - 14.41
+     - 11 of 11 pass
+     - 29.85
+
+``frame_cycles`` is within the budget of 17,500 cycles at 16 lanes and 35,000 at 8. At 16 lanes the ``vectors`` runs
+on the ``reload`` and ``extremes`` cases also pass (2.35 s and 2.95 s), as do ``first_frame`` and ``both_resets``
+from random start seeds 1 to 5, and the same eleven runs in the simulator named in ``tools/README.rst``, without a
+random start there. The checks were seen to fail on bad input: a case file with one output byte changed fails the
+``vectors`` run at that pixel, a model without the rounding term fails ``workload`` at its first output beat, and a
+first ring access started one edge early reads 0 and fails ``cfg_reset``.
