@@ -33,3 +33,6 @@ export FAST_LIBS := $(call kit_libs,FF)
 # asynchronous control, no scan flop or clock gate of its own (scan is swapped in later, gates are instantiated), and
 # none of the small cells that the kit's own flow bars to ease routing.
 export SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*
+
+# Repairs in the layout keep to the same cells, but may size the scan flops and clock gates.
+export LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN*

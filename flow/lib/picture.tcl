@@ -4,6 +4,6 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_def $::env(DEF)
 
-# cells, macros and pins, without the supply grid and the lowest metals
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# cells, macros and pins, without the supply grid and the lowest metals, 640 pixels wide
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} $::env(PICTURE)

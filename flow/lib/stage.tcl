@@ -11,6 +11,7 @@ proc read_views {corner} {
 proc read_constraints {sdc} {
   read_sdc $sdc
   source $::env(SET_RC_TCL)
+  set_dont_use $::env(LAYOUT_DONT_USE)
 }
 
 proc load_netlist {netlist top sdc} {
