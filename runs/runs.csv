@@ -2,3 +2,7 @@ run,level,stage,setup_slack_ps,tns_ps,hold_slack_ps,overflow,drc,area_um2,cells,
 c3d_top_1_synth,c3d_top,synthesis,-104.7,-336.8,,,,1258,6739,c3d_top_first_placement.rst
 c3d_top_1_unfenced,c3d_top,detailed placement,133.0,0.0,15.5,,,1876,9337,c3d_top_first_placement.rst
 c3d_top_1_place,c3d_top,detailed placement,120.6,0.0,19.8,,,1892,9484,c3d_top_first_placement.rst
+c3d_tile_1_synth,c3d_tile,synthesis,9,,,,,5942,16746,c3d_tile_first_placement.rst
+c3d_tile_1_synth_lanes8,c3d_tile,synthesis at 8 lanes,0,,,,,5240,12196,c3d_tile_first_placement.rst
+c3d_tile_1_global,c3d_tile,global placement,-0.5,-0.5,-6.4,,,6449,17613,c3d_tile_first_placement.rst
+c3d_tile_1_place,c3d_tile,detailed placement,28.8,0.0,8.4,,,6479,17961,c3d_tile_first_placement.rst

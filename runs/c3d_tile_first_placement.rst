@@ -1,0 +1,95 @@
+c3d_tile, first placement
+=========================
+
+The first tile RTL was synthesized at the slow corner and taken through detailed placement with
+``make ci-tile tile-place``, and synthesized once more at 8 lanes with ``make tile-lanes8``. Timing is at SS with
+scan flops, clock gates, 5% OCV (10% on the memories) and 30 ps of setup uncertainty, on placement-estimated wires
+and ideal clocks. Every figure that passes through a memory rests on the typical-only ``fakeram`` and
+``fakeregfile`` models and is an estimate.
+
+Size
+----
+
+Cells are standard cells without taps and memories; area counts cells, taps and the six memories
+(3,371 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cells
+     - registers
+     - area (um2)
+     - SLVT
+     - worst setup slack (ps)
+   * - synthesis, 16 lanes
+     - 16,746
+     - 4,285
+     - 5,942
+     - 5.0%
+     - +9, by the synthesis estimate
+   * - synthesis, 8 lanes
+     - 12,196
+     - 3,261
+     - 5,240
+     - 3.5%
+     - 0, by the synthesis estimate
+   * - global placement
+     - 17,613
+     - 4,285
+     - 6,449
+     - 6.4%
+     - -0.5 (TNS -0.5)
+   * - detailed placement
+     - 17,961
+     - 4,285
+     - 6,479
+     - 10.1%
+     - +28.8 (TNS 0)
+
+At 16 lanes the tile has 64% of the 26,000 cells planned and a third of the limit of 52,000. The eight-lane tile
+is 27% smaller, mostly in the MAC array.
+
+Floorplan
+---------
+
+The core was sized for 54% of cells (each flop counted as its scan flop) and memories, at the aspect of the
+planned tile, and came out at 114.480 x 103.680 um in a die of 115.560 x 104.760 um, 53.3% used at the start.
+After port buffers and repair the placed tile stands at 54.1% in its rows. All 4,285 flops became scan flops
+and were stitched into four chains; 348 taps and 1,094 end caps keep every cell within 25 um of a tap, and the
+early sign-off run found no tap fault.
+
+Worst paths
+-----------
+
+The worst setup paths end in the MAC array's adder tree, where synthesis built the 19-bit sum of level 4 as a
+ripple of full adders, which fits the period with 29 ps to spare. The clock tree's skew will take part of
+that.
+
+::
+
+  u_mac_array.g_level[4].sum_q[0][0][18]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  927.7  898.9   28.8 (MET)
+  u_mac_array.g_level[2].sum_q[0][0][16]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  927.8  892.3   35.5 (MET)
+  u_psum.sum_q[23]$_DFF_P_/D (SDFHx4_ASAP7_75t_SL)                       944.9  882.8   62.1 (MET)
+
+The worst hold path, +8.4 ps with ideal clocks, runs from the ``seq_tap`` inputs through their port buffers to
+the command register.
+
+Checks
+------
+
+Each layout step stopped on a constraint that names nothing, an unconstrained endpoint, an illegal macro or an
+unconnected supply pin, and each of these checks was seen to fail once: an SDC without output delays, a macro
+moved onto another, a tap with its VDD pin cut, and a false path from a port that does not exist. The
+equivalence checker proved the globally placed netlist, with scan enable held at 0, equal to the RTL, and
+found a difference (exit 1) in a copy where one AND gate had become an OR.
+
+``make ci-tile`` took 17.6 s on 8 threads from an empty build folder (synthesis, floorplan, global placement
+and the proof), and ``make early-tile`` 36 s.
+
+Open
+----
+
+The early sign-off run passes lock, placement, constrained and exceptions. Its sdc check fails until the tile's
+sign-off configuration gives every port the driver and load of the SDC (``BUFx4_ASAP7_75t_R``, 4 fF) and the
+550 ps budgets in the shift mode too. Clock tree, routing and hold at the fast corner are not run yet.
