@@ -398,7 +398,8 @@ has no history.
 
 The ring node leaves reset at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, when its synchronizer
 has let go. Strobes before that edge are ignored, and the first access may start at it. Until the first status
-transfer after a reset of either domain has landed in the ring, at most two round trips later, bits 2 to 31 read 0.
+transfer after a ring reset has landed in the ring, at most two round trips later, bits 2 to 31 read 0. After a core
+reset alone they read the last status from before the reset until that transfer lands.
 
 Tile ports
 ----------
