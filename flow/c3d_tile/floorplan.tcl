@@ -50,9 +50,11 @@ place_memory [lindex $partial_sums 1] [expr {$partial_sum_x + $file_width + $cha
 
 # taps
 # Rows are cut at a halo around each memory. Taps stand 50 um apart in each row, and at both ends of every row
-# piece, so that no cell lies more than 25 um from one.
+# piece, so that no cell lies more than 25 um from one. Pieces under 8 um, in the corners between the weight and
+# partial-sum memories, are dropped; the 10 um pieces in the channels between facing memories stay, for the logic
+# at their pins.
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $halo -halo_width_y $halo -row_min_width 8
 
 # power grid
 source flow/c3d_tile/pdn.tcl
