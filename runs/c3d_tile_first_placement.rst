@@ -55,25 +55,60 @@ Floorplan
 
 The core was sized for 54% of cells (each flop counted as its scan flop) and memories, at the aspect of the
 planned tile, and came out at 114.480 x 103.680 um in a die of 115.560 x 104.760 um, 53.3% used at the start.
-After port buffers and repair the placed tile stands at 54.1% in its rows. All 4,285 flops became scan flops
-and were stitched into four chains; 348 taps and 1,094 end caps keep every cell within 25 um of a tap, and the
-early sign-off run found no tap fault.
+After port buffers and repair the placed tile stands at 54 to 55% in its rows. All 4,285 flops became scan flops
+and were stitched into four chains; 348 taps and the end caps of every row piece keep every cell within 25 um of
+a tap, and the early sign-off run found no tap fault.
+
+Short row pieces
+----------------
+
+Cutting the rows at the memories' halos left 4.7 um pieces in 22 rows, in the corners between the weight memories
+and the west partial-sum memory. Taps stood at both ends of each, but a cell placed there sits apart from its
+logic. The floorplan now drops row pieces under 8 um (``tapcell -row_min_width``) and keeps the 10 um pieces of
+the two channels between facing memories. The placement changed with it, more than the few rows explain, which
+shows how far one draw of the timing-driven placer moves the slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - with the short pieces
+     - without
+   * - worst setup slack, global placement
+     - -0.5 ps
+     - -74.1 ps (TNS -165.9)
+   * - worst setup slack, detailed placement
+     - +28.8 ps
+     - +11.5 ps
+   * - worst hold slack, detailed placement
+     - +8.4 ps
+     - +18.6 ps
+   * - cells, detailed placement
+     - 17,961
+     - 17,941
+   * - SLVT, detailed placement
+     - 10.1%
+     - 7.2%
+   * - rows used
+     - 54.1%
+     - 54.6%
 
 Worst paths
 -----------
 
-The worst setup paths end in the MAC array's adder tree, where synthesis built the 19-bit sum of level 4 as a
-ripple of full adders, which fits the period with 29 ps to spare. The clock tree's skew will take part of
-that.
+In both placements the worst setup paths end in the MAC array's adder tree, where synthesis built the 19-bit sum
+of level 4 as a ripple of full adders (about 830 ps of logic). It fits the period with 12 to 29 ps to spare,
+which the clock tree's skew and the routed wires will test. The latest placement:
 
 ::
 
-  u_mac_array.g_level[4].sum_q[0][0][18]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  927.7  898.9   28.8 (MET)
-  u_mac_array.g_level[2].sum_q[0][0][16]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  927.8  892.3   35.5 (MET)
-  u_psum.sum_q[23]$_DFF_P_/D (SDFHx4_ASAP7_75t_SL)                       944.9  882.8   62.1 (MET)
+  u_mac_array.g_level[4].sum_q[0][0][18]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  940.4  928.9   11.5 (MET)
+  u_mac_array.g_level[3].sum_q[0][1][17]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  927.8  904.3   23.5 (MET)
+  u_mac_array.g_level[4].sum_q[1][0][18]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)  920.4  895.6   24.8 (MET)
+  u_mac_array.product_q[1][15][15]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)        920.2  893.7   26.5 (MET)
 
-The worst hold path, +8.4 ps with ideal clocks, runs from the ``seq_tap`` inputs through their port buffers to
-the command register.
+The worst hold paths, with ideal clocks, run from the command inputs through their port buffers to the command
+register.
 
 Checks
 ------

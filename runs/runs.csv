@@ -6,3 +6,5 @@ c3d_tile_1_synth,c3d_tile,synthesis,9,,,,,5942,16746,c3d_tile_first_placement.rs
 c3d_tile_1_synth_lanes8,c3d_tile,synthesis at 8 lanes,0,,,,,5240,12196,c3d_tile_first_placement.rst
 c3d_tile_1_global,c3d_tile,global placement,-0.5,-0.5,-6.4,,,6449,17613,c3d_tile_first_placement.rst
 c3d_tile_1_place,c3d_tile,detailed placement,28.8,0.0,8.4,,,6479,17961,c3d_tile_first_placement.rst
+c3d_tile_2_global,c3d_tile,global placement,-74.1,-165.9,-6.3,,,6441,17592,c3d_tile_first_placement.rst
+c3d_tile_2_place,c3d_tile,detailed placement,11.5,0.0,18.6,,,6469,17941,c3d_tile_first_placement.rst
