@@ -7,7 +7,7 @@ global_placement -timing_driven -density 0.60
 
 # scan chains
 # Stitched by location once the flops have places, four chains of equal length on clk.
-stitch_scan_chains scan_in scan_out 4
+stitch_scan_chains scan_in scan_out 4 $build_dir/scan_chains.csv
 global_connect
 
 check_constraints

@@ -84,24 +84,31 @@ proc port_net {port_name} {
   return $net
 }
 
-# Stitches the scan flops into chains of equal length by location, from scan_in[k] to scan_out[k]. A chain of
-# SDFH flops inverts at every stage, since SI feeds QN inverted.
-proc stitch_scan_chains {scan_in scan_out count} {
+# Stitches the scan flops into chains of equal length by location, from scan_in[k] to scan_out[k], and writes
+# each chain's flops in shift order to the chain file. A chain of SDFH flops inverts at every stage, since QN
+# holds the complement of what SI loaded.
+proc stitch_scan_chains {scan_in scan_out count chain_file} {
   set block [ord::get_db_block]
   set flops [scan_flops_by_location]
   set total [llength $flops]
+  set handle [open $chain_file w]
+  puts $handle "chain,position,flop"
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
     set previous [port_net "$scan_in\[$chain\]"]
+    set position 0
     foreach flop [lrange $flops $first $last] {
       set si [$flop findITerm SI]
       $si disconnect
       $si connect $previous
       set previous [[$flop findITerm QN] getNet]
+      puts $handle "$chain,$position,[string map {\\ {}} [$flop getName]]"
+      incr position
     }
     connect_output_port "$scan_out\[$chain\]" $previous
   }
+  close $handle
   utl::info FLW 2 "scan: $total flops stitched into $count chains"
 }
 
