@@ -122,6 +122,14 @@ found a difference (exit 1) in a copy where one AND gate had become an OR.
 ``make ci-tile`` took 17.6 s on 8 threads from an empty build folder (synthesis, floorplan, global placement
 and the proof), and ``make early-tile`` 36 s.
 
+Power grid
+----------
+
+A first estimate of the static drop on the placed tile, at SS with every input toggling once in ten cycles and
+the grid fed over its M6 straps, gave 0.59% on VDD and 0.54% on VSS for 43.8 mW, of which the memories'
+typical-only models give 22.4 mW. The tile's share of the drop is 1.0%. This rests on estimated activity and no
+routed wires, and the sign-off's own analysis after routing decides.
+
 Open
 ----
 

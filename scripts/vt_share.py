@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Count the ASAP7 standard cells of a gate netlist by threshold voltage and hold the SLVT share to a limit."""
-
 import argparse
 import re
 import sys
@@ -23,7 +21,8 @@ def count_flavours(text):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Count the standard cells of a gate netlist by threshold voltage and hold the SLVT share to a limit.")
     parser.add_argument("netlist", help="structural Verilog")
     parser.add_argument("--max-slvt", type=float, default=35.0, help="largest SLVT share in percent")
     args = parser.parse_args()
