@@ -1,5 +1,3 @@
-# Each check stops the run with an error that names what failed.
-
 proc check_constraints {} {
   if {![check_setup -verbose]} {
     error "constraints: check_setup found unconstrained or unclocked pins"
