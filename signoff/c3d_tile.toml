@@ -25,9 +25,13 @@ model = ["sim/fakeregfile_128x64.sv"]
 # budgets written from the top's exchange, command and load paths
 [[timing.port]]
 name = ["seq_*", "xb_*", "ld_*", "xg_*", "scan_*", "rst_n", "test_mode"]
-modes = ["func"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
