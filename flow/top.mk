@@ -89,4 +89,4 @@ ci-top: $(TOP_DIR)/3_1_global.odb
 early-top: $(TOP_DIR)/3_1_global.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/3_1_global.def --out build/signoff/$(TOP).early
 
-CI_TARGETS += ci-top check-floorplan check-floorplan-selftest
+CI_TARGETS += ci-top early-top check-floorplan check-floorplan-selftest
