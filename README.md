@@ -27,7 +27,7 @@ full sign-off runs are in progress. The RTL is not frozen.
 | tile starting utilization | 54% | 53.3% at the floorplan, 54.6% placed | `runs/c3d_tile_first_placement.rst` |
 | die aspect | about 1.6:1 | 287.2 x 459.5 um, 1.600:1 | `runs/c3d_top_first_placement.rst` |
 | channels between tiles | at most 12 um | 11.976 um | `runs/c3d_top_first_placement.rst` |
-| SLVT cells | at most 35% per level | tile 7.2% placed | `runs/c3d_tile_first_placement.rst` |
+| SLVT cells | at most 35% per level | tile 7.2%, top 2.6%, placed | `runs/c3d_tile_first_placement.rst`, `build/c3d_top/3_place.vt.txt` of the top placement run |
 | setup and hold at SS and FF, routed, both modes | no negative slack | not measured yet | |
 | static IR drop | 1.0% tile, 2.0% top | not measured yet | |
 | flat timing across both levels | met | not measured yet | |
