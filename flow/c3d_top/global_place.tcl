@@ -62,56 +62,8 @@ fence center [list [expr {$center_x - $half}] [expr {$center_y - $half}] [expr {
 # global placement
 global_placement -timing_driven -density $place_density
 
-# Stitches flops in order behind a start net, and returns the net of the last one.
-proc stitch_chain {flops start} {
-  foreach flop $flops {
-    set si [$flop findITerm SI]
-    $si disconnect
-    $si connect $start
-    set start [[$flop findITerm QN] getNet]
-  }
-  return $start
-}
-
-# Net on a tile's chain pin, made if the pin has none yet.
-proc tile_net {tile pin} {
-  set iterm [$tile findITerm $pin]
-  if {[$iterm getNet] eq "NULL"} {
-    $iterm connect [odb::dbNet_create [ord::get_db_block] "[$tile getName].$pin"]
-  }
-  $iterm getNet
-}
-
-# Chains 0 to 3 enter at the north edge, run south through a strip of the top's clk flops, then through the
-# tiles from tile 0 at the south to the last tile at the north, and leave at the north edge again. Chain 4 holds
-# the cfg_clk flops alone, since no chain mixes clocks.
-set ring_registers [lmap cell [all_registers -clock cfg_clk -cells] { sta::sta_to_db_inst $cell }]
-set core_flops {}
-set ring_flops {}
-foreach flop [lreverse [scan_flops_by_location]] {
-  if {$flop in $ring_registers} {
-    lappend ring_flops $flop
-  } else {
-    lappend core_flops [list [[$flop getBBox] xMin] [llength $core_flops] $flop]
-  }
-}
-set core_flops [lsort -integer -index 0 $core_flops]
-set first_tile [tile_instance 0]
-set last_tile [tile_instance [expr {2 * $tile_rows - 1}]]
-set core_chains [expr {$scan_chains - 1}]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * [llength $core_flops] / $core_chains}]
-  set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
-  set strip [lmap item [lsort -integer -index 1 [lrange $core_flops $first $last]] { lindex $item 2 }]
-  set head [$first_tile findITerm "scan_in\[$chain\]"]
-  set tail [stitch_chain $strip [$head getNet]]
-  $head disconnect
-  $head connect $tail
-  connect_output_port "scan_out\[$chain\]" [tile_net $last_tile "scan_out\[$chain\]"]
-}
-connect_output_port "scan_out\[$core_chains\]" [stitch_chain $ring_flops [port_net "scan_in\[$core_chains\]"]]
-utl::info FLW 20 "scan: [llength $core_flops] clk flops in $core_chains chains ahead of the tiles, [llength $ring_flops] cfg_clk flops in one"
-
+# scan chains
+source flow/c3d_top/scan.tcl
 global_connect
 
 check_constraints

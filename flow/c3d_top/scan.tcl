@@ -1,0 +1,114 @@
+# Stitches flops in order behind a start net, and returns the net of the last one.
+proc stitch_chain {flops start} {
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $start
+    set start [[$flop findITerm QN] getNet]
+  }
+  return $start
+}
+
+# Net on a tile's chain pin, made if the pin has none yet.
+proc tile_net {tile pin} {
+  set iterm [$tile findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create [ord::get_db_block] "[$tile getName].$pin"]
+  }
+  $iterm getNet
+}
+
+proc flop_name {flop} {
+  string map {\\ {}} [$flop getName]
+}
+
+# chains by clock
+# Chains 0 to 3 enter at the north edge, run south through a strip of the top's clk flops, then through the
+# tiles from tile 0 at the south to the last tile at the north, and leave at the north edge again. Chain 4 holds
+# the cfg_clk flops alone, since no chain mixes clocks.
+set core_registers [lmap cell [all_registers -clock clk -cells] { sta::sta_to_db_inst $cell }]
+set ring_registers [lmap cell [all_registers -clock cfg_clk -cells] { sta::sta_to_db_inst $cell }]
+set core_flops {}
+set ring_flops {}
+foreach flop [lreverse [scan_flops_by_location]] {
+  set name [flop_name $flop]
+  if {[string match *meta_q* $name]} {
+    error "scan: synchronizer first stage $name is a scan flop"
+  }
+  if {$flop in $ring_registers && $flop ni $core_registers} {
+    lappend ring_flops $flop
+  } elseif {$flop in $core_registers && $flop ni $ring_registers} {
+    lappend core_flops [list [[$flop getBBox] xMin] [llength $core_flops] $flop]
+  } else {
+    error "scan: $name is clocked by neither clk nor cfg_clk alone"
+  }
+}
+
+# The tiles' chains are joined in series in the RTL, so the top stitches only its own strip ahead of tile 0.
+set handle [open $build_dir/scan_chains.csv w]
+puts $handle "chain,position,element"
+set core_flops [lsort -integer -index 0 $core_flops]
+set first_tile [tile_instance 0]
+set last_tile [tile_instance [expr {2 * $tile_rows - 1}]]
+set core_chains [expr {$scan_chains - 1}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * [llength $core_flops] / $core_chains}]
+  set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
+  set strip [lmap item [lsort -integer -index 1 [lrange $core_flops $first $last]] { lindex $item 2 }]
+  set head [$first_tile findITerm "scan_in\[$chain\]"]
+  set tail [stitch_chain $strip [$head getNet]]
+  $head disconnect
+  $head connect $tail
+  connect_output_port "scan_out\[$chain\]" [tile_net $last_tile "scan_out\[$chain\]"]
+
+  set position -1
+  puts $handle "$chain,[incr position],scan_in\[$chain\]"
+  foreach flop $strip {
+    puts $handle "$chain,[incr position],[flop_name $flop]"
+  }
+  for {set index 0} {$index < 2 * $tile_rows} {incr index} {
+    set tile [flop_name [tile_instance $index]]
+    puts $handle "$chain,[incr position],$tile/scan_in\[$chain\]"
+    puts $handle "$chain,[incr position],$tile/scan_out\[$chain\]"
+  }
+  puts $handle "$chain,[incr position],scan_out\[$chain\]"
+}
+connect_output_port "scan_out\[$core_chains\]" [stitch_chain $ring_flops [port_net "scan_in\[$core_chains\]"]]
+set position -1
+puts $handle "$core_chains,[incr position],scan_in\[$core_chains\]"
+foreach flop $ring_flops {
+  puts $handle "$core_chains,[incr position],[flop_name $flop]"
+}
+puts $handle "$core_chains,[incr position],scan_out\[$core_chains\]"
+close $handle
+utl::info FLW 20 "scan: [llength $core_flops] clk flops in $core_chains chains ahead of the tiles, [llength $ring_flops] cfg_clk flops in one"
+
+# Net that a net reaches through the repeaters that placement put on it.
+proc through_repeaters {net} {
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+# The tiles' own chain links must still run from tile k to tile k + 1 on every chain.
+for {set index 0} {$index < 2 * $tile_rows - 1} {incr index} {
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set out_net [[[tile_instance $index] findITerm "scan_out\[$chain\]"] getNet]
+    set in_net [[[tile_instance [expr {$index + 1}]] findITerm "scan_in\[$chain\]"] getNet]
+    if {$out_net eq "NULL" || [through_repeaters $out_net] ne $in_net} {
+      error "scan: chain $chain does not run from tile $index to tile [expr {$index + 1}]"
+    }
+  }
+}
