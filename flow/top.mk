@@ -5,30 +5,41 @@ TOP_SDC := constraints/c3d_top_func.sdc constraints/c3d_top_shift.sdc constraint
 TOP_FLOW := flow/c3d_top/setup.tcl $(wildcard flow/lib/*.tcl)
 
 # tile views
-# Written from the tile's placed database, one corner a session, from its SDC without the driving cells, which the
-# timing model would count into every arc. TILE_VIEW_STAGE=2_floorplan takes the tile's floorplan instead.
+# Written from the tile's placed database with a clock tree of its own, one corner a session, from its SDC without
+# the driving cells, which the timing model would count into every arc.
+# The tile's final views, written behind its clock tree and routing, take over from these once they exist.
 TILE_VIEW_STAGE ?= 3_place
-TOP_VIEWS := $(TOP_DIR)/tile
+PLACED_VIEWS := $(TOP_DIR)/tile
+FINAL_VIEWS := $(TILE_DIR)/views
+TOP_VIEWS := $(if $(wildcard $(FINAL_VIEWS)/c3d_tile.lef),$(FINAL_VIEWS),$(PLACED_VIEWS))
 TOP_TILE_LEF := $(TOP_VIEWS)/c3d_tile.lef
 TOP_TILE_LIBS := $(TOP_VIEWS)/c3d_tile_ss.lib $(TOP_VIEWS)/c3d_tile_tt.lib $(TOP_VIEWS)/c3d_tile_ff.lib
 
-$(TOP_VIEWS)/c3d_tile.sdc: $(TILE_SDC)
-	mkdir -p $(TOP_VIEWS)
+$(PLACED_VIEWS)/c3d_tile.sdc: $(TILE_SDC)
+	mkdir -p $(PLACED_VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TOP_VIEWS)/c3d_tile_%.lib: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(TOP_VIEWS)/c3d_tile.sdc flow/c3d_top/abstract.tcl
-	BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(TOP_VIEWS) TILE_DB=$< TILE_SDC=$(TOP_VIEWS)/c3d_tile.sdc CORNER_TAG=$* \
-	  CORNER=$(if $(filter ss,$*),slow,$(if $(filter tt,$*),typical,fast)) \
-	  $(call layout,flow/c3d_top/abstract.tcl,$(TOP_VIEWS)/$*.log)
-	$(call check_unmatched,$(TOP_VIEWS)/$*.log)
+$(PLACED_VIEWS)/c3d_tile_clock.odb: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(PLACED_VIEWS)/c3d_tile.sdc flow/c3d_top/tile_clock.tcl
+	VIEWS_DIR=$(PLACED_VIEWS) TILE_DB=$< TILE_SDC=$(PLACED_VIEWS)/c3d_tile.sdc \
+	  $(call layout,flow/c3d_top/tile_clock.tcl,$(PLACED_VIEWS)/clock.log)
 
-$(TOP_TILE_LEF): $(TOP_VIEWS)/c3d_tile_ss.lib
+$(PLACED_VIEWS)/c3d_tile_%.lib: $(PLACED_VIEWS)/c3d_tile_clock.odb $(PLACED_VIEWS)/c3d_tile.sdc flow/c3d_top/abstract.tcl
+	BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(PLACED_VIEWS) TILE_DB=$< TILE_SDC=$(PLACED_VIEWS)/c3d_tile.sdc CORNER_TAG=$* \
+	  CORNER=$(if $(filter ss,$*),slow,$(if $(filter tt,$*),typical,fast)) \
+	  $(call layout,flow/c3d_top/abstract.tcl,$(PLACED_VIEWS)/$*.log)
+	$(call check_unmatched,$(PLACED_VIEWS)/$*.log)
+
+$(PLACED_VIEWS)/c3d_tile.lef: $(PLACED_VIEWS)/c3d_tile_ss.lib
 
 # The top's steps see the tile as a macro, by its LEF and its slow view. Their prerequisites keep the kit's lists.
 TOP_STEPS := $(TOP_DIR)/1_synth/synth.v $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_1_global.odb $(TOP_DIR)/3_place.odb \
   $(TOP_DIR)/3_place.png
-$(TOP_STEPS): private CELL_LEFS += $(TOP_TILE_LEF)
-$(TOP_STEPS): private SLOW_LIBS += $(TOP_VIEWS)/c3d_tile_ss.lib
+TOP_LATE_STEPS := $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_route.odb $(TOP_DIR)/final.odb \
+  $(TOP_DIR)/final.gds doc/images/c3d_top_routed.png flat-timing flat-timing-selftest
+$(TOP_STEPS) $(TOP_LATE_STEPS): private CELL_LEFS += $(TOP_TILE_LEF)
+$(TOP_STEPS) $(TOP_LATE_STEPS): private SLOW_LIBS += $(TOP_VIEWS)/c3d_tile_ss.lib
+$(TOP_LATE_STEPS): private TYPICAL_LIBS += $(TOP_VIEWS)/c3d_tile_tt.lib
+$(TOP_LATE_STEPS): private FAST_LIBS += $(TOP_VIEWS)/c3d_tile_ff.lib
 
 # synthesis, with the tile as a black box: its view takes the place of its RTL
 $(TOP_DIR)/1_synth/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl designs/$(TOP).json $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
@@ -42,7 +53,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth/synth.v flow/c3d_top/floorplan.tc
 	$(call check_unmatched,$(TOP_DIR)/2_floorplan.log)
 
 # exchange fences, global placement and scan chains
-$(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/2_floorplan.odb flow/c3d_top/global_place.tcl $(TOP_FLOW)
+$(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/2_floorplan.odb flow/c3d_top/global_place.tcl flow/c3d_top/scan.tcl $(TOP_FLOW)
 	BUILD_DIR=$(TOP_DIR) $(call layout,flow/c3d_top/global_place.tcl,$(TOP_DIR)/3_1_global.log)
 	$(call check_unmatched,$(TOP_DIR)/3_1_global.log)
 
@@ -74,13 +85,60 @@ check-floorplan-selftest: $(TOP_DIR)/3_place.odb $(TILE_DIR)/3_place.odb
 	  < tests/cases/floorplan_bad/expected.txt
 	cat $(TOP_DIR)/floorplan_bad.log
 
-.PHONY: top-views top-synth top-floorplan top-global top-place top-picture ci-top early-top check-floorplan check-floorplan-selftest
+# clock trees, setup and hold repair at every corner, detailed placement
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/c3d_top/clock.tcl $(TOP_FLOW) $(TOP_TILE_LIBS)
+	BUILD_DIR=$(TOP_DIR) $(call layout,flow/c3d_top/clock.tcl,$(TOP_DIR)/4_cts.log)
+	$(call check_unmatched,$(TOP_DIR)/4_cts.log)
+	cat $(TOP_DIR)/4_cts.clock.rpt
+
+# global route and repair on its wires; it fails on overflow, or where setup is far from met
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/c3d_top/global_route.tcl $(TOP_FLOW)
+	BUILD_DIR=$(TOP_DIR) $(call layout,flow/c3d_top/global_route.tcl,$(TOP_DIR)/5_1_grt.log)
+	$(call check_unmatched,$(TOP_DIR)/5_1_grt.log)
+
+# detailed route
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb flow/c3d_top/route.tcl $(TOP_FLOW)
+	BUILD_DIR=$(TOP_DIR) $(call layout,flow/c3d_top/route.tcl,$(TOP_DIR)/5_route.log)
+	$(call check_unmatched,$(TOP_DIR)/5_route.log)
+
+# fill, the final database, DEF, netlist and extracted timing
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb flow/c3d_top/finish.tcl $(TOP_FLOW)
+	BUILD_DIR=$(TOP_DIR) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules $(call layout,flow/c3d_top/finish.tcl,$(TOP_DIR)/final.log)
+	$(call check_unmatched,$(TOP_DIR)/final.log)
+	python3 scripts/vt_share.py $(TOP_DIR)/final.v | tee $(TOP_DIR)/final.vt.txt
+
+# GDS of the top with the cells' and the tile's layouts merged in. KLayout reads the LEF files that its
+# technology file names, counted from the DEF's folder, so a run-time copy names them by full path.
+TILE_GDS := $(TILE_DIR)/final.gds
+KLAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(TOP_DIR)/klayout.lyt: $(KLAYOUT_TECH) $(TOP_TILE_LEF)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(abspath $(TOP_TILE_LEF)),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_DIR)/klayout.lyt $(wildcard $(TILE_GDS))
+	GDS_ALLOW_EMPTY='$(if $(wildcard $(TILE_GDS)),fakeram.*|fakeregfile.*,c3d_tile|fakeram.*|fakeregfile.*)' $(PINNED) \
+	  klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_DIR)/final.def \
+	  -rd in_files="$(KIT_GDS) $(wildcard $(TILE_GDS))" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1 \
+	  || (tail -20 $(TOP_DIR)/gds.log; rm -f $@; exit 1)
+	grep -E 'ERROR|WARNING' $(TOP_DIR)/gds.log || true
+
+# picture of the routed top
+doc/images/c3d_top_routed.png: $(TOP_DIR)/final.odb flow/lib/picture.tcl
+	DEF=$(TOP_DIR)/final.def PICTURE=$(TOP_DIR)/final.png $(call picture,flow/lib/picture.tcl,$(TOP_DIR)/picture.log)
+	cp $(TOP_DIR)/final.png $@
+
+.PHONY: top-views top-synth top-floorplan top-global top-place top-picture top-cts top-grt top-route top-gds ci-top early-top check-floorplan check-floorplan-selftest
 top-views: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 top-synth: $(TOP_DIR)/1_synth/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-global: $(TOP_DIR)/3_1_global.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-picture: $(TOP_DIR)/3_place.png
+top-cts: $(TOP_DIR)/4_cts.odb
+top-grt: $(TOP_DIR)/5_1_grt.odb
+top-route: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds doc/images/c3d_top_routed.png
 
 # CI: the top through global placement with its checks, and the floorplan targets of both placed levels
 ci-top: $(TOP_DIR)/3_1_global.odb

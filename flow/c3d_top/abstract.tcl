@@ -4,6 +4,8 @@ source flow/lib/stage.tcl
 read_views $corner
 read_db $::env(TILE_DB)
 read_constraints $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # timing view of this corner alone

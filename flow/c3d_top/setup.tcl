@@ -38,3 +38,84 @@ set gather_depth 10.0
 set center_size 20.0
 set fence_margin 3.0
 set scan_chains 5
+
+# clock tree and routing
+set corners {slow typical fast}
+set clock_sink_slew 60
+set clock_skew 30
+set hold_margin 5
+
+# The steps behind the clock tree read every corner, the tile's views included, so that setup and hold are
+# repaired at SS and FF together.
+proc load_corners {stage sdc} {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+  }
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::build_dir/$stage.odb
+  read_constraints $sdc
+}
+
+# The SDC is read again behind the tree, so that the port budgets count from the registers' mean clock arrival.
+proc read_built_constraints {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# arrival of the rising clock edge at a pin, midway between early and late, at one corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Insertion delay of the top's own clk registers and of each tile's clock pin, at every corner. The tile pins
+# are to lead the registers by the tile's own insertion delay.
+proc report_clock_arrivals {handle} {
+  set registers [lmap pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} continue
+    set pin
+  }]
+  foreach corner $::corners {
+    set times [lmap pin $registers { clock_arrival $pin $corner }]
+    set times [lsearch -all -inline -not $times ""]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $handle [format "%-8s clk registers %5d  mean %6.1f  min %6.1f  max %6.1f ps" $corner [llength $times] \
+      $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    set tile_clocks {}
+    foreach cell [get_cells -filter "ref_name == $::tile_master" *] {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin name] eq "clk"} {
+          lappend tile_clocks $pin
+        }
+      }
+    }
+    foreach pin $tile_clocks {
+      set arrival [clock_arrival $pin $corner]
+      puts $handle [format "%-8s %-22s %6.1f ps, %6.1f ps ahead of the registers" $corner [get_full_name $pin] \
+        $arrival [expr {$mean - $arrival}]]
+    }
+  }
+}
+set route_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+  DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set routing_slack_floor -20.0
+
+# Repairs setup at every corner, then hold with the test controls free, so that the shift paths through the
+# chains get their hold cells too; the controls are held at their functional values again after.
+proc repair_both {} {
+  repair_timing -setup -skip_pin_swap
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin $::hold_margin
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}

@@ -1,0 +1,29 @@
+source flow/c3d_top/setup.tcl
+load_corners 5_route $sdc_file
+read_built_constraints $sdc_file
+set_dont_use $layout_dont_use
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_macros
+check_supplies $supply_nets
+
+# The kit gives M8 and M9 no resistance, which the grid analysis needs; these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build_dir/final.spef
+report_stage final
+set handle [open $build_dir/final.clock.rpt w]
+report_clock_arrivals $handle
+close $handle
+report_clock_skew >> $build_dir/final.clock.rpt
