@@ -23,3 +23,6 @@ check_unmatched = ! grep -E '$(UNMATCHED_CONSTRAINTS)' $(1)
 equivalence = EQUIV_FILES="$(5)" EQUIV_DEFINES="$(6)" EQUIV_SCAN_OUTPUTS="$(7)" EQUIV_CONSTANTS="$(8)" \
   SLOW_LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) CPUS=$(CPUS) tools/equiv.sh $(1) $(2) $(3) $(4) > $(2).log 2>&1 \
   || (tail -20 $(2).log; exit 1)
+
+# four-state simulation from X of a file list, cells untimed: $(simulate) TOP FILE_LIST [+PLUSARG ...]
+simulate = THREADS=$(THREADS) CPUS=$(CPUS) tools/simulate.sh
