@@ -33,4 +33,38 @@ scan-shift-selftest: $(TILE_DIR)/$(SCAN_STAGE).odb
 	$(call expect,tests/cases/scan_bad/expected.txt,$(CHECKS_DIR)/scan_bad.log)
 	cat $(CHECKS_DIR)/scan_bad.log
 
-.PHONY: scan-shift-tile scan-shift-top scan-shift-selftest
+# no unknown control output after both resets, in four states from X: the RTL, and the synthesized top with the
+# synthesized tile
+XCHECK_BENCH := tb/c3d_xcheck_tb.sv
+xcheck_run = { $(simulate) c3d_xcheck_tb $(1)/files.f > $(1).log 2>&1; status=$$?; tail -n 12 $(1).log; \
+  [ $$status -eq 0 ] && grep -qx 'XCHECK PASS' $(1).log; }
+
+xcheck: $(TOP_RTL) $(SIM_MODELS) $(XCHECK_BENCH)
+	mkdir -p $(CHECKS_DIR)/xcheck_rtl
+	printf '%s\n' $(TOP_RTL) $(SIM_MODELS) $(XCHECK_BENCH) > $(CHECKS_DIR)/xcheck_rtl/files.f
+	$(call xcheck_run,$(CHECKS_DIR)/xcheck_rtl)
+
+# The kit has models of the regular threshold cells alone, and the other cells share their function.
+kit_flavours = sed -E -e '1i `timescale 1ns/1ps' -e 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(1) > $(2)
+
+xcheck-netlist: $(TOP_DIR)/1_synth/synth.v $(TILE_DIR)/1_synth/synth.v $(SIM_MODELS) $(XCHECK_BENCH)
+	mkdir -p $(CHECKS_DIR)/xcheck_netlist
+	$(call kit_flavours,$(TOP_DIR)/1_synth/synth.v,$(CHECKS_DIR)/xcheck_netlist/top.v)
+	$(call kit_flavours,$(TILE_DIR)/1_synth/synth.v,$(CHECKS_DIR)/xcheck_netlist/tile.v)
+	printf '%s\n' rtl/c3d_pkg.sv $(CHECKS_DIR)/xcheck_netlist/top.v $(CHECKS_DIR)/xcheck_netlist/tile.v $(SIM_MODELS) \
+	  $(addprefix -v ,$(KIT_CELL_MODELS)) $(XCHECK_BENCH) > $(CHECKS_DIR)/xcheck_netlist/files.f
+	$(call xcheck_run,$(CHECKS_DIR)/xcheck_netlist)
+
+# The check must fail on a copy of the RTL in which tests/cases/xcheck_bad/no_reset.patch takes the reset from the
+# output FIFO's count and from the ring shift register, and name both outputs.
+xcheck-selftest: $(TOP_RTL) $(SIM_MODELS) $(XCHECK_BENCH)
+	rm -rf $(CHECKS_DIR)/xcheck_bad
+	mkdir -p $(CHECKS_DIR)/xcheck_bad
+	cp -r rtl $(CHECKS_DIR)/xcheck_bad/
+	patch -s -p1 -d $(CHECKS_DIR)/xcheck_bad < tests/cases/xcheck_bad/no_reset.patch
+	printf '%s\n' $(addprefix $(CHECKS_DIR)/xcheck_bad/,$(TOP_RTL)) $(SIM_MODELS) $(XCHECK_BENCH) \
+	  > $(CHECKS_DIR)/xcheck_bad/files.f
+	! $(call xcheck_run,$(CHECKS_DIR)/xcheck_bad)
+	$(call expect,tests/cases/xcheck_bad/expected.txt,$(CHECKS_DIR)/xcheck_bad.log)
+
+.PHONY: scan-shift-tile scan-shift-top scan-shift-selftest xcheck xcheck-netlist xcheck-selftest
