@@ -396,6 +396,11 @@ transfer from the register ring has landed in the core, at most 300 ``clk`` cycl
 100 MHz and ``cfg_rst_n`` high. The first input beat after that is examined as a header, and the first frame processed
 has no history.
 
+The core takes control transfers only after ``cfg_rst_n`` has been high for 64 ``clk`` cycles, and the ring node
+takes status transfers only while ``rst_n`` is high, each seen through a synchronizer of its own. A domain that has
+not yet left reset therefore cannot start a transfer with values from before its reset, so both resets may be
+asserted and released together at power-up in any order.
+
 The ring node leaves reset at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, when its synchronizer
 has let go. Strobes before that edge are ignored, and the first access may start at it. Until the first status
 transfer after a ring reset has landed in the ring, at most two round trips later, bits 2 to 31 read 0. After a core
