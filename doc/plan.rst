@@ -107,12 +107,10 @@ first frame's figure.
 Choice of LANES
 ~~~~~~~~~~~~~~~
 
-``LANES`` is planned at 16. It is set from the cell count of the tile's first synthesis at ``LANES`` = 16, which is
-compared with the 26,000 cells per tile on which the tile outline is based (see Floorplan). At or below 26,000 cells
-``LANES`` stays at 16. Above it ``LANES`` becomes 8, which halves the multipliers (2 x ``LANES`` = 32 to 16) and the
-adder trees and keeps the frame within its limit as shown above. The count of that first synthesis is recorded in the
-records of the runs. The RTL takes ``LANES`` from the define ``C3D_LANES``, and the ``LANES`` = 8 build is simulated
-whatever the choice.
+``LANES`` is set to the value whose tile comes nearest the 26,000 cells on which the tile outline is based (see
+Floorplan). The first synthesis at the slow corner gave 16,746 cells at ``LANES`` = 16 and 12,196 at ``LANES`` = 8
+(runs record "c3d_tile, first placement"), so ``LANES`` is 16. The RTL takes ``LANES`` from the define ``C3D_LANES``,
+and the ``LANES`` = 8 build is still simulated in CI.
 
 Memory maps
 -----------
