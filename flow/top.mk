@@ -23,6 +23,8 @@ $(PLACED_VIEWS)/c3d_tile_clock.odb: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(PLACED_
 	VIEWS_DIR=$(PLACED_VIEWS) TILE_DB=$< TILE_SDC=$(PLACED_VIEWS)/c3d_tile.sdc \
 	  $(call layout,flow/c3d_top/tile_clock.tcl,$(PLACED_VIEWS)/clock.log)
 
+$(PLACED_VIEWS)/c3d_tile_clock.v: $(PLACED_VIEWS)/c3d_tile_clock.odb
+
 $(PLACED_VIEWS)/c3d_tile_%.lib: $(PLACED_VIEWS)/c3d_tile_clock.odb $(PLACED_VIEWS)/c3d_tile.sdc flow/c3d_top/abstract.tcl
 	BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(PLACED_VIEWS) TILE_DB=$< TILE_SDC=$(PLACED_VIEWS)/c3d_tile.sdc CORNER_TAG=$* \
 	  CORNER=$(if $(filter ss,$*),slow,$(if $(filter tt,$*),typical,fast)) \
@@ -35,7 +37,7 @@ $(PLACED_VIEWS)/c3d_tile.lef: $(PLACED_VIEWS)/c3d_tile_ss.lib
 TOP_STEPS := $(TOP_DIR)/1_synth/synth.v $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_1_global.odb $(TOP_DIR)/3_place.odb \
   $(TOP_DIR)/3_place.png
 TOP_LATE_STEPS := $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_route.odb $(TOP_DIR)/final.odb \
-  $(TOP_DIR)/final.gds doc/images/c3d_top_routed.png flat-timing flat-timing-selftest
+  $(TOP_DIR)/final.gds doc/images/c3d_top_routed.png
 $(TOP_STEPS) $(TOP_LATE_STEPS): private CELL_LEFS += $(TOP_TILE_LEF)
 $(TOP_STEPS) $(TOP_LATE_STEPS): private SLOW_LIBS += $(TOP_VIEWS)/c3d_tile_ss.lib
 $(TOP_LATE_STEPS): private TYPICAL_LIBS += $(TOP_VIEWS)/c3d_tile_tt.lib
@@ -124,11 +126,49 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_DIR)/klayout.lyt $(wildcard $(T
 	grep -E 'ERROR|WARNING' $(TOP_DIR)/gds.log || true
 
 # picture of the routed top
-doc/images/c3d_top_routed.png: $(TOP_DIR)/final.odb flow/lib/picture.tcl
+doc/images/c3d_top_routed.png: $(TOP_DIR)/final.odb flow/lib/picture.tcl flow/c3d_top/palette.py
 	DEF=$(TOP_DIR)/final.def PICTURE=$(TOP_DIR)/final.png $(call picture,flow/lib/picture.tcl,$(TOP_DIR)/picture.log)
-	cp $(TOP_DIR)/final.png $@
+	klayout -zz -rd source=$(TOP_DIR)/final.png -rd target=$@ -r flow/c3d_top/palette.py
 
-.PHONY: top-views top-synth top-floorplan top-global top-place top-picture top-cts top-grt top-route top-gds ci-top early-top check-floorplan check-floorplan-selftest
+# Flat timing of both levels: the sign-off's final netlists and parasitics where its runs have written them, else
+# the layout's own, and without the tile's parasitics the report says that it is no sign-off timing.
+FLAT_DIR := build/flat_timing
+TOP_SIGNOFF_OUT ?= build/signoff/c3d_top.full
+TILE_SIGNOFF_OUT ?= build/signoff/c3d_tile
+FLAT_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_SIGNOFF_OUT)/layout/final.v) $(TOP_DIR)/final.v)
+FLAT_TILE_NETLIST ?= $(firstword $(wildcard $(TILE_SIGNOFF_OUT)/layout/final.v $(TILE_DIR)/final.v) \
+  $(PLACED_VIEWS)/c3d_tile_clock.v)
+flat_spef = $(firstword $(wildcard $(1)/parasitics/$(2).spef) $(3))
+FLAT_CHECKS := func_slow func_fast shift_slow shift_fast
+
+$(FLAT_DIR)/%.pass: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(TOP_SDC)
+	mkdir -p $(FLAT_DIR)
+	rm -f $@
+	$(eval mode := $(word 1,$(subst _, ,$*)))
+	$(eval corner := $(word 2,$(subst _, ,$*)))
+	$(eval corner_tag := $(if $(filter slow,$(corner)),SS,FF))
+	FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_SETUP=$(if $(filter slow,$(corner)),1,0) \
+	  FLAT_SDC=$(or $(FLAT_SDC),constraints/c3d_top_$(mode).sdc) FLAT_REPORT=$(FLAT_DIR)/$*.rpt \
+	  FLAT_LIBS="$(if $(filter slow,$(corner)),$(SLOW_LIBS),$(FAST_LIBS))" \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	  FLAT_TOP_SPEF=$(call flat_spef,$(TOP_SIGNOFF_OUT),$(corner_tag),$(TOP_DIR)/final.spef) \
+	  FLAT_TILE_SPEF=$(call flat_spef,$(TILE_SIGNOFF_OUT),$(corner_tag),$(wildcard $(TILE_DIR)/final.spef)) \
+	  $(PINNED) sta -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
+	  || (tail -5 $(FLAT_DIR)/$*.log; exit 1)
+	touch $@
+
+flat-timing: $(foreach check,$(FLAT_CHECKS),$(FLAT_DIR)/$(check).pass)
+	grep -h -E "^flat timing|FLAT TIMING|worst setup" $(FLAT_DIR)/*.rpt
+
+# The flat timing must fail on the functional constraints with the clock tightened to 700 ps.
+flat-timing-selftest: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST)
+	mkdir -p $(FLAT_DIR)/tight
+	sed 's/-period 1000 /-period 700 /' constraints/c3d_top_func.sdc > $(FLAT_DIR)/tight/c3d_top_func.sdc
+	cp constraints/c3d_top.sdc $(FLAT_DIR)/tight/
+	! $(MAKE) --no-print-directory $(FLAT_DIR)/tight_slow.pass FLAT_SDC=$(FLAT_DIR)/tight/c3d_top_func.sdc
+	grep -F "FLAT TIMING FAIL (tight, slow)" $(FLAT_DIR)/tight_slow.rpt
+
+.PHONY: top-views top-synth top-floorplan top-global top-place top-picture top-cts top-grt top-route top-gds flat-timing flat-timing-selftest ci-top early-top check-floorplan check-floorplan-selftest
 top-views: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 top-synth: $(TOP_DIR)/1_synth/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb

@@ -3,6 +3,16 @@ load_corners 3_place $sdc_file
 set_routing_layers -signal M2-$top_signal_layer -clock M4-$top_signal_layer
 set_dont_use $layout_dont_use
 
+# The exchange fences have served placement. They are dropped, so that tree and hold cells may stand beside the
+# registers that they serve, and no later legalization has to keep to them.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Clock wires are estimated on M5, which carries the trunks, rather than by the kit's default of 51 ohm/um.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

@@ -20,8 +20,11 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # timing on extracted wires
+# The extraction is read back from its SPEF, since the timer is left without it otherwise.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+report_parasitic_annotation
 report_stage final
 set handle [open $build_dir/final.clock.rpt w]
 report_clock_arrivals $handle

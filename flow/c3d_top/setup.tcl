@@ -107,15 +107,27 @@ proc report_clock_arrivals {handle} {
   }
 }
 set route_adjustment 0.25
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-  DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Each threshold voltage has its own implant, so every flavor brings its own fill.
+set fill_cells [concat {*}[lmap flavor {L R SL} {
+  list FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor DECAPx1_ASAP7_75t_$flavor DECAPx2_ASAP7_75t_$flavor \
+    DECAPx4_ASAP7_75t_$flavor DECAPx6_ASAP7_75t_$flavor DECAPx10_ASAP7_75t_$flavor
+}]]
 set routing_slack_floor -20.0
 
 # Repairs setup at every corner, then hold with the test controls free, so that the shift paths through the
-# chains get their hold cells too; the controls are held at their functional values again after.
+# chains get their hold cells too. In shift mode the reset synchronizers are bypassed and each reset is timed
+# against its clock, so the functional mode's hold exceptions on the resets are lifted for the repair as well.
+# The controls and exceptions are restored after.
 proc repair_both {} {
   repair_timing -setup -skip_pin_swap
+  set resets {rst_n *u_core_reset_sync*meta_q* cfg_rst_n *u_cfg_reset_sync*meta_q*}
+  foreach {port stage} $resets {
+    unset_path_exceptions -hold -from [get_ports $port] -to [get_cells -hierarchical $stage]
+  }
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $::hold_margin
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  foreach {port stage} $resets {
+    set_false_path -hold -from [get_ports $port] -to [get_cells -hierarchical $stage]
+  }
 }

@@ -10,3 +10,4 @@ estimate_parasitics -placement
 # tile's insertion delay, until the tile's own routed views replace it.
 clock_tree_synthesis -max_sink_slew 60
 write_db $::env(VIEWS_DIR)/c3d_tile_clock.odb
+write_verilog $::env(VIEWS_DIR)/c3d_tile_clock.v
