@@ -94,11 +94,13 @@ Checks
      - once a reset has acted, ``in_ready``, ``out_valid`` and ``out_last`` are never unknown outside reset, and beats
        are compared with case inequality
    * - ``in_ready`` after reset
-     - ``in_ready`` rises within 300 ``clk`` cycles once both resets are high
+     - ``in_ready`` rises within 300 ``clk`` cycles once both resets are high, and never while the register ring is
+       still in reset, since no control transfer can land then
    * - ring reset
      - ``cfg_ring_out`` is 0 at the end of a 4-cycle ring reset. The first access, captured at the third rising
        ``cfg_clk`` edge after ``cfg_rst_n`` rises, reads control 00 and the identification 32'hC3D0_0100, and bits 2 to
-       31 read either 0 or the core's status.
+       31 read either 0 or the core's status. Captures at the first two edges are ignored, so that 64 shifts from the
+       fourth edge read 0.
    * - weight ordering
      - no weight payload beat is accepted before every frame accepted ahead of the weight header has sent its output
        header
@@ -150,11 +152,11 @@ Runs
        rises. Weights are reloaded and the next frames are checked.
    * - ``+test=cfg_reset``
      - A 4-cycle ring reset in a frame payload and in a ring access, the first access that the ring node takes after
-       it, a status read two round trips later, the frame in flight completed, the next frame dropped, and processing
-       restored by writing the enable.
+       it, a status read two round trips later, the frame in flight completed, the next frame dropped, a second ring
+       reset with captures before the node leaves reset, and processing restored by writing the enable.
    * - ``+test=both_resets``
      - With ``+verilator+rand+reset+2``, both resets together from the random start with the first ring access
-       after them, four staggered pairs, and a
+       after them, four staggered pairs, a core reset inside a ring reset of 30 cycles, and a
        16-cycle core reset started 0 to 99 ``clk`` cycles after a ring update that changes the enable, which covers
        every cycle of a control round trip. Then both resets once with ``test_mode`` raised inside them, and once
        with it lowered again. Each is followed by a status check, and the run ends with weights and a frame.
