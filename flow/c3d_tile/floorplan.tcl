@@ -48,6 +48,36 @@ set partial_sum_y [expr {$ram_height + $halo}]
 place_memory [lindex $partial_sums 0] $partial_sum_x $partial_sum_y MY
 place_memory [lindex $partial_sums 1] [expr {$partial_sum_x + $file_width + $channel}] $partial_sum_y R0
 
+# memory pins on tracks
+# The macro grid counts from the core's corner, which lies 12 nm off the M4 tracks, so every memory pin would sit
+# between two tracks and the router could not reach it. Each memory moves up and right, by less than a track, until
+# its M4 pins are centred on the M4 tracks and an M3 track crosses each pin 6 nm from its west side. With the M3
+# track elsewhere, the router ended the wires into the pins of some memories inside the memory, too near its supply
+# bars 24 nm behind the pins, and left hundreds of spacing violations there.
+proc memory_pins_on_tracks {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set cross_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M3]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      break
+    }
+  }
+  set box [$iterm getBBox]
+  lassign [$cross_tracks getGridPatternX 0] origin_x count step_x
+  lassign [$tracks getGridPatternY 0] origin_y count step_y
+  set shift_x [expr {($origin_x - [$box xMin] - 6) % $step_x}]
+  set shift_y [expr {($origin_y - ([$box yMin] + [$box yMax]) / 2) % $step_y}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+  $inst setPlacementStatus FIRM
+}
+foreach memory [concat $ring $weights $partial_sums] {
+  memory_pins_on_tracks $memory
+}
+
 # taps
 # Rows are cut at a halo around each memory. Taps stand 50 um apart in each row, and at both ends of every row
 # piece, so that no cell lies more than 25 um from one. Pieces under 8 um, in the corners between the weight and
