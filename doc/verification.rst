@@ -178,7 +178,7 @@ for the simulator named in ``tools/README.rst``.
 Results
 -------
 
-Measured at commit ``50dfef1`` with ``tb/run_bench.sh``, Verilator 5.046 on one thread, ``clk`` at 1.0 ns. The
+Measured at commit ``fb68f6e`` with ``tb/run_bench.sh``, Verilator 5.046 on one thread, ``clk`` at 1.0 ns. The
 seconds are wall time of each run on a shared machine.
 
 .. list-table::
@@ -191,68 +191,75 @@ seconds are wall time of each run on a shared machine.
      - seconds
    * - ``workload``
      - pass, ``frame_cycles`` 16,074
-     - 1.30
+     - 1.48
      - pass, ``frame_cycles`` 31,751
-     - 2.60
+     - 2.76
    * - ``stalls +seed=1``
      - pass
-     - 1.16
+     - 0.95
      - pass
-     - 2.42
+     - 1.52
    * - ``reload``
      - pass
-     - 1.83
+     - 1.84
      - pass
-     - 4.17
+     - 2.97
    * - ``fullrate``
      - pass
-     - 1.32
+     - 1.33
      - pass
-     - 2.96
+     - 2.18
    * - ``packets``
      - pass
-     - 1.42
+     - 1.11
      - pass
-     - 2.51
+     - 1.76
    * - ``first_frame``, random start seed 7
      - pass
-     - 0.63
+     - 0.70
      - pass
-     - 1.69
+     - 1.07
    * - ``core_reset``
      - pass
-     - 1.61
+     - 1.79
      - pass
-     - 3.32
+     - 3.12
    * - ``cfg_reset``
      - pass
-     - 1.06
+     - 1.08
      - pass
-     - 2.03
+     - 1.66
    * - ``both_resets``, random start seed 11
      - pass
-     - 1.59
+     - 1.49
      - pass
-     - 2.47
+     - 2.27
    * - ``vectors`` on ``basic``
      - pass
-     - 1.05
+     - 1.00
      - pass
-     - 2.55
+     - 1.84
    * - ``vectors`` on ``bad_packets``
      - pass
-     - 1.40
+     - 1.35
      - pass
-     - 3.09
+     - 2.20
    * - all runs together
      - 11 of 11 pass
-     - 14.41
+     - 14.17
      - 11 of 11 pass
-     - 29.85
+     - 23.38
 
 ``frame_cycles`` is within the budget of 17,500 cycles at 16 lanes and 35,000 at 8. At 16 lanes the ``vectors`` runs
-on the ``reload`` and ``extremes`` cases also pass (2.35 s and 2.95 s), as do ``first_frame`` and ``both_resets``
+on the ``reload`` and ``extremes`` cases also pass (2.05 s and 2.02 s), as do ``first_frame`` and ``both_resets``
 from random start seeds 1 to 5, and the same eleven runs in the simulator named in ``tools/README.rst``, without a
 random start there. The checks were seen to fail on bad input: a case file with one output byte changed fails the
 ``vectors`` run at that pixel, a model without the rounding term fails ``workload`` at its first output beat, and a
 first ring access started one edge early reads 0 and fails ``cfg_reset``.
+
+The sign-off mutant check on the bench of commit ``1c60761`` caught 26 of 30 mutants over all modules and 16 of 20 in
+control logic. Two of the survivors, the core taking its first control transfer as landed at once and the ring reset
+bypassing its synchronizer, are caught since by the checks of ``in_ready`` during a ring reset and of the captures
+before the ring node leaves reset. The others change the ring write queues' entries under a fill that the runs do
+not reach at 16 lanes, the overflow bit that never sets, the status receiver's capture condition, and one tile's reset
+register, whose state every run overwrites before it is read.
