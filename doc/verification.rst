@@ -260,6 +260,6 @@ first ring access started one edge early reads 0 and fails ``cfg_reset``.
 The sign-off mutant check on the bench of commit ``1c60761`` caught 26 of 30 mutants over all modules and 16 of 20 in
 control logic. Two of the survivors, the core taking its first control transfer as landed at once and the ring reset
 bypassing its synchronizer, are caught since by the checks of ``in_ready`` during a ring reset and of the captures
-before the ring node leaves reset. The others change the ring write queues' entries under a fill that the runs do
-not reach at 16 lanes, the overflow bit that never sets, the status receiver's capture condition, and one tile's reset
-register, whose state every run overwrites before it is read.
+before the ring node leaves reset. The others, which no run catches, change the entry selection of the ring write
+queues (three mutants), the clearing of the overflow bit, the status receiver's capture condition and one tile's reset
+register.
