@@ -7,13 +7,15 @@ simulator=verilator
 only=""
 jobs=8
 period_ns=1.0
+build=1
 while [ $# -gt 0 ]; do
   case "$1" in
     --lanes) lanes=$2; shift 2 ;;
     --simulator) simulator=$2; shift 2 ;;
     --only) only=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
-    *) echo "usage: tb/run_bench.sh [--lanes 16|8] [--simulator verilator|other] [--only TEST] [--jobs N]" >&2
+    --no-build) build=0; shift ;;
+    *) echo "usage: tb/run_bench.sh [--lanes 16|8] [--simulator verilator|other] [--only TEST] [--jobs N] [--no-build]" >&2
        exit 2 ;;
   esac
 done
@@ -29,14 +31,14 @@ for entry in json.load(open("designs/c3d_top.json"))["bench"]["plusargs"]:
 ')
 
 # build once
-if [ "$simulator" = verilator ]; then
+if [ "$simulator" = verilator ] && [ "$build" -eq 1 ]; then
   start=$(date +%s)
   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps +define+C3D_LANES="$lanes" \
     -f tb/c3d_tb.f --top-module c3d_tb -Mdir "$folder/obj" -o c3d_tb -j "$jobs" \
     > "$folder/build.log" 2>&1 || { tail -20 "$folder/build.log"; exit 1; }
   echo "built in $(( $(date +%s) - start )) s"
 # any other simulator comes as a command prefix that takes Verilator's source options
-elif [ -z "${SIMULATOR:-}" ]; then
+elif [ "$simulator" != verilator ] && [ -z "${SIMULATOR:-}" ]; then
   echo "SIMULATOR is not set" >&2
   exit 2
 fi
@@ -53,7 +55,6 @@ for plusargs in "${runs[@]}"; do
   name=$(sed 's/^+//; s/ +/,/g' <<< "$plusargs")
   log="$folder/logs/$(tr '/=,' '___' <<< "$name").log"
   seed=$(sed -n 's/.*+seed=\([0-9]*\).*/\1/p' <<< "$plusargs")
-  # shellcheck disable=SC2086
   set -- $plusargs +period_ns=$period_ns
   start=$(date +%s%N)
   if [ "$simulator" = verilator ]; then
@@ -75,8 +76,8 @@ for plusargs in "${runs[@]}"; do
     failed=$(( failed + 1 ))
   fi
   figures=$(grep '^FIGURE ' "$log" | sed 's/^FIGURE //' | tr '\n' ' ' || true)
-  printf '%-55s %-6s %8.2f  %s\n' "$name" "$result" "$(bc <<< "scale=2; $ms / 1000")" "$figures"
+  printf '%-55s %-6s %8s  %s\n' "$name" "$result" "$(awk -v ms="$ms" 'BEGIN { printf "%.2f", ms / 1000 }')" "$figures"
 done
-printf 'all runs together: %.2f s\n' "$(bc <<< "scale=2; $total_ms / 1000")"
+echo "all runs together: $(awk -v ms="$total_ms" 'BEGIN { printf "%.2f", ms / 1000 }') s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
