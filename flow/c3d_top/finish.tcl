@@ -30,3 +30,6 @@ set handle [open $build_dir/final.clock.rpt w]
 report_clock_arrivals $handle
 close $handle
 report_clock_skew >> $build_dir/final.clock.rpt
+
+# exchange hops
+report_exchange $build_dir/final.exchange.rpt

@@ -13,6 +13,7 @@ report_stage 5_1_grt_before_repair
 
 # repair on the global routes
 global_route -start_incremental
+repair_design
 repair_both
 detailed_placement
 global_route -end_incremental

@@ -131,3 +131,50 @@ proc repair_both {} {
     set_false_path -hold -from [get_ports $port] -to [get_cells -hierarchical $stage]
   }
 }
+
+# Exchange hops R1 to R5, each as the straight distance from its launch pin to its capture pin. The longest hop
+# and the worst slack of each are reported.
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc report_hop {handle name args} {
+  set longest {0 0 ""}
+  set worst {1e9 0 ""}
+  set paths {}
+  foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    if {[string match */SI [get_full_name [get_property $path endpoint]]]} {
+      continue
+    }
+    lappend paths $path
+  }
+  foreach path $paths {
+    set points [get_property $path points]
+    lassign [pin_location [get_property [lindex $points 0] pin]] x0 y0
+    lassign [pin_location [get_property [lindex $points end] pin]] x1 y1
+    set length [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    set slack [get_property $path slack]
+    set label "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+    if {$length > [lindex $longest 1]} {
+      set longest [list $slack $length $label]
+    }
+    if {$slack < [lindex $worst 0]} {
+      set worst [list $slack $length $label]
+    }
+  }
+  puts $handle [format "%-9s %5d paths  longest %6.1f um, slack %6.1f ps: %s" $name [llength $paths] \
+    [lindex $longest 1] [lindex $longest 0] [lindex $longest 2]]
+  puts $handle [format "%-9s %5s        worst   %6.1f um, slack %6.1f ps: %s" "" "" \
+    [lindex $worst 1] [lindex $worst 0] [lindex $worst 2]]
+}
+proc report_exchange {file} {
+  set gather [get_cells -hierarchical *g_gather*slice_q*]
+  set center [get_cells -hierarchical *u_xchg.center_data*]
+  set broadcast [get_cells -hierarchical *g_broadcast*vector_q*]
+  set handle [open $file w]
+  report_hop $handle "R1 -> R2" -through [get_pins -hierarchical *u_tile/xg_data*] -to $gather
+  report_hop $handle "R2 -> R3" -from $gather -to $center
+  report_hop $handle "R3 -> R4" -from $center -to $broadcast
+  report_hop $handle "R4 -> R5" -from $broadcast -to [get_pins -hierarchical *u_tile/xb_data*]
+  close $handle
+}
