@@ -135,7 +135,7 @@ doc/images/c3d_top_routed.png: $(TOP_DIR)/final.odb flow/lib/picture.tcl flow/c3
 # the layout's own, and without the tile's parasitics the report says that it is no sign-off timing.
 FLAT_DIR := build/flat_timing
 TOP_SIGNOFF_OUT ?= build/signoff/c3d_top.full
-TILE_SIGNOFF_OUT ?= build/signoff/c3d_tile
+TILE_SIGNOFF_OUT ?= build/signoff/c3d_tile.full
 FLAT_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_SIGNOFF_OUT)/layout/final.v) $(TOP_DIR)/final.v)
 FLAT_TILE_NETLIST ?= $(firstword $(wildcard $(TILE_SIGNOFF_OUT)/layout/final.v $(TILE_DIR)/final.v) \
   $(PLACED_VIEWS)/c3d_tile_clock.v)

@@ -24,9 +24,9 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "c3d_tile"
-lef = "build/c3d_top/tile/c3d_tile.lef"
+lef = "build/c3d_tile/views/c3d_tile.lef"
 gds = "build/c3d_tile/final.gds"
-lib = { slow = "build/c3d_top/tile/c3d_tile_ss.lib", typical = "build/c3d_top/tile/c3d_tile_tt.lib", fast = "build/c3d_top/tile/c3d_tile_ff.lib" }
+lib = { slow = "build/c3d_tile/views/c3d_tile_ss.lib", typical = "build/c3d_tile/views/c3d_tile_tt.lib", fast = "build/c3d_tile/views/c3d_tile_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
