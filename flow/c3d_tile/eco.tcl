@@ -11,10 +11,12 @@ set hold_slack [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 utl::info FLW 30 "eco: setup [format %.1f $setup_slack] ps, hold [format %.1f $hold_slack] ps, $electrical electrical violations"
 
-# A clean tile passes unchanged, since a database saved after extraction would lose the router's patches.
+# A clean tile passes unchanged, since a database saved after extraction would lose the router's patches. The
+# copies take the time of the copy, or make would find the stage older than its input.
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   foreach kind {odb def v} {
     file copy -force $build_dir/5_2_route.$kind $build_dir/5_3_eco.$kind
+    file mtime $build_dir/5_3_eco.$kind [clock seconds]
   }
   report_stage 5_3_eco
   exit

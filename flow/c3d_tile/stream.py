@@ -48,5 +48,8 @@ for cell in result.each_cell():
 if faults:
     sys.exit(1)
 
-result.write(os.environ["GDS"])
+# without time stamps, so that the same DEF always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(os.environ["GDS"], save_options)
 print(f"stream: {os.environ['GDS']} with {result.cells()} cells")
