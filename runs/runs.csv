@@ -8,3 +8,10 @@ c3d_tile_1_global,c3d_tile,global placement,-0.5,-0.5,-6.4,,,6449,17613,c3d_tile
 c3d_tile_1_place,c3d_tile,detailed placement,28.8,0.0,8.4,,,6479,17961,c3d_tile_first_placement.rst
 c3d_tile_2_global,c3d_tile,global placement,-74.1,-165.9,-6.3,,,6441,17592,c3d_tile_first_placement.rst
 c3d_tile_2_place,c3d_tile,detailed placement,11.5,0.0,18.6,,,6469,17941,c3d_tile_first_placement.rst
+c3d_tile_3_place,c3d_tile,detailed placement,0.4,0.0,8.2,,,6459,17864,c3d_tile_first_route.rst
+c3d_tile_3_route_off_track,c3d_tile,detailed route (stopped: memory pins off the tracks),,,,0,,,,c3d_tile_first_route.rst
+c3d_tile_3_route_m4_tracks,c3d_tile,detailed route,,,,0,425,,,c3d_tile_first_route.rst
+c3d_tile_3_cts,c3d_tile,clock tree,24.1,0.0,7.5,,,6605,19084,c3d_tile_first_route.rst
+c3d_tile_3_grt,c3d_tile,global route,24.5,0.0,9.7,0,,6642,19564,c3d_tile_first_route.rst
+c3d_tile_3_route,c3d_tile,detailed route,29.1,0.0,8.5,0,0,6642,19564,c3d_tile_first_route.rst
+c3d_tile_3_signoff,c3d_tile,sign-off,31.9,0.0,8.2,0,0,6642,19564,c3d_tile_first_route.rst

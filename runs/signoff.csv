@@ -1,0 +1,17 @@
+name,figure,value
+c3d_tile,bench_frame_cycles,16074
+c3d_tile,bench_lanes,16
+c3d_tile,bench_power_from_ns,3370
+c3d_tile,bench_power_to_ns,67049
+c3d_tile,cell_area_um2,3218.3
+c3d_tile,core_area_um2,11869.3
+c3d_tile,die_area_um2,12106.1
+c3d_tile,excepted_endpoints,0
+c3d_tile,exceptions,2
+c3d_tile,hold_slack_ns,0.008225
+c3d_tile,period_ns,1
+c3d_tile,power_mw,45.7833
+c3d_tile,setup_slack_ns,0.03191
+c3d_tile,synth_cells,16746
+c3d_tile,timed_endpoints,17856
+c3d_tile,wire_length_um,115733
