@@ -13,7 +13,10 @@ report_stage 5_1_grt_before_repair
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+# The scan enable tree is held constant in the functional mode, so its slew is repaired with the controls free.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_both
 detailed_placement
 global_route -end_incremental
