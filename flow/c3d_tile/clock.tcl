@@ -105,9 +105,11 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 utl::info FLW 21 "clock: mean insertion delay [format %.1f [mean_clock_arrival clk slow]] ps slow, [format %.1f [mean_clock_arrival clk fast]] ps fast"
 
-# repair
+# repair at both corners
 repair_design
 repair_timing -setup
+# Hold keeps 5 ps in hand, since flat timing across both levels can read hold inside a block a few picoseconds
+# worse than the block alone.
 repair_timing -hold -hold_margin 5
 global_connect
 detailed_placement

@@ -28,7 +28,7 @@ set_wire_rc -clock -layer M5
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 global_connect

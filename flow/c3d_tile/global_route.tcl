@@ -17,6 +17,8 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup
+# Hold keeps 5 ps in hand, since flat timing across both levels can read hold inside a block a few picoseconds
+# worse than the block alone.
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
