@@ -141,8 +141,14 @@ The whole run found one failure, an input that the tile does not read::
           fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
   SIGNOFF FAIL c3d_tile (not signed off): 26 passed; failed: structure; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The tile has no synchronizer, so ``test_mode`` reaches nothing inside it. The configuration now lists the port as
-allowed with that reason, and the next whole run decides. Every layout and timing check passed::
+The tile has no synchronizer, so ``test_mode`` reaches nothing inside it. The configuration then listed the port as
+allowed with that reason, and a second whole run on the same files passed every check::
+
+  PASS  structure    7 of 7 items passed, 29 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS c3d_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The layout and timing checks passed in both runs::
 
   PASS  routing      6 of 6 items passed, 96 s
   PASS  lvs          7 of 7 items passed, 88 s
@@ -174,6 +180,12 @@ allowed with that reason, and the next whole run decides. Every layout and timin
 
 Open
 ----
+
+From a clean checkout on 8 threads, synthesis took 3 s, the floorplan, global placement and equivalence proof 11
+s, detailed placement 3 s, the clock tree 12 s, the global route 5 s, the detailed route 17 s, the repair stage
+2 s, fill and the GDS 9 s and the three views 8 s. A whole sign-off run took 13 minutes on a quiet machine and 20
+beside other runs. The rebuild gave the same DEF at every stage, the same views and, with the stream written
+without time stamps, the same GDS.
 
 The hold slack at FF is 8.2 ps, and flat timing across both levels has been seen to read hold inside a block a few
 picoseconds worse than the block alone, so the top's flat run decides whether it holds. The DRC deck ran on 36 of

@@ -14,4 +14,4 @@ c3d_tile_3_route_m4_tracks,c3d_tile,detailed route,,,,0,425,,,c3d_tile_first_rou
 c3d_tile_3_cts,c3d_tile,clock tree,24.1,0.0,7.5,,,6605,19084,c3d_tile_first_route.rst
 c3d_tile_3_grt,c3d_tile,global route,24.5,0.0,9.7,0,,6642,19564,c3d_tile_first_route.rst
 c3d_tile_3_route,c3d_tile,detailed route,29.1,0.0,8.5,0,0,6642,19564,c3d_tile_first_route.rst
-c3d_tile_3_signoff,c3d_tile,sign-off,31.9,0.0,8.2,0,0,6642,19564,c3d_tile_first_route.rst
+c3d_tile_3_signoff,c3d_tile,sign-off (PASS),31.9,0.0,8.2,0,0,6642,19564,c3d_tile_first_route.rst
