@@ -62,6 +62,10 @@ if {$hold < 0} {
   lappend failures [format "hold slack %.1f ps" $hold]
 }
 
+proc number {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
 # Mean clock arrival at the rising-edge registers inside one tile, the reference of its port budgets. Clock
 # gates and memories are left out, as the tile's own constraints leave them out.
 proc tile_reference {tile} {
@@ -77,7 +81,7 @@ proc tile_reference {tile} {
     }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} {
+    if {![number $early] || ![number $late]} {
       continue
     }
     lappend times [expr {($early + $late) / 2}]
@@ -101,10 +105,6 @@ proc inside_pins {port tile} {
   }
   $pins finish
   return $found
-}
-
-proc number {value} {
-  expr {[string is double -strict $value] && abs($value) < 1e20}
 }
 
 # latest (max) or earliest (min) arrival at a pin over both edges, or "" where none is timed

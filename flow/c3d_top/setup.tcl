@@ -44,6 +44,8 @@ set corners {slow typical fast}
 set clock_sink_slew 60
 set clock_skew 30
 set hold_margin 5
+set hold_uncertainty 8
+set tile_output_reserve 40
 
 # The steps behind the clock tree read every corner, the tile's views included, so that setup and hold are
 # repaired at SS and FF together.
@@ -124,12 +126,45 @@ proc repair_both {} {
   foreach {port stage} $resets {
     unset_path_exceptions -hold -from [get_ports $port] -to [get_cells -hierarchical $stage]
   }
+  set captures [tile_output_captures]
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::tile_output_reserve}] $captures
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $::hold_margin
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+  unset_clock_uncertainty -hold $captures
   foreach {port stage} $resets {
     set_false_path -hold -from [get_ports $port] -to [get_cells -hierarchical $stage]
   }
+}
+
+# Clock pins of the top's registers that capture a tile output. The tile's budgets give each output at least 0 ps
+# outside the tile, counted from the tile's own registers, and these registers are clocked up to about 25 ps after
+# them in flat timing. Their hold repair is therefore asked for a reserve beyond the clock's uncertainty, so
+# that the outside path's own delay covers the difference.
+proc tile_output_captures {} {
+  set outputs {}
+  foreach cell [get_cells -filter "ref_name == $::tile_master" *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs $pin
+      }
+    }
+  }
+  set clock_pins {}
+  set paths [find_timing_paths -through $outputs -path_delay min -group_path_count 100000 -endpoint_path_count 1]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $pin is_port]} {
+      continue
+    }
+    foreach clock_pin [get_pins -of_objects $cell] {
+      if {[get_property $clock_pin is_register_clock]} {
+        lappend clock_pins $clock_pin
+      }
+    }
+  }
+  lsort -unique $clock_pins
 }
 
 # Exchange hops R1 to R5, each as the straight distance from its launch pin to its capture pin. The longest hop
