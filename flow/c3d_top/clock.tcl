@@ -20,7 +20,7 @@ estimate_parasitics -placement
 # clock trees
 # One call builds both trees. The tile views carry their insertion delay as max_clock_tree_path, so the tree
 # reaches each tile's clock pin that much ahead of the top's registers.
-clock_tree_synthesis -max_sink_slew $clock_sink_slew -max_skew $clock_skew
+clock_tree_synthesis
 read_built_constraints $sdc_file
 estimate_parasitics -placement
 set handle [open $build_dir/4_cts.clock.rpt w]

@@ -41,11 +41,10 @@ set scan_chains 5
 
 # clock tree and routing
 set corners {slow typical fast}
-set clock_sink_slew 60
-set clock_skew 30
 set hold_margin 5
 set hold_uncertainty 8
-set tile_output_reserve 40
+set tile_output_reserve 60
+set tile_input_delay 450
 
 # The steps behind the clock tree read every corner, the tile's views included, so that setup and hold are
 # repaired at SS and FF together.
@@ -121,6 +120,7 @@ set routing_slack_floor -20.0
 # against its clock, so the functional mode's hold exceptions on the resets are lifted for the repair as well.
 # The controls and exceptions are restored after.
 proc repair_both {} {
+  set_max_delay $::tile_input_delay -ignore_clock_latency -to [tile_inputs]
   repair_timing -setup -skip_pin_swap
   set resets {rst_n *u_core_reset_sync*meta_q* cfg_rst_n *u_cfg_reset_sync*meta_q*}
   foreach {port stage} $resets {
@@ -135,6 +135,24 @@ proc repair_both {} {
   foreach {port stage} $resets {
     set_false_path -hold -from [get_ports $port] -to [get_cells -hierarchical $stage]
   }
+}
+
+# Tile input pins that the top's registers drive. The tile views time each input against the tile's own first
+# register, which leaves the core reset's long path to the north row well within its slack but past the tile's
+# budget of 550 ps outside, counted from the tile's registers. Repair therefore holds each of these inputs to a
+# bound of its own from its launching clock pin, which leaves room for that register's skew. The scan inputs are
+# driven from the previous tile and keep to their budget by the length of one hop.
+proc tile_inputs {} {
+  set pins {}
+  foreach cell [get_cells -filter "ref_name == $::tile_master" *] {
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] eq "input" && ![string match {clk} [get_property $pin name]] &&
+          ![string match {scan_*} [get_property $pin name]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
 }
 
 # Clock pins of the top's registers that capture a tile output. The tile's budgets give each output at least 0 ps
