@@ -36,7 +36,7 @@ $(PLACED_VIEWS)/c3d_tile.lef: $(PLACED_VIEWS)/c3d_tile_ss.lib
 # The top's steps see the tile as a macro, by its LEF and its slow view. Their prerequisites keep the kit's lists.
 TOP_STEPS := $(TOP_DIR)/1_synth/synth.v $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_1_global.odb $(TOP_DIR)/3_place.odb \
   $(TOP_DIR)/3_place.png
-TOP_LATE_STEPS := $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_route.odb $(TOP_DIR)/final.odb \
+TOP_LATE_STEPS := $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/final.odb \
   $(TOP_DIR)/final.gds doc/images/c3d_top_routed.png
 $(TOP_STEPS) $(TOP_LATE_STEPS): private CELL_LEFS += $(TOP_TILE_LEF)
 $(TOP_STEPS) $(TOP_LATE_STEPS): private SLOW_LIBS += $(TOP_VIEWS)/c3d_tile_ss.lib
@@ -103,8 +103,14 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb flow/c3d_top/route.tcl $(TOP_FLOW
 	BUILD_DIR=$(TOP_DIR) $(call layout,flow/c3d_top/route.tcl,$(TOP_DIR)/5_route.log)
 	$(call check_unmatched,$(TOP_DIR)/5_route.log)
 
+# repair on the extracted wires of the routed top, passed through unchanged where nothing fails
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb flow/c3d_top/eco.tcl $(TOP_FLOW)
+	BUILD_DIR=$(TOP_DIR) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules $(call layout,flow/c3d_top/eco.tcl,$(TOP_DIR)/5_3_eco.log)
+	$(call check_unmatched,$(TOP_DIR)/5_3_eco.log)
+	test ! -s $(TOP_DIR)/5_3_eco.drc.rpt || (grep -c '^violation' $(TOP_DIR)/5_3_eco.drc.rpt; exit 1)
+
 # fill, the final database, DEF, netlist and extracted timing
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb flow/c3d_top/finish.tcl $(TOP_FLOW)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_3_eco.odb flow/c3d_top/finish.tcl $(TOP_FLOW)
 	BUILD_DIR=$(TOP_DIR) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules $(call layout,flow/c3d_top/finish.tcl,$(TOP_DIR)/final.log)
 	$(call check_unmatched,$(TOP_DIR)/final.log)
 	python3 scripts/vt_share.py $(TOP_DIR)/final.v | tee $(TOP_DIR)/final.vt.txt
@@ -169,7 +175,11 @@ flat-timing-selftest: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_TILE_NE
 	! $(MAKE) --no-print-directory $(FLAT_DIR)/tight_slow.pass FLAT_SDC=$(FLAT_DIR)/tight/c3d_top_func.sdc
 	grep -F "FLAT TIMING FAIL (tight, slow)" $(FLAT_DIR)/tight_slow.rpt
 
-.PHONY: top-views top-synth top-floorplan top-global top-place top-picture top-cts top-grt top-route top-gds flat-timing flat-timing-selftest ci-top early-top check-floorplan check-floorplan-selftest
+# The full sign-off of the top, which needs the tile's own full run on the same GDS and RTL.
+signoff-top: $(TOP_DIR)/final.gds
+	$(PINNED) signoff run signoff/$(TOP).toml --out build/signoff/$(TOP).full -j $(THREADS) --record
+
+.PHONY: top-views top-synth top-floorplan top-global top-place top-picture top-cts top-grt top-route top-gds flat-timing flat-timing-selftest signoff-top top-eco ci-top early-top check-floorplan check-floorplan-selftest
 top-views: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 top-synth: $(TOP_DIR)/1_synth/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -178,6 +188,7 @@ top-place: $(TOP_DIR)/3_place.odb
 top-picture: $(TOP_DIR)/3_place.png
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
+top-eco: $(TOP_DIR)/5_3_eco.odb
 top-route: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds doc/images/c3d_top_routed.png
 
