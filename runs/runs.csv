@@ -15,3 +15,7 @@ c3d_tile_3_cts,c3d_tile,clock tree,24.1,0.0,7.5,,,6605,19084,c3d_tile_first_rout
 c3d_tile_3_grt,c3d_tile,global route,24.5,0.0,9.7,0,,6642,19564,c3d_tile_first_route.rst
 c3d_tile_3_route,c3d_tile,detailed route,29.1,0.0,8.5,0,0,6642,19564,c3d_tile_first_route.rst
 c3d_tile_3_signoff,c3d_tile,sign-off (PASS),31.9,0.0,8.2,0,0,6642,19564,c3d_tile_first_route.rst
+c3d_top_2_place,c3d_top,detailed placement,76.1,0.0,17.4,,,1904,9539,c3d_top_routing.rst
+c3d_top_2_cts,c3d_top,clock tree,146.1,0.0,7.2,,,2032,10924,c3d_top_routing.rst
+c3d_top_2_grt,c3d_top,global route,60.8,0.0,11.3,0,,2302,14387,c3d_top_routing.rst
+c3d_top_2_route,c3d_top,detailed route,114.0,0.0,9.0,0,0,2302,14387,c3d_top_routing.rst
