@@ -137,8 +137,11 @@ Runs
      - Weights A, two frames, weights B, a frame, then an extreme weight set and three frames of -128 that reach the
        largest sum of 7,077,888. Each weight packet follows accepted frames at once.
    * - ``+test=fullrate``
-     - A frame from idle, then a second one timed to load during the first frame's last pass of layer 1, and the same
-       again for layer 2, with ``out_ready`` at 1. The status read at the end must show no ring overflow.
+     - A frame from idle, then four frames, each timed to load during the last pass of layer 1 or 2 of the frame
+       before it, with ``out_ready`` at 1. The first two load at one beat per cycle. The last two follow frames that
+       read two frames of history, so that their last pass also reads the ring, and pause one cycle after every eight
+       beats, which steps the load words through every phase of the requantization writes. The status read at the
+       end must show no ring overflow.
    * - ``+test=packets``
      - Stray beats, headers with a bad signature, type, length or ``in_last``, short and long frames, a bad header
        while ``error_clear`` is 1, a weight packet cut at beat 700 after a valid set (the next frame is dropped with
