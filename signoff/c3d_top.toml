@@ -67,3 +67,30 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# register ring handshakes: request, acknowledge and every bit of the held data word pass through c3d_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_ring.u_control_receive.acknowledge", "u_cfg_ring.u_control_send.data", "u_cfg_ring.u_control_send.request", "u_cfg_ring.u_status_receive.acknowledge", "u_cfg_ring.u_status_send.data", "u_cfg_ring.u_status_send.request"]
+reason = "four-phase handshakes between clk and cfg_clk; the data word is held while its request is up, and the receiver takes it one cycle after the synchronized request"
+
+# reset pins, each into its own domain and into the other domain's listen logic
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_ring_sync.meta_q", "u_core_reset_sync.meta_q"]
+modes = ["func"]
+reason = "the asynchronous core reset pin, synchronized into clk for the core and into cfg_clk for the ring's status receiver"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.meta_q", "u_ring_reset_core_sync.meta_q"]
+modes = ["func"]
+reason = "the asynchronous ring reset pin, synchronized into cfg_clk for the ring node and into clk for the core's control receiver"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode bypasses the reset synchronizers, and the tester drives both resets as static inputs"
