@@ -181,7 +181,7 @@ for the simulator named in ``tools/README.rst``.
 Results
 -------
 
-Measured at commit ``fb68f6e`` with ``tb/run_bench.sh``, Verilator 5.046 on one thread, ``clk`` at 1.0 ns. The
+Measured at commit ``67c9781`` with ``tb/run_bench.sh``, Verilator 5.046 on one thread, ``clk`` at 1.0 ns. The
 seconds are wall time of each run on a shared machine.
 
 .. list-table::
@@ -194,75 +194,181 @@ seconds are wall time of each run on a shared machine.
      - seconds
    * - ``workload``
      - pass, ``frame_cycles`` 16,074
-     - 1.48
+     - 1.43
      - pass, ``frame_cycles`` 31,751
-     - 2.76
+     - 1.98
    * - ``stalls +seed=1``
      - pass
-     - 0.95
+     - 1.05
      - pass
-     - 1.52
+     - 1.51
    * - ``reload``
      - pass
-     - 1.84
+     - 2.83
      - pass
-     - 2.97
+     - 2.86
    * - ``fullrate``
      - pass
-     - 1.33
+     - 2.28
      - pass
-     - 2.18
+     - 2.39
    * - ``packets``
      - pass
-     - 1.11
+     - 1.07
      - pass
-     - 1.76
+     - 1.55
    * - ``first_frame``, random start seed 7
      - pass
-     - 0.70
+     - 0.67
      - pass
-     - 1.07
+     - 1.18
    * - ``core_reset``
      - pass
-     - 1.79
+     - 1.56
      - pass
-     - 3.12
+     - 2.45
    * - ``cfg_reset``
      - pass
-     - 1.08
+     - 0.97
      - pass
-     - 1.66
+     - 2.02
    * - ``both_resets``, random start seed 11
      - pass
-     - 1.49
+     - 1.36
      - pass
-     - 2.27
+     - 1.64
    * - ``vectors`` on ``basic``
      - pass
-     - 1.00
+     - 0.93
      - pass
-     - 1.84
+     - 1.43
    * - ``vectors`` on ``bad_packets``
      - pass
-     - 1.35
+     - 1.24
      - pass
-     - 2.20
+     - 1.87
    * - all runs together
      - 11 of 11 pass
-     - 14.17
+     - 15.39
      - 11 of 11 pass
-     - 23.38
+     - 20.89
 
 ``frame_cycles`` is within the budget of 17,500 cycles at 16 lanes and 35,000 at 8. At 16 lanes the ``vectors`` runs
-on the ``reload`` and ``extremes`` cases also pass (2.05 s and 2.02 s), as do ``first_frame`` and ``both_resets``
-from random start seeds 1 to 5, and the same eleven runs in the simulator named in ``tools/README.rst``, without a
-random start there. The checks were seen to fail on bad input: a case file with one output byte changed fails the
-``vectors`` run at that pixel, a model without the rounding term fails ``workload`` at its first output beat, and a
-first ring access started one edge early reads 0 and fails ``cfg_reset``.
+on the ``reload`` and ``extremes`` cases also pass (1.35 s and 1.50 s), as do ``first_frame`` and ``both_resets``
+from random start seeds 1 to 5, and the same eleven runs in the simulator named in ``tools/README.rst`` (17.14 s
+together), without a random start there. The checks were seen to fail on bad input: a case file with one output byte
+changed fails the ``vectors`` run at that pixel, a model without the rounding term fails ``workload`` at its first
+output beat, a first ring access started one edge early reads 0 and fails ``cfg_reset``, and a ring write queue that
+writes a requantization word over a load word fails ``fullrate`` at output frame 4.
 
-The sign-off mutant check on the bench of commit ``1c60761`` caught 26 of 30 mutants over all modules and 16 of 20 in
-control logic. Two of the survivors, the core taking its first control transfer as landed at once and the ring reset
-bypassing its synchronizer, are caught since by the checks of ``in_ready`` during a ring reset and of the captures
-before the ring node leaves reset. The others, which no run catches, change the entry selection of the ring write
-queues (three mutants), the clearing of the overflow bit, the status receiver's capture condition and one tile's reset
-register.
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs
+every bench entry against each. The tile's mutants are run through this bench, with the tile inside the top. Both
+levels were checked at 16 lanes with ``signoff run ... --only mutants,coverage`` before and after the ``fullrate`` run
+gained its loads with gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - commit ``bda293b``
+     - commit ``67c9781``
+   * - ``c3d_top``
+     - all modules
+     - 29 of 30
+     - 29 of 30
+   * - ``c3d_top``
+     - control logic
+     - 16 of 20
+     - 17 of 20
+   * - ``c3d_tile``
+     - all modules
+     - 28 of 30
+     - 28 of 30
+   * - ``c3d_tile``
+     - control logic
+     - 17 of 20
+     - 17 of 20
+
+The same runs cover all 637 lines and 242 of the 244 branches of the top. The two branches missed are the hold arm of
+the ring's shift register and the second cycle of a pixel at 8 lanes. In the tile they cover all 262 lines and all 80
+branches. The check took 8 minutes for the top and 4 for the tile.
+
+Several survivors change the ring write queues only when a queue is deeper than the schedule lets it become. At 16
+lanes a read holds a ring memory for at most four consecutive cycles. Load words of a frame alternate between the two
+memories, so each memory receives one at most every eight cycles, or seven when a packet cut short by ``in_last``
+is followed at once by the next. Requantization sends each memory one word every eight cycles in a last pass, always
+in a cycle in which that memory is not read. A load word therefore waits at most four cycles, and no queue holds
+more than two words. A build with a monitor on the queues, kept outside the bench, saw at most two words, no word
+added to a queue while another waited, and no requantization word arriving during a read, in every run and in
+variants of ``fullrate`` with the loads started at each of 18 consecutive cycles.
+
+.. list-table:: Survivors
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - verdict
+   * - top
+     - ``c3d_ring.sv:182``, ``tail == 2'(entry)`` stuck at 1 in ``result_here`` of entry 2 of queue 1 in tile 6
+     - Caught by ``fullrate``. A requantization word and a load word that reach one queue in the same cycle go to
+       adjacent entries, and the mutant writes the requantization word over the load word, which is lost. In the
+       full-rate loads the two met only with the requantization word in entry 0. The run now makes them meet at
+       every entry of both queues, and the lost word changes output frame 4. The same mutant at each of the eight
+       entries, applied by hand, fails ``fullrate`` as well.
+   * - top, tile
+     - ``c3d_xchg.sv:98``, ``error_clear`` inverted in the clear of ``overflow_error``, and ``c3d_ring.sv:161``,
+       ``space == 3'd0`` stuck at 0 in ``result_drop``
+     - Not reachable. Both change only what happens when requantization finds its queue full, which needs four words
+       in a queue.
+   * - top
+     - ``c3d_ring.sv:160``, ``result_accept`` inverted in ``load_accept`` of queue 0 in tile 4
+     - Not reachable. It changes only whether a load word is taken by a queue that holds three words.
+   * - top
+     - ``c3d_ring.sv:183``, ``load_slot == 2'(entry)`` stuck at 1 in ``load_here`` of entry 1 of queue 0 in tile 1
+     - Not reachable. It overwrites entry 1 when a load word is taken while entry 1 holds a word that is not written
+       to the memory in that cycle. That needs a load word to arrive while another word waits, which the bound above
+       excludes.
+   * - top
+     - ``c3d_tile.sv:43``, the reset register of tile 3 stuck at 1
+     - Not reachable. Tile 3 then finishes the commands it holds when the core reset arrives. Its reads end before
+       the 16-cycle reset does, so the top's gather registers, which load through the reset, end on 0 as in the
+       design. Its late ring and partial-sum writes land in regions that the next frames write before they read
+       them, since a core reset empties the history. Its ``ld_ready``, which is not cleared, is hidden because
+       ``in_ready`` waits for the first control transfer, which the core takes no earlier than 64 cycles after its
+       reset ends.
+   * - top (earlier draw)
+     - ``c3d_handshake_receive.sv:33``, ``acknowledge`` stuck at 0 in the status receiver's capture condition
+     - Not reachable. The receiver then captures in every cycle in which it sees the request, not only the first.
+       The sender changes its data only when it starts a transfer, after it has seen the acknowledge fall, or in a
+       core reset. The receiver lowers the acknowledge only after it has seen the request low or in its own reset,
+       so it sees every new request with the new data settled, and in a core reset it stops listening before the
+       cleared data can be captured. Every capture therefore takes the same word. The mutant is not in the current
+       draw.
+   * - tile
+     - ``c3d_clock_gate.sv:8``, test enable stuck at 1 on the gate of the requantization parameters
+     - Not reachable. The parameter registers then load the weight memory's output in every cycle. That output
+       holds the parameter word from its fetch at the start of a layer's last pass until the next fetch, which comes
+       after the layer's last requantization, so the registers hold the same values whenever they are used.
+   * - tile
+     - ``c3d_ring.sv:252``, ``ready_q`` stuck at 1
+     - Not reachable at the top's ports. ``ld_ready`` then stays 1. In and shortly after a core reset the ingress
+       holds ``in_ready`` at 0 regardless. Outside reset a queue reaches at most two words, where the design lowers
+       ``ld_ready`` for a cycle and the mutant does not. The queue can still take two words then, so no word is
+       lost, and only the cycles in which ``in_ready`` is 1 differ, which the specification leaves free.
+   * - tile
+     - ``c3d_wbuf.sv:165``, ``!rst_n`` stuck at 0 in the enable of the parameters' gate
+     - Not reachable. The parameter registers have no reset, and every layer fetches its parameters before its first
+       requantization, so what they load in reset is never used.
+   * - tile
+     - ``c3d_mac_array.sv:88``, ``!rst_n`` inverted in the enable of the operand gate
+     - Not reachable at 16 lanes. The operand register then loads the exchange input register in every cycle outside
+       reset. That register changes only in a capture cycle, and the operand register follows it in the next cycle in
+       the design as well, so both hold the same value in every cycle whose product is used.
+
+Two mutants that survived an earlier draw, the core taking its first control transfer as landed at once and the ring
+reset bypassing its synchronizer, are caught since by the checks of ``in_ready`` during a ring reset and of the
+captures before the ring node leaves reset.
