@@ -22,3 +22,13 @@ ci-lanes8:
 	tb/run_bench.sh --lanes 8 --jobs 8
 ci: ci-model ci-signoff-tile ci-signoff-top $(CI_TARGETS) ci-lanes8
 	@echo "ci: every step passed"
+
+# Every level from a clean checkout to GDS, the sign-off of each level (the tile first, since the top's levels
+# check needs the tile's pass), and the project's own checks on the final layouts. Run it as make -k signoff so
+# that every failure is seen.
+.PHONY: signoff
+signoff: signoff-tile signoff-top flat-timing scan-shift-final xcheck xcheck-netlist check-floorplan
+.PHONY: scan-shift-final
+scan-shift-final:
+	$(MAKE) scan-shift-tile SCAN_STAGE=final
+	$(MAKE) scan-shift-top SCAN_TOP_STAGE=final SCAN_TILE_STAGE=final
