@@ -102,6 +102,7 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/c3d_top/global_route.tcl $(TOP
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb flow/c3d_top/route.tcl $(TOP_FLOW)
 	BUILD_DIR=$(TOP_DIR) $(call layout,flow/c3d_top/route.tcl,$(TOP_DIR)/5_route.log)
 	$(call check_unmatched,$(TOP_DIR)/5_route.log)
+	test ! -s $(TOP_DIR)/5_route.drc.rpt || (grep -c '^violation' $(TOP_DIR)/5_route.drc.rpt; exit 1)
 
 # repair on the extracted wires of the routed top, passed through unchanged where nothing fails
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb flow/c3d_top/eco.tcl $(TOP_FLOW)
