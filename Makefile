@@ -7,9 +7,9 @@ include flow/tile.mk
 -include flow/top.mk
 -include flow/checks.mk
 
-# CI: model tests, the sign-off's quick groups with mutants on both levels, each level's flow through global
+# CI: model tests, the sign-off's quick groups with mutants and coverage on both levels, each level's flow through global
 # placement with its checks, the early sign-off of both levels, and the bench at 8 lanes
-CI_SIGNOFF ?= lock,design,bench,mutants
+CI_SIGNOFF ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_CORES ?= 6
 .PHONY: ci ci-model ci-signoff-tile ci-signoff-top ci-lanes8
 ci-model:

@@ -678,5 +678,7 @@ parasitics across both levels.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. The freeze will be declared with a commit. From that commit on, ``LANES`` and the tile
-outline are fixed, the outline joins the sign-off limits of both levels, and coverage runs on every landing.
+The RTL is frozen at commit 9ee0e5f, the last commit that changed ``rtl/``. The tile passed a full sign-off run on
+that RTL, and the top was routed from it. ``LANES`` is 16, and the tile outline is fixed at 115.560 x 104.760 um (die)
+with a core of 114.480 x 103.680 um, as the tile's floorplan script derives it. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, and coverage runs in CI with the other function checks.
