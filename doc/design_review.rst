@@ -105,6 +105,16 @@ throughput or a floorplan or test margin. Every fix is in the specification.
      - Both come from registers cleared by the registered synchronized reset. They fall within four ``clk`` cycles of
        ``rst_n`` and only at ``clk`` edges, and their paths are timed against the port budgets.
      - ``+test=core_reset`` (protocol assertions), timing of the stream ports
+   * - 14
+     - Both resets released together at power-up. The core leaves reset two cycles after ``rst_n``, while the ring
+       node's reset reaches its handshake sender only up to three ``cfg_clk`` cycles after ``cfg_rst_n``. In between
+       the core takes a control transfer of power-up values, so ``in_ready`` can rise with a random enable. The
+       four-state simulation of the synthesized netlist showed ``in_ready`` unknown for 53 cycles.
+     - serious
+     - The core takes control transfers only after ``cfg_rst_n`` has been high for 64 ``clk`` cycles, and the ring
+       takes status transfers only while ``rst_n`` is high, each seen through its own synchronizer.
+     - ``make xcheck-netlist``, ``+test=both_resets``
 
-The bench runs named in the last column are written at this point. The results of every run named here are recorded
-in the records of the runs, and this table claims none of them.
+Row 14 was found after the plan was fixed, by the four-state simulation of the synthesized top, and the fix
+changed the register ring node. The results of the runs named here are recorded in ``doc/verification.rst`` and in
+the records of the runs, and this table claims none of them.
