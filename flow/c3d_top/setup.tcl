@@ -28,7 +28,7 @@ set top_signal_layer M7
 set supply_nets {VDD VSS}
 set rail_width 0.018
 set spine_straps {M5 {0.12 0.072 5.4 0.3} M6 {0.288 0.096 5.4 0.513}}
-set tile_straps {M7 {0.864 0.256 10.8 2.0}}
+set tile_straps {M7 {0.544 0.256 10.8 2.0}}
 set upper_straps {M8 {1.6 1.0 5.4 4.0} M9 {1.6 1.0 5.4 4.0}}
 
 # placement
