@@ -34,12 +34,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
-# reset pins in functional operation: asynchronous, bounded only by their maximum delay into the synchronizers
-[[timing.port]]
-name = ["rst_n", "cfg_rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.0]
-
 # scan and test ports, and the stream and ring ports in shift mode
 [[timing.port]]
 name = ["scan_in[4]", "scan_out[4]"]

@@ -53,8 +53,9 @@ and drop, which count 2.5 mW per SRAM macro.
 ### Open
 
 - The four top sign-off items in `signoff/pending`: tile 0's scan inputs are driven by the top's scan strip instead
-  of the scan ports as in the RTL (equiv and rtl), 55 M7 width markers from the widened top straps (drc), and the
-  input delay on the reset pins (sdc).
+  of the scan ports as in the RTL (equiv and rtl), 55 M7 width markers from the widened top straps (drc, whose fix
+  in commit 2a15669 has not been through a full sign-off run yet), and the input delay on the reset pins (sdc, also
+  listed for the early run).
 - The mutant survivors that no input at the ports can reach, listed with their reasons in `doc/verification.rst`.
 - The bench's random-start runs use the simulator's random initialization only in Verilator.
 
