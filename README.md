@@ -20,11 +20,11 @@ figures. Flat timing across both levels meets every target. The RTL is frozen at
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | tile sign-off | SIGNOFF PASS | PASS, 28 checks | `runs/c3d_tile_first_route.rst`, second sign-off run, commit a43dd70 |
-| top sign-off | SIGNOFF PASS | FAIL: equiv and rtl (tile 0's scan inputs), drc (55 M7 width markers), sdc (reset pins) | full top sign-off run on commit f21dab1 |
+| top sign-off | SIGNOFF PASS | FAIL: equiv and rtl (tile 0's scan inputs), drc (55 M7 width markers), sdc (reset pins) | `runs/c3d_top_signoff.rst`, commit f21dab1 |
 | frame time at 16 lanes | at most 17,500 cycles | 16,074 cycles | testbench `+test=workload` in both sign-off runs |
 | lanes per tile | 8 to 16 | 16 (16,746 cells against 12,196 at 8, nearest 26,000) | `runs/c3d_tile_first_placement.rst` |
 | tile setup and hold, routed, SS and FF, both modes | no negative slack | +31.9 ps setup, +8.2 ps hold | tile sign-off run |
-| top setup and hold, routed, SS and FF, both modes | no negative slack | +101.0 ps setup, +9.0 ps hold | top sign-off run |
+| top setup and hold, routed, SS and FF, both modes | no negative slack | +101.0 ps setup, +9.0 ps hold | `runs/c3d_top_signoff.rst` |
 | flat timing across both levels, and every tile port budget | met | func setup +31.9 ps at SS, hold +8.2 ps at FF, all 1,664 tile port budgets held | `runs/c3d_top_routing.rst`, `make flat-timing` |
 | static IR drop | 1.0% tile, 2.0% top | 0.39% tile, 1.95% top (estimates, 2.5 mW per SRAM) | both sign-off runs |
 | clock-pin slew at TT | at most 60 ps | 33.4 ps tile, 31.7 ps top | both sign-off runs |
