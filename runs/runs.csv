@@ -17,5 +17,6 @@ c3d_tile_3_route,c3d_tile,detailed route,29.1,0.0,8.5,0,0,6642,19564,c3d_tile_fi
 c3d_tile_3_signoff,c3d_tile,sign-off (PASS),31.9,0.0,8.2,0,0,6642,19564,c3d_tile_first_route.rst
 c3d_top_2_place,c3d_top,detailed placement,76.1,0.0,17.4,,,1904,9539,c3d_top_routing.rst
 c3d_top_2_cts,c3d_top,clock tree,146.1,0.0,7.2,,,2032,10924,c3d_top_routing.rst
-c3d_top_2_grt,c3d_top,global route,60.8,0.0,11.3,0,,2302,14387,c3d_top_routing.rst
-c3d_top_2_route,c3d_top,detailed route,114.0,0.0,9.0,0,0,2302,14387,c3d_top_routing.rst
+c3d_top_2_grt,c3d_top,global route,45.4,0.0,10.0,0,,2277,14063,c3d_top_routing.rst
+c3d_top_2_route,c3d_top,detailed route,103.7,0.0,8.1,0,0,2277,14063,c3d_top_routing.rst
+c3d_top_2_signoff,c3d_top,sign-off (FAIL: drc pending row; equiv rtl sdc open),101.1,0.0,6.8,0,0,2131,14063,c3d_top_routing.rst
