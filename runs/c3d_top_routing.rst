@@ -94,8 +94,8 @@ extracted top:
      - 105
 
 The north row's tiles lead least, so their registers switch up to 20 ps after the top's. The ``cfg_clk`` tree is
-separate and short (175 ps at SS). The sign-off run on this layout read a skew of 22.1 ps at the top's registers,
-10.3 ps at the port registers and 31.4 ps of clock-pin slew at TT, against 60 ps.
+separate and short (175 ps at SS). The sign-off run on this layout read a skew of 22.0 ps at the top's registers,
+9.2 ps at the port registers and 32.0 ps of clock-pin slew at TT, against 60 ps.
 
 Exchange hops
 -------------
