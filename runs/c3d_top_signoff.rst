@@ -38,3 +38,11 @@ had nothing to judge. The failing lines of the report:
 The sdc line above was read with a zero input budget for the reset pins in the configuration, since taken back. The
 equiv and rtl items come from the scan stitching, which puts the top's own strip ahead of tile 0. Commit 2a15669
 replaced the widened M7 straps by a second set of narrow ones after this run, which no full run has judged yet.
+
+Second run
+----------
+
+The layout of commit 2a15669, with a second set of narrow M7 straps in place of the widened ones, was signed off
+again. The M7 width markers are gone (0 DRC markers outside the stock classes), the static drop is 1.68%, setup
+slack +101.1 ps and hold slack +6.8 ps. equiv, rtl and sdc fail as before and are open on the pending list. drc
+failed only because the pending row for M7.W.2 no longer matched anything, and that row has been removed.

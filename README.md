@@ -14,22 +14,22 @@ review is `doc/design_review.rst`, and the testbench is described in `doc/verifi
 ## Status
 
 The design is not signed off. The tile passes a full sign-off run (SIGNOFF PASS). The top is routed with the tile
-merged into its GDS, and its full sign-off run fails four items, which stand in `signoff/pending` with their
-figures. Flat timing across both levels meets every target. The RTL is frozen at commit 9ee0e5f.
+merged into its GDS, and its last full sign-off run leaves three items open (equiv, rtl and sdc), which stand in
+`signoff/pending` with their figures. Flat timing across both levels meets every target. The RTL is frozen at commit 9ee0e5f.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | tile sign-off | SIGNOFF PASS | PASS, 28 checks | `runs/c3d_tile_first_route.rst`, second sign-off run, commit a43dd70 |
-| top sign-off | SIGNOFF PASS | FAIL: equiv and rtl (tile 0's scan inputs), drc (55 M7 width markers), sdc (reset pins) | `runs/c3d_top_signoff.rst`, commit f21dab1 |
+| top sign-off | SIGNOFF PASS | open: equiv and rtl (tile 0's scan inputs), sdc (reset pins); drc clean | `runs/c3d_top_signoff.rst`, layout of commit 2a15669 |
 | frame time at 16 lanes | at most 17,500 cycles | 16,074 cycles | testbench `+test=workload` in both sign-off runs |
 | lanes per tile | 8 to 16 | 16 (16,746 cells against 12,196 at 8, nearest 26,000) | `runs/c3d_tile_first_placement.rst` |
 | tile setup and hold, routed, SS and FF, both modes | no negative slack | +31.9 ps setup, +8.2 ps hold | tile sign-off run |
-| top setup and hold, routed, SS and FF, both modes | no negative slack | +101.0 ps setup, +9.0 ps hold | `runs/c3d_top_signoff.rst` |
-| flat timing across both levels, and every tile port budget | met | func setup +31.9 ps at SS, hold +8.2 ps at FF, all 1,664 tile port budgets held | `runs/c3d_top_routing.rst`, `make flat-timing` |
-| static IR drop | 1.0% tile, 2.0% top | 0.39% tile, 1.95% top (estimates, 2.5 mW per SRAM) | both sign-off runs |
-| clock-pin slew at TT | at most 60 ps | 33.4 ps tile, 31.7 ps top | both sign-off runs |
+| top setup and hold, routed, SS and FF, both modes | no negative slack | +101.1 ps setup, +6.8 ps hold | `runs/c3d_top_signoff.rst` |
+| flat timing across both levels, and every tile port budget | met | func setup +31.9 ps at SS, hold +6.8 ps at FF, all 1,664 tile port budgets held | `runs/c3d_top_routing.rst`, `make flat-timing` |
+| static IR drop | 1.0% tile, 2.0% top | 0.39% tile, 1.68% top (estimates, 2.5 mW per SRAM) | both sign-off runs |
+| clock-pin slew at TT | at most 60 ps | 33.4 ps tile, 32.0 ps top | both sign-off runs |
 | tile cells | about 26,000 planned, 52,000 limit | 16,746 synthesized, 19,564 routed | tile sign-off run |
-| top cells of its own | about 12,000 planned, 24,000 limit | 6,801 synthesized, 14,068 routed | top sign-off run |
+| top cells of its own | about 12,000 planned, 24,000 limit | 6,801 synthesized, 14,063 routed | top sign-off run |
 | SLVT cells | at most 35% per level | tile 5.9%, top 2.7%, routed | `scripts/vt_share.py` on the final netlists |
 | tile starting utilization | 54% | 53.3% at the floorplan, 56.0% routed | `runs/c3d_tile_first_placement.rst`, tile sign-off run |
 | die aspect, channels | about 1.6:1, at most 12 um | 287.2 x 459.5 um (1.600:1), channels 11.976 um | `make check-floorplan` |
@@ -52,10 +52,10 @@ and drop, which count 2.5 mW per SRAM macro.
 
 ### Open
 
-- The four top sign-off items in `signoff/pending`: tile 0's scan inputs are driven by the top's scan strip instead
-  of the scan ports as in the RTL (equiv and rtl), 55 M7 width markers from the widened top straps (drc, whose fix
-  in commit 2a15669 has not been through a full sign-off run yet), and the input delay on the reset pins (sdc, also
-  listed for the early run).
+- The three top sign-off items in `signoff/pending`: tile 0's scan inputs are driven by the top's scan strip instead
+  of the scan ports as in the RTL (equiv and rtl), and the input delay on the reset pins (sdc, also listed for the
+  early run).
+- Thin hold margins: +8.2 ps inside the tile and +6.8 ps at the top's FF corner.
 - The mutant survivors that no input at the ports can reach, listed with their reasons in `doc/verification.rst`.
 - The bench's random-start runs use the simulator's random initialization only in Verilator.
 
