@@ -23,11 +23,16 @@ ci-lanes8:
 ci: ci-model ci-signoff-tile ci-signoff-top $(CI_TARGETS) ci-lanes8
 	@echo "ci: every step passed"
 
-# Every level from a clean checkout to GDS, the sign-off of each level (the tile first, since the top's levels
-# check needs the tile's pass), and the project's own checks on the final layouts. Run it as make -k signoff so
-# that every failure is seen.
-.PHONY: signoff
-signoff: signoff-tile signoff-top flat-timing scan-shift-final xcheck xcheck-netlist check-floorplan
+# Every level from a clean checkout to GDS, the sign-off of each level with its figures recorded (the tile first,
+# since the top's levels check needs the tile's pass), and the project's own checks on the final layouts. Each step
+# runs in a make of its own, after the one before, even where that failed, so that every failure is seen and the
+# flat timing finds the parasitics that both sign-off runs extracted.
+SIGNOFF_STEPS := signoff-tile signoff-top signoff-checks
+.PHONY: signoff signoff-checks
+signoff:
+	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record || status=1; done; \
+	  exit $$status
+signoff-checks: flat-timing scan-shift-final xcheck xcheck-netlist check-floorplan
 .PHONY: scan-shift-final
 scan-shift-final:
 	$(MAKE) scan-shift-tile SCAN_STAGE=final

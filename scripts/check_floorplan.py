@@ -4,6 +4,8 @@ import re
 import sys
 
 TILE_UTILIZATION = 0.54
+TILE_CORE = (114.480, 103.680)
+TILE_DIE = (115.560, 104.760)
 UTILIZATION_SPREAD = 0.05
 DIE_ASPECT = 1.6
 ASPECT_SPREAD = 0.05
@@ -136,8 +138,9 @@ def check(args):
     tile_settings = read_settings(args.tile_settings)
 
     # settings
-    if float(tile_settings.get("utilization", "nan")) != TILE_UTILIZATION:
-        faults.append(f"tile settings: utilization {tile_settings.get('utilization')}, {TILE_UTILIZATION} planned")
+    core = (float(tile_settings.get("core_width", "nan")), float(tile_settings.get("core_height", "nan")))
+    if core != TILE_CORE:
+        faults.append(f"tile settings: core {core[0]} x {core[1]} um, {TILE_CORE[0]} x {TILE_CORE[1]} frozen")
     if float(top_settings.get("channel_width", "inf")) > CHANNEL_MAX:
         faults.append(f"top settings: channel_width {top_settings.get('channel_width')} over {CHANNEL_MAX} um")
     if tuple(map(float, top_settings.get("keepout_size", "0 0").split())) != KEEPOUT:
@@ -160,6 +163,9 @@ def check(args):
 
     # tile pins: one side edge, in the band, on M4 and M6
     tile_die = tile["die"]
+    tile_size = (round(tile_die[2] - tile_die[0], 3), round(tile_die[3] - tile_die[1], 3))
+    if tile_size != TILE_DIE:
+        faults.append(f"tile outline: {tile_size[0]} x {tile_size[1]} um, {TILE_DIE[0]} x {TILE_DIE[1]} frozen")
     signal_pins = [p for p in tile["pins"] if p["use"] not in ("POWER", "GROUND")]
     edges = {"east" if abs(p["box"][2] - tile_die[2]) < 1e-3 else "west" if abs(p["box"][0] - tile_die[0]) < 1e-3
              else "other" for p in signal_pins}
@@ -268,9 +274,9 @@ def check(args):
             if abs((box[0] if name.startswith("in_") else box[2]) - edge) > 1e-3 or layer not in STREAM_PIN_LAYERS \
                     or box[1] < channel_low or box[3] > channel_high:
                 faults.append(f"pin {name}: {layer} at {box[0]:.3f}, {box[1]:.3f}, off the middle channel of its edge")
-        elif name == "clk":
-            if abs(box[1] - die[1]) > 1e-3 or not (spine[0] <= box[0] and box[2] <= spine[2]):
-                faults.append(f"pin clk: at {box[0]:.3f}, {box[1]:.3f}, off the south edge beside the keep-out")
+        elif name == "clk" or re.fullmatch(r"scan_in\[[0-3]\]", name):
+            if abs(box[1] - die[1]) > 1e-3 or not (spine[0] - 1e-3 <= box[0] and box[2] <= keepout[0] + 1e-3):
+                faults.append(f"pin {name}: at {box[0]:.3f}, {box[1]:.3f}, off the south edge west of the keep-out")
         elif abs(box[3] - die[3]) > 1e-3 or box[0] < spine[0] or box[2] > spine[2]:
             faults.append(f"pin {name}: at {box[0]:.3f}, {box[1]:.3f}, off the north edge of the spine")
     return faults

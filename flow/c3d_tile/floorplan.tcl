@@ -2,23 +2,19 @@ source flow/c3d_tile/setup.tcl
 load_netlist $build_dir/1_synth/synth.v $design $sdc_file
 
 # outline
-# The core holds the cells, each flop counted as its scan twin, and the six memories at the starting utilization.
-# Its sides keep the proportion of the tile row at the top, in whole steps of the macro grid. A margin of two rows
-# keeps the rails and cells off the tile's edge.
+# The outline was fixed at RTL freeze, as derived in the plan, so a later netlist keeps it. A margin of two rows keeps
+# the rails and cells off the tile's edge.
+set core_width 114.480
+set core_height 103.680
+set margin 0.54
 set macro_step_x 0.432
 set macro_step_y 2.16
-set margin 0.54
-set utilization 0.54
-set aspect [expr {104.0 / 116.0}]
-set core_area [expr {[design_area] / $utilization}]
-set core_width [snap_up [expr {sqrt($core_area / $aspect)}] $macro_step_x]
-set core_height [snap_up [expr {$core_width * $aspect}] $macro_step_y]
 set width [expr {$core_width + 2 * $margin}]
 set height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -die_area "0 0 $width $height" \
   -core_area "$margin $margin [expr {$width - $margin}] [expr {$height - $margin}]" -site $::env(SITE)
 source $::env(TRACKS_TCL)
-utl::info FLW 10 "outline [format %.3f $width] x [format %.3f $height] um, core [format %.0f $core_area] um2"
+utl::info FLW 10 "outline [format %.3f $width] x [format %.3f $height] um, cells [format %.0f [design_area]] um2, utilization [format %.3f [expr {[design_area] / ($core_width * $core_height)}]]"
 
 # memories
 # Places count from the core's lower left corner. The macros' pins lie on their west edge (R0) or, mirrored, on

@@ -141,13 +141,19 @@ set spine_west [expr {$core_x + [$master getWidth]}]
 set spine_east [expr {$core_x + $core_width - [$master getWidth]}]
 set channel_span [format "%.3f-%.3f" [microns $tile_top] [microns $tile_bottom]]
 set spine_span [format "%.3f-%.3f" [microns $spine_west] [microns $spine_east]]
-set clock_span [format "%.3f-%.3f" [microns $spine_west] [microns [lindex $keepout 0]]]
+# The south pins keep clear of the tile's halo, so that none straddles the corner of tile 0.
+set clock_span [format "%.3f-%.3f" [expr {[microns $spine_west] + $tile_halo}] [microns [lindex $keepout 0]]]
 set groups {west {} east {} north {} south {}}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$bterm getName]
+  # The chains on clk enter at tile 0, in the south-west, so their inputs stand beside clk.
+  if {[regexp {^scan_in\[[0-3]\]$} $name]} {
+    dict lappend groups south $name
+    continue
+  }
   switch -glob -- $name {
     in_* { dict lappend groups west $name }
     out_* { dict lappend groups east $name }

@@ -22,15 +22,36 @@ proc flop_name {flop} {
   string map {\\ {}} [$flop getName]
 }
 
+# Orders flops so that those behind one clock gate follow each other, each group in the serpentine order of its
+# rows, and the groups by their mean height from the south. A chain then crosses from one gate's branch of the tree
+# to another's only where a group ends. In the order of location alone the egress FIFO's entries, each behind its
+# own gate, alternated from flop to flop, and every such hop took hold buffers.
+proc order_by_gate_group {flops} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set keyed {}
+  dict for {clock members} $groups {
+    set heights [lmap flop $members { [$flop getBBox] yMin }]
+    lappend keyed [list [expr {[tcl::mathop::+ {*}$heights] / double([llength $heights])}] $members]
+  }
+  set ordered {}
+  foreach group [lsort -real -index 0 $keyed] {
+    lappend ordered {*}[lindex $group 1]
+  }
+  return $ordered
+}
+
 # chains by clock
-# Chains 0 to 3 enter at the north edge, run south through a strip of the top's clk flops, then through the
-# tiles from tile 0 at the south to the last tile at the north, and leave at the north edge again. Chain 4 holds
-# the cfg_clk flops alone, since no chain mixes clocks.
+# Chains 0 to 3 enter at the south edge, pass through the tiles from tile 0 at the south to the last tile at the
+# north as the RTL joins them, then through a strip of the top's own clk flops, and leave at the north edge. Chain 4
+# holds the cfg_clk flops alone, since no chain mixes clocks.
 set core_registers [lmap cell [all_registers -clock clk -cells] { sta::sta_to_db_inst $cell }]
 set ring_registers [lmap cell [all_registers -clock cfg_clk -cells] { sta::sta_to_db_inst $cell }]
 set core_flops {}
 set ring_flops {}
-foreach flop [lreverse [scan_flops_by_location]] {
+foreach flop [scan_flops_by_location] {
   set name [flop_name $flop]
   if {[string match *meta_q* $name]} {
     error "scan: synchronizer first stage $name is a scan flop"
@@ -38,38 +59,35 @@ foreach flop [lreverse [scan_flops_by_location]] {
   if {$flop in $ring_registers && $flop ni $core_registers} {
     lappend ring_flops $flop
   } elseif {$flop in $core_registers && $flop ni $ring_registers} {
-    lappend core_flops [list [[$flop getBBox] xMin] [llength $core_flops] $flop]
+    lappend core_flops $flop
   } else {
     error "scan: $name is clocked by neither clk nor cfg_clk alone"
   }
 }
+set core_flops [order_by_gate_group $core_flops]
+set ring_flops [order_by_gate_group $ring_flops]
 
-# The tiles' chains are joined in series in the RTL, so the top stitches only its own strip ahead of tile 0.
+# The tiles keep the chain connections that the RTL gives them, so the top's strip follows the last tile.
 set handle [open $build_dir/scan_chains.csv w]
 puts $handle "chain,position,element"
-set core_flops [lsort -integer -index 0 $core_flops]
-set first_tile [tile_instance 0]
 set last_tile [tile_instance [expr {2 * $tile_rows - 1}]]
 set core_chains [expr {$scan_chains - 1}]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * [llength $core_flops] / $core_chains}]
   set last [expr {($chain + 1) * [llength $core_flops] / $core_chains - 1}]
-  set strip [lmap item [lsort -integer -index 1 [lrange $core_flops $first $last]] { lindex $item 2 }]
-  set head [$first_tile findITerm "scan_in\[$chain\]"]
-  set tail [stitch_chain $strip [$head getNet]]
-  $head disconnect
-  $head connect $tail
-  connect_output_port "scan_out\[$chain\]" [tile_net $last_tile "scan_out\[$chain\]"]
+  set strip [lrange $core_flops $first $last]
+  set head [tile_net $last_tile "scan_out\[$chain\]"]
+  connect_output_port "scan_out\[$chain\]" [stitch_chain $strip $head]
 
   set position -1
   puts $handle "$chain,[incr position],scan_in\[$chain\]"
-  foreach flop $strip {
-    puts $handle "$chain,[incr position],[flop_name $flop]"
-  }
   for {set index 0} {$index < 2 * $tile_rows} {incr index} {
     set tile [flop_name [tile_instance $index]]
     puts $handle "$chain,[incr position],$tile/scan_in\[$chain\]"
     puts $handle "$chain,[incr position],$tile/scan_out\[$chain\]"
+  }
+  foreach flop $strip {
+    puts $handle "$chain,[incr position],[flop_name $flop]"
   }
   puts $handle "$chain,[incr position],scan_out\[$chain\]"
 }
@@ -81,7 +99,8 @@ foreach flop $ring_flops {
 }
 puts $handle "$core_chains,[incr position],scan_out\[$core_chains\]"
 close $handle
-utl::info FLW 20 "scan: [llength $core_flops] clk flops in $core_chains chains ahead of the tiles, [llength $ring_flops] cfg_clk flops in one"
+set gates [llength [lsort -unique [lmap flop $core_flops { [[$flop findITerm CLK] getNet] getName }]]]
+utl::info FLW 20 "scan: [llength $core_flops] clk flops in $gates clock groups after the tiles in $core_chains chains, [llength $ring_flops] cfg_clk flops in one"
 
 # Net that a net reaches through the repeaters that placement put on it.
 proc through_repeaters {net} {
@@ -102,7 +121,7 @@ proc through_repeaters {net} {
   }
 }
 
-# The tiles' own chain links must still run from tile k to tile k + 1 on every chain.
+# Every chain must still enter tile 0 from its scan_in port and run from tile k to tile k + 1, as in the RTL.
 for {set index 0} {$index < 2 * $tile_rows - 1} {incr index} {
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set out_net [[[tile_instance $index] findITerm "scan_out\[$chain\]"] getNet]
@@ -110,5 +129,11 @@ for {set index 0} {$index < 2 * $tile_rows - 1} {incr index} {
     if {$out_net eq "NULL" || [through_repeaters $out_net] ne $in_net} {
       error "scan: chain $chain does not run from tile $index to tile [expr {$index + 1}]"
     }
+  }
+}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set in_net [[[tile_instance 0] findITerm "scan_in\[$chain\]"] getNet]
+  if {$in_net eq "NULL" || [through_repeaters [port_net "scan_in\[$chain\]"]] ne $in_net} {
+    error "scan: chain $chain does not enter tile 0 from its scan_in port"
   }
 }
