@@ -9,14 +9,13 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 source [file join [file dirname [info script]] c3d_top.sdc]
 
 # resets
-# Both resets are asynchronous at their synchronizers. Each path there is bounded to one core period, so that a
-# reset lands in a known cycle, and has no hold check, since the second stage takes up any late change. The input
-# delay of 0 only names each reset's clock.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock 0 [get_ports cfg_rst_n]
-set core_reset_stage [get_cells -hierarchical *u_core_reset_sync*meta_q*]
-set ring_reset_stage [get_cells -hierarchical *u_cfg_reset_sync*meta_q*]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage
-set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
-set_max_delay 1000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to $ring_reset_stage
-set_false_path -hold -from [get_ports cfg_rst_n] -to $ring_reset_stage
+# Both resets are asynchronous, each into two synchronizers: rst_n into the core's and into the ring node's listen
+# logic, cfg_rst_n into the ring node's and into the core's control receiver. They get no input delay. Each path to
+# a first stage is bounded to one core period, so that a reset lands in a known cycle, and has no hold check, since
+# the second stage takes up any late change.
+set core_reset_stages [get_cells -hierarchical {*u_core_reset_sync*meta_q* *u_core_reset_ring_sync*meta_q*}]
+set ring_reset_stages [get_cells -hierarchical {*u_cfg_reset_sync*meta_q* *u_ring_reset_core_sync*meta_q*}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stages
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_stages
+set_max_delay 1000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to $ring_reset_stages
+set_false_path -hold -from [get_ports cfg_rst_n] -to $ring_reset_stages

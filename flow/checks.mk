@@ -10,7 +10,7 @@ expect = while read -r pattern; do grep -qP -- "$$pattern" $(2) || { echo "not f
 # scan shift through every chain of the stitched netlists
 SCAN_STAGE ?= 3_place
 SCAN_TOP_STAGE ?= 3_place
-SCAN_TILE_STAGE ?= $(TILE_VIEW_STAGE)
+SCAN_TILE_STAGE ?= $(SCAN_STAGE)
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator "$(simulate)" --models $(SIM_MODELS) --library $(KIT_CELL_MODELS)
 
 scan-shift-tile: $(TILE_DIR)/$(SCAN_STAGE).odb

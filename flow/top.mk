@@ -5,37 +5,15 @@ TOP_SDC := constraints/c3d_top_func.sdc constraints/c3d_top_shift.sdc constraint
 TOP_FLOW := flow/c3d_top/setup.tcl $(wildcard flow/lib/*.tcl)
 
 # tile views
-# Written from the tile's placed database with a clock tree of its own, one corner a session, from its SDC without
-# the driving cells, which the timing model would count into every arc.
-# The tile's final views, written behind its clock tree and routing, take over from these once they exist.
-TILE_VIEW_STAGE ?= 3_place
-PLACED_VIEWS := $(TOP_DIR)/tile
-FINAL_VIEWS := $(TILE_DIR)/views
-TOP_VIEWS := $(if $(wildcard $(FINAL_VIEWS)/c3d_tile.lef),$(FINAL_VIEWS),$(PLACED_VIEWS))
+# The top is built on the routed tile's own views, the same that its sign-off reads, so that its tree meets each
+# tile's clock pin with the tile's final insertion delay.
+TOP_VIEWS := $(TILE_DIR)/views
 TOP_TILE_LEF := $(TOP_VIEWS)/c3d_tile.lef
 TOP_TILE_LIBS := $(TOP_VIEWS)/c3d_tile_ss.lib $(TOP_VIEWS)/c3d_tile_tt.lib $(TOP_VIEWS)/c3d_tile_ff.lib
 
-$(PLACED_VIEWS)/c3d_tile.sdc: $(TILE_SDC)
-	mkdir -p $(PLACED_VIEWS)
-	grep -v '^set_driving_cell' $< > $@
-
-$(PLACED_VIEWS)/c3d_tile_clock.odb: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(PLACED_VIEWS)/c3d_tile.sdc flow/c3d_top/tile_clock.tcl
-	VIEWS_DIR=$(PLACED_VIEWS) TILE_DB=$< TILE_SDC=$(PLACED_VIEWS)/c3d_tile.sdc \
-	  $(call layout,flow/c3d_top/tile_clock.tcl,$(PLACED_VIEWS)/clock.log)
-
-$(PLACED_VIEWS)/c3d_tile_clock.v: $(PLACED_VIEWS)/c3d_tile_clock.odb
-
-$(PLACED_VIEWS)/c3d_tile_%.lib: $(PLACED_VIEWS)/c3d_tile_clock.odb $(PLACED_VIEWS)/c3d_tile.sdc flow/c3d_top/abstract.tcl
-	BUILD_DIR=$(TOP_DIR) VIEWS_DIR=$(PLACED_VIEWS) TILE_DB=$< TILE_SDC=$(PLACED_VIEWS)/c3d_tile.sdc CORNER_TAG=$* \
-	  CORNER=$(if $(filter ss,$*),slow,$(if $(filter tt,$*),typical,fast)) \
-	  $(call layout,flow/c3d_top/abstract.tcl,$(PLACED_VIEWS)/$*.log)
-	$(call check_unmatched,$(PLACED_VIEWS)/$*.log)
-
-$(PLACED_VIEWS)/c3d_tile.lef: $(PLACED_VIEWS)/c3d_tile_ss.lib
-
 # The top's steps see the tile as a macro, by its LEF and its slow view. Their prerequisites keep the kit's lists.
 TOP_STEPS := $(TOP_DIR)/1_synth/synth.v $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_1_global.odb $(TOP_DIR)/3_place.odb \
-  $(TOP_DIR)/3_place.png
+  $(TOP_DIR)/3_place.png check-constraints-selftest
 TOP_LATE_STEPS := $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/final.odb \
   $(TOP_DIR)/final.gds doc/images/c3d_top_routed.png
 $(TOP_STEPS) $(TOP_LATE_STEPS): private CELL_LEFS += $(TOP_TILE_LEF)
@@ -86,6 +64,19 @@ check-floorplan-selftest: $(TOP_DIR)/3_place.odb $(TILE_DIR)/3_place.odb
 	while read -r fault; do grep -qF -- "$$fault" $(TOP_DIR)/floorplan_bad.log || { echo "not found: $$fault"; exit 1; }; done \
 	  < tests/cases/floorplan_bad/expected.txt
 	cat $(TOP_DIR)/floorplan_bad.log
+
+# The constraint check must fail on a copy of the functional constraints in which in_valid has no input delay,
+# since only the reset pins of the crossing list may stay unclocked, and name the input.
+CONSTRAINTS_BAD := $(TOP_DIR)/constraints_bad
+check-constraints-selftest: $(TOP_DIR)/3_1_global.odb flow/c3d_top/check_constraints.tcl
+	rm -rf $(CONSTRAINTS_BAD)
+	mkdir -p $(CONSTRAINTS_BAD)
+	cp constraints/c3d_top_func.sdc $(CONSTRAINTS_BAD)/
+	sed 's/{in_valid in_data/{in_data/' constraints/c3d_top.sdc > $(CONSTRAINTS_BAD)/c3d_top.sdc
+	! grep -q in_valid $(CONSTRAINTS_BAD)/c3d_top.sdc
+	! BUILD_DIR=$(CONSTRAINTS_BAD) CHECK_DB=$< CHECK_SDC=$(CONSTRAINTS_BAD)/c3d_top_func.sdc \
+	  $(call layout,flow/c3d_top/check_constraints.tcl,$(CONSTRAINTS_BAD).log)
+	$(call expect,tests/cases/constraints_bad/expected.txt,$(CONSTRAINTS_BAD).log)
 
 # clock trees, setup and hold repair at every corner, detailed placement
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/c3d_top/clock.tcl $(TOP_FLOW) $(TOP_TILE_LIBS)
@@ -144,8 +135,7 @@ FLAT_DIR := build/flat_timing
 TOP_SIGNOFF_OUT ?= build/signoff/c3d_top.full
 TILE_SIGNOFF_OUT ?= build/signoff/c3d_tile.full
 FLAT_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_SIGNOFF_OUT)/layout/final.v) $(TOP_DIR)/final.v)
-FLAT_TILE_NETLIST ?= $(firstword $(wildcard $(TILE_SIGNOFF_OUT)/layout/final.v $(TILE_DIR)/final.v) \
-  $(PLACED_VIEWS)/c3d_tile_clock.v)
+FLAT_TILE_NETLIST ?= $(firstword $(wildcard $(TILE_SIGNOFF_OUT)/layout/final.v) $(TILE_DIR)/final.v)
 flat_spef = $(firstword $(wildcard $(1)/parasitics/$(2).spef) $(3))
 FLAT_CHECKS := func_slow func_fast shift_slow shift_fast
 
@@ -178,9 +168,9 @@ flat-timing-selftest: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_TILE_NE
 
 # The full sign-off of the top, which needs the tile's own full run on the same GDS and RTL.
 signoff-top: $(TOP_DIR)/final.gds
-	$(PINNED) signoff run signoff/$(TOP).toml --out build/signoff/$(TOP).full -j $(THREADS) --record
+	$(PINNED) signoff run signoff/$(TOP).toml --out build/signoff/$(TOP).full -j $(THREADS) $(SIGNOFF_FLAGS)
 
-.PHONY: top-views top-synth top-floorplan top-global top-place top-picture top-cts top-grt top-route top-gds flat-timing flat-timing-selftest signoff-top top-eco ci-top early-top check-floorplan check-floorplan-selftest
+.PHONY: top-views top-synth top-floorplan top-global top-place top-picture top-cts top-grt top-route top-gds flat-timing flat-timing-selftest signoff-top top-eco ci-top early-top check-floorplan check-floorplan-selftest check-constraints-selftest
 top-views: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 top-synth: $(TOP_DIR)/1_synth/synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -200,4 +190,4 @@ ci-top: $(TOP_DIR)/3_1_global.odb
 early-top: $(TOP_DIR)/3_1_global.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/3_1_global.def --out build/signoff/$(TOP).early
 
-CI_TARGETS += ci-top early-top check-floorplan check-floorplan-selftest
+CI_TARGETS += ci-top early-top check-floorplan check-floorplan-selftest check-constraints-selftest

@@ -36,7 +36,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-check_constraints
+check_constraints $asynchronous_inputs
 check_macros
 check_supplies $supply_nets
 save_stage 4_cts

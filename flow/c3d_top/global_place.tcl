@@ -66,7 +66,7 @@ global_placement -timing_driven -density $place_density
 source flow/c3d_top/scan.tcl
 global_connect
 
-check_constraints
+check_constraints $asynchronous_inputs
 check_macros
 check_supplies $supply_nets 0
 save_stage 3_1_global

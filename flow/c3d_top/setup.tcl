@@ -7,6 +7,10 @@ source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 
+# The reset pins have no input delay in the functional constraints, since they are asynchronous. The constraint
+# checks take exactly the reset inputs that the sign-off's crossing list names as such.
+set asynchronous_inputs [crossing_resets signoff/c3d_top.toml]
+
 # tile k, by its instance name
 proc tile_instance {index} {
   [ord::get_db_block] findInst "g_tile\\\[$index\\\].u_tile"
@@ -42,7 +46,6 @@ set scan_chains 5
 # clock tree and routing
 set corners {slow typical fast}
 set hold_margin 5
-set hold_uncertainty 8
 set tile_output_reserve 60
 set tile_input_delay 450
 
@@ -122,18 +125,19 @@ set routing_slack_floor -20.0
 proc repair_both {} {
   set_max_delay $::tile_input_delay -ignore_clock_latency -to [tile_inputs]
   repair_timing -setup -skip_pin_swap
-  set resets {rst_n *u_core_reset_sync*meta_q* cfg_rst_n *u_cfg_reset_sync*meta_q*}
-  foreach {port stage} $resets {
-    unset_path_exceptions -hold -from [get_ports $port] -to [get_cells -hierarchical $stage]
+  set resets {rst_n {*u_core_reset_sync*meta_q* *u_core_reset_ring_sync*meta_q*}
+    cfg_rst_n {*u_cfg_reset_sync*meta_q* *u_ring_reset_core_sync*meta_q*}}
+  foreach {port stages} $resets {
+    unset_path_exceptions -hold -from [get_ports $port] -to [get_cells -hierarchical $stages]
   }
-  set captures [tile_output_captures]
-  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::tile_output_reserve}] $captures
+  set outputs [tile_outputs]
+  set_min_delay $::tile_output_reserve -through $outputs
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $::hold_margin
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  unset_clock_uncertainty -hold $captures
-  foreach {port stage} $resets {
-    set_false_path -hold -from [get_ports $port] -to [get_cells -hierarchical $stage]
+  unset_path_exceptions -hold -through $outputs
+  foreach {port stages} $resets {
+    set_false_path -hold -from [get_ports $port] -to [get_cells -hierarchical $stages]
   }
 }
 
@@ -155,34 +159,21 @@ proc tile_inputs {} {
   return $pins
 }
 
-# Clock pins of the top's registers that capture a tile output. The tile's budgets give each output at least 0 ps
-# outside the tile, counted from the tile's own registers, and these registers are clocked up to about 25 ps after
-# them in flat timing. Their hold repair is therefore asked for a reserve beyond the clock's uncertainty, so
-# that the outside path's own delay covers the difference.
-proc tile_output_captures {} {
-  set outputs {}
+# Tile output pins. The tile's budgets give each output at least 0 ps outside the tile, counted from the tile's own
+# registers, and the top's registers that capture them are clocked up to about 25 ps after those in flat timing.
+# Hold repair therefore asks each path from a tile output for a minimum delay beyond the clock's uncertainty, so
+# that the path's own delay covers the difference. A clock uncertainty on the capturing registers, used first,
+# also padded their scan inputs, which the tile does not drive, and took 390 hold buffers there.
+proc tile_outputs {} {
+  set pins {}
   foreach cell [get_cells -filter "ref_name == $::tile_master" *] {
     foreach pin [get_pins -of_objects $cell] {
       if {[get_property $pin direction] eq "output"} {
-        lappend outputs $pin
+        lappend pins $pin
       }
     }
   }
-  set clock_pins {}
-  set paths [find_timing_paths -through $outputs -path_delay min -group_path_count 100000 -endpoint_path_count 1]
-  foreach path $paths {
-    set pin [get_property $path endpoint]
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [get_property $pin is_port]} {
-      continue
-    }
-    foreach clock_pin [get_pins -of_objects $cell] {
-      if {[get_property $clock_pin is_register_clock]} {
-        lappend clock_pins $clock_pin
-      }
-    }
-  }
-  lsort -unique $clock_pins
+  return $pins
 }
 
 # Exchange hops R1 to R5, each as the straight distance from its launch pin to its capture pin. The longest hop

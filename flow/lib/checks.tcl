@@ -1,6 +1,64 @@
-proc check_constraints {} {
-  if {![check_setup -verbose]} {
-    error "constraints: check_setup found unconstrained or unclocked pins"
+# Inputs that a sign-off configuration lists as the sources of its reset crossings.
+proc crossing_resets {config} {
+  set inputs {}
+  set scheme ""
+  foreach line [split [read [set handle [open $config]]] "\n"] {
+    if {[string match {\[*} $line]} {
+      set scheme [expr {$line eq {[[crossing]]} ? "open" : ""}]
+    } elseif {$scheme ne "" && [regexp {^scheme = "(\w+)"} $line -> value]} {
+      set scheme $value
+    } elseif {$scheme eq "reset" && [regexp {^from = \[(.*)\]} $line -> names]} {
+      lappend inputs {*}[regexp -all -inline {[^", ]+} $names]
+    }
+  }
+  close $handle
+  lsort -unique $inputs
+}
+
+# check_setup must find nothing, but for the listed asynchronous inputs, which have no input delay, and the first
+# stages that they reach, which only a maximum delay bounds.
+proc check_constraints {{asynchronous {}}} {
+  set report [file join $::build_dir check_setup.rpt]
+  check_setup -verbose > $report
+  set text [read [set handle [open $report]]]
+  close $handle
+  set reached {}
+  foreach input $asynchronous {
+    foreach pin [get_fanout -from [get_ports $input] -endpoints_only -flat] {
+      lappend reached [get_full_name $pin]
+    }
+  }
+  set faults {}
+  set group ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> finding]} {
+      set group [switch -regexp -- $finding {
+        {^input ports? missing set_input_delay$} { list no_input_delay }
+        {^unconstrained endpoints?$} { list unconstrained }
+        default { list other }
+      }]
+      if {$group eq "other"} {
+        lappend faults $finding
+      }
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      if {$group eq "no_input_delay" && $name in $asynchronous} {
+        continue
+      }
+      if {$group eq "unconstrained" && $name in $reached} {
+        continue
+      }
+      lappend faults "$finding: $name"
+    } elseif {$line eq ""} {
+      continue
+    } elseif {[regexp {^\[(INFO|WARNING) [A-Z]+-\d+\] } $line]} {
+      # messages of the timing update that check_setup starts
+      puts $line
+    } else {
+      lappend faults "unread line: $line"
+    }
+  }
+  if {[llength $faults]} {
+    error "constraints: [join $faults {; }]"
   }
 }
 
