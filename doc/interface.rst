@@ -517,7 +517,7 @@ Every tile has the same ports. Tile ``k`` owns output channels ``2k`` and ``2k+1
    * - ``ld_ready``
      - out
      - 1
-     - the ring write queues can take two more words, driven by a register
+     - 1 in the cycle after one in which each ring write queue held at most one word, driven by a register
 
 Every tile input except ``clk`` is captured by a register at the tile's edge, and every output leaves from one.
 
@@ -538,7 +538,9 @@ The top sends the same command to all tiles in the same cycle. For a compute com
 ``l``, tap ``t`` and pixel ``(y, x)``, the tile reads the input pixel ``(y+dy, x+dx)`` of region
 ``3l + ((seq_slot - dt) mod 3)``. The read is replaced by 0 when the pixel lies outside the map or ``dt`` exceeds
 ``seq_hist``. The ring memory samples the read address at edge ``C+2`` (R0), and ``xg_data`` shows the selected lane
-from edge ``C+3`` (R1). A drain command reads pixel ``seq_pixel`` of region 9 in the same way.
+from edge ``C+3`` (R1) for one cycle. A drain command reads pixel ``seq_pixel`` of region 9 in the same way. After an
+edge that ends no read, because no command was captured three edges before or its read was replaced by 0, ``xg_data``
+is 0.
 
 The top places exactly three registers between every tile's ``xg_data`` and every tile's ``xb_data`` (R2 beside the
 tile, R3 at the die center, R4 beside the tile row), with ``xb_data[16k+15:16k]`` taken from tile ``k``. The tile's
@@ -558,5 +560,90 @@ Load path timing
 
 A load beat is captured by the tile at an edge where ``ld_valid`` is 1. A word is written when its lane 3 arrives, and
 the beats of one word come in lane order with the same address. Ring words enter the write queue of their memory.
-Weight words are written into the weight memory directly, since no frame is in flight while weights load. After
-``ld_ready`` falls, the tile accepts at least eight more beats.
+Weight words are written into the weight memory directly, since no frame is in flight while weights load.
+
+Command order
+~~~~~~~~~~~~~
+
+The tile relies on the order in which the top sends commands and load beats. A testbench of the tile must keep to the
+same rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - reason
+   * - A frame runs layers 0, 1 and 2 in order, each as 27 passes with taps 0 to 26 in order. Its first command is layer
+       0, tap 0, pixel 0.
+     - The tile fetches each pass's weights while the pass before it runs, and a frame's first weights at its first
+       command.
+   * - A pass sends pixels 0 to 191 in order, with ``seq_first`` set in tap 0 and ``seq_last`` in tap 26. Compute
+       commands come at most one a cycle with 16 lanes and at least two cycles apart with 8. Idle cycles and drain
+       commands may come between them.
+     - A pass starts at pixel 0, and a last pass completes a ring word with every fourth pixel.
+   * - The first compute command of a layer comes at least ``LAYER_GAP`` cycles after the last command of the layer
+       before it, in the same frame or the previous one.
+     - The layer's ring writes and the use of its requantization parameters end within the gap.
+   * - Drain commands may come in any cycle without a compute command, for any pixel.
+     - A drain only reads.
+   * - Weight beats come only between frames, from ``LAYER_GAP`` cycles after a frame's last compute command until the
+       next frame's first command.
+     - A weight write and a weight fetch share the memory's port.
+   * - While ``ld_ready`` is 0, at most eight beats come, counted until ``ld_ready`` is 1 again.
+     - See Ring write queues.
+   * - After a tile reset, every ring word is loaded again from lane 0, and the first compute command starts a frame.
+     - A reset loses the partial word and the weights of the pass in flight.
+
+Ring write queues
+~~~~~~~~~~~~~~~~~
+
+Each ring memory has a write queue of four words. A load word enters the queue of its memory at edge ``L+1``, where
+``L`` is the edge that captured its lane 3 beat. A requantization word holds pixels ``4j`` to ``4j+3`` of a last pass
+and belongs to word ``48r + j`` of the layer's output region ``r`` (see Ring cache map). It enters its queue at edge
+``C+19`` (``C+20`` with 8 lanes), where ``C`` is the edge that captured the command of pixel ``4j+3``.
+
+At every edge at which a ring memory does not sample a read address, the oldest word of its queue is written into it. A
+word is therefore written one edge after it entered at the earliest. A read returns what the memory holds, so it does
+not see a word that is still queued.
+
+A word that reaches a queue finds room if the queue holds fewer than four words once the word written at that edge has
+left. When a requantization word and a load word reach one queue at the same edge, the requantization word enters first.
+A requantization word that finds no room is dropped, and ``xg_error`` is 1 for the one cycle after that edge. A load
+word that finds no room is lost, and nothing at the ports shows it.
+
+``ld_ready`` is 1 after an edge before which each queue held at most one word, and 0 otherwise. While it is 0 the source
+presents at most eight beats, counted from the fall until ``ld_ready`` is 1 again. With the beats presented before the
+fall, they complete at most three words for a queue that held at most one word, so the queue takes them all unless a
+requantization word enters it in that time. A beat beyond the eight is outside the interface.
+
+The top never fills a queue. With 16 lanes a ring memory is read in at most four consecutive cycles, load words
+alternate between the memories, and each memory receives a requantization word at most every eight cycles, so no queue
+holds more than two words.
+
+Tile reset
+~~~~~~~~~~
+
+The tile registers ``rst_n`` at its edge and clears its registers from that copy. When ``rst_n`` is captured 0 at edges
+``E0`` to ``E1-1`` and 1 at edge ``E1``, every tile register is cleared at edges ``E0+1`` to ``E1``, the cleared edges.
+The memories are not cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - behaviour
+   * - ``xg_data``, ``xg_error``, ``ld_ready``
+     - 0 after every cleared edge. ``ld_ready`` is 1 again after edge ``E1+1``.
+   * - command or beat captured at a cleared edge
+     - Ignored. The first one that takes effect is captured at ``E1+1``, the second edge at which ``rst_n`` is 1.
+   * - command captured at ``C`` before the reset
+     - Abandoned at the first cleared edge after ``C``, from which on it does nothing. A ring read due at that edge
+       still takes place and keeps a queued word of its memory waiting, but its lane is not shown on ``xg_data``. Its
+       partial sum and its requantization word are lost unless they were done before that edge.
+   * - ring write queues
+     - The oldest word of a queue is still written at ``E0+1`` if its memory is not read there. The words left after
+       that edge are lost, and so is a ring word whose lane 3 was captured at ``E0``.
+   * - load word in assembly
+     - Lanes captured before the reset are lost. A weight word whose lane 3 was captured at ``E0`` may still be written.
+   * - ring, weight and partial-sum memories
+     - Keep every word written before the reset, so a frame after the reset can read history from the ring.

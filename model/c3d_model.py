@@ -407,6 +407,115 @@ def run_stream(beats, enable=True):
     return engine
 
 
+# tile ring write queues and tile reset
+
+RING_QUEUE_WORDS = 4
+LOAD_BEATS_WHILE_NOT_READY = 8
+RING_READ_EDGE = 2
+GATHER_EDGE = 3
+REQUANT_ENTRY_EDGE = {16: 19, 8: 20}
+LOAD_ENTRY_EDGE = 1
+STAGING_REGION = 9
+REGION_WORDS = PIXELS // 4
+
+
+def ring_location(region, pixel):
+    """(memory, address, lane) of a pixel of a ring region."""
+    y, x = divmod(pixel, MAP_WIDTH)
+    word = REGION_WORDS * region + 4 * y + x // 4
+    return word % 2, word // 2, x % 4
+
+
+def ring_word_location(word):
+    return word % 2, word // 2
+
+
+class RingQueues:
+    """The two ring write queues of one tile and what they have written, stepped at each rising edge of clk."""
+
+    def __init__(self):
+        self.queues = [deque(), deque()]
+        self.memory = [{}, {}]
+        self.ld_ready = 0
+        self.xg_error = 0
+        self.dropped = []
+        self.lost = []
+        self.most_held = 0
+
+    def edge(self, reads=(False, False), result=None, load=None, cleared=False):
+        """reads[m] is 1 when memory m samples a read address at this edge. result and load are
+        (memory, address, word) reaching their queue at this edge. cleared: the tile's registers are cleared."""
+        held = [len(queue) for queue in self.queues]
+        for memory, queue in enumerate(self.queues):
+            if queue and not reads[memory]:
+                address, word = queue.popleft()
+                self.memory[memory][address] = word
+        dropped = False
+        if cleared:
+            for queue in self.queues:
+                queue.clear()
+        else:
+            for kind, item in (("result", result), ("load", load)):
+                if item is None:
+                    continue
+                memory, address, word = item
+                if len(self.queues[memory]) < RING_QUEUE_WORDS:
+                    self.queues[memory].append((address, word))
+                elif kind == "result":
+                    dropped = True
+                    self.dropped.append(item)
+                else:
+                    self.lost.append(item)
+        self.most_held = max(self.most_held, *(len(queue) for queue in self.queues))
+        self.ld_ready = int(not cleared and max(held) <= 1)
+        self.xg_error = int(dropped)
+        return self.ld_ready, self.xg_error
+
+
+class LoadRule:
+    """Counts the beats presented while ld_ready is 0; more than eight before it is 1 again is outside the interface."""
+
+    def __init__(self):
+        self.count = 0
+
+    def allows(self, ld_ready):
+        return bool(ld_ready) or self.count < LOAD_BEATS_WHILE_NOT_READY
+
+    def present(self, ld_ready, valid, in_reset=False):
+        if ld_ready or in_reset:
+            self.count = 0
+        elif valid:
+            self.count += 1
+        return self.count <= LOAD_BEATS_WHILE_NOT_READY
+
+
+def cleared_edges(rst_n):
+    """rst_n[e] is the value that the tile captures at edge e. Its registers are cleared at edge e when rst_n was
+    captured 0 at edge e - 1."""
+    return [e > 0 and not rst_n[e - 1] for e in range(len(rst_n))]
+
+
+def command_steps(capture, cleared, lanes=16):
+    """Steps that a command captured at edge capture takes: taken, its ring read at C+2, its lane on xg_data after
+    C+3 and its requantization word at C+19 (C+20 with 8 lanes). A step fails once any edge from C to its own, or
+    for the read from C to C+1, is cleared."""
+
+    def clear_from(first, last):
+        return any(cleared[e] for e in range(first, min(last, len(cleared) - 1) + 1))
+
+    return {
+        "taken": not clear_from(capture, capture),
+        "read": not clear_from(capture, capture + RING_READ_EDGE - 1),
+        "gather": not clear_from(capture, capture + GATHER_EDGE),
+        "result": not clear_from(capture, capture + REQUANT_ENTRY_EDGE[lanes]),
+    }
+
+
+def load_word_enters(lane3_capture, cleared):
+    """A load word enters its queue at L+1 unless L or L+1 is cleared."""
+    return not any(cleared[e] for e in (lane3_capture, lane3_capture + LOAD_ENTRY_EDGE) if e < len(cleared))
+
+
 # random weights and frames
 
 def random_frames(rng, count, low=-128, high=127):

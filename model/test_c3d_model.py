@@ -568,3 +568,202 @@ def test_check_command(tmp_path):
 
     result = run_command("check", "--input", input_file, "--output", str(output_file), "--enable", "0")
     assert result.returncode == 1
+
+
+# tile ring write queues
+
+def word_beats(memory, address, word):
+    """The four beats of a ring word, lanes 0 to 3: (memory, address, word, lane, data)."""
+    return [(memory, address, word, lane, (word >> (16 * lane)) & 0xFFFF) for lane in range(4)]
+
+
+class QueueBench:
+    """Drives RingQueues edge by edge as the tile's ports would: one beat a cycle from a source that keeps the
+    eight-beat rule unless told otherwise."""
+
+    def __init__(self, beats, obey=True):
+        self.queues = model.RingQueues()
+        self.rule = model.LoadRule()
+        self.beats = list(beats)
+        self.obey = obey
+        self.previous = None
+        self.edge_count = 0
+        self.ready = []
+        self.error = []
+        self.rule_kept = True
+        self.entered = {}
+
+    def edge(self, reads=(False, False), result=None, cleared=False):
+        ready_before = self.queues.ld_ready
+        beat = None
+        if self.beats and (not self.obey or self.rule.allows(ready_before)):
+            beat = self.beats.pop(0)
+        self.rule_kept &= self.rule.present(ready_before, beat is not None)
+        load = None
+        if self.previous is not None and self.previous[3] == 3:
+            memory, address, word, _, _ = self.previous
+            load = (memory, address, word)
+            self.entered[word] = self.edge_count
+        self.previous = None if cleared else beat
+        self.queues.edge(reads, result, load, cleared)
+        self.ready.append(self.queues.ld_ready)
+        self.error.append(self.queues.xg_error)
+        self.edge_count += 1
+
+
+def test_loads_fill_a_queue_held_by_reads():
+    words = [0x1111_0000_0000_0000 * (n + 1) + n for n in range(6)]
+    bench = QueueBench([beat for n, word in enumerate(words) for beat in word_beats(0, 2 * n, word)])
+    for _ in range(40):
+        bench.edge(reads=(True, False))
+    assert bench.queues.most_held == model.RING_QUEUE_WORDS
+    assert bench.queues.lost == []
+    assert bench.rule_kept
+
+    # ld_ready falls one edge after the second word entered and stays low while the queue is full
+    second = bench.entered[words[1]]
+    assert bench.ready[second - 1] == 1 and bench.ready[second] == 1 and bench.ready[second + 1] == 0
+    assert not any(bench.ready[second + 1:40])
+    # two words and two beats went before the fall, then the eight allowed
+    assert bench.rule.count == model.LOAD_BEATS_WHILE_NOT_READY
+    assert len(bench.beats) == 24 - 2 * 4 - 2 - model.LOAD_BEATS_WHILE_NOT_READY
+
+    # the reads end, the queue drains one word an edge in order, and loading resumes
+    for _ in range(30):
+        bench.edge()
+    assert bench.queues.memory[0] == {2 * n: word for n, word in enumerate(words)}
+    assert bench.queues.lost == [] and bench.beats == []
+    assert sum(bench.error) == 0
+
+
+def test_beat_beyond_eight_loses_a_word():
+    words = list(range(101, 106))
+    bench = QueueBench([beat for n, word in enumerate(words) for beat in word_beats(0, n, word)], obey=False)
+    for _ in range(30):
+        bench.edge(reads=(True, False))
+    assert not bench.rule_kept
+    assert bench.queues.lost == [(0, 4, 105)]
+    assert sum(bench.error) == 0
+
+
+def test_requantization_word_dropped_at_full_queue():
+    words = [11, 12, 13, 14]
+    bench = QueueBench([beat for n, word in enumerate(words) for beat in word_beats(0, n, word)])
+    bench.queues.memory[0][40] = 0xAAAA
+    for _ in range(20):
+        bench.edge(reads=(True, False))
+    assert len(bench.queues.queues[0]) == 4
+    bench.edge(reads=(True, False), result=(0, 40, 0xBBBB))
+    assert bench.error[-2:] == [0, 1]
+    bench.edge(reads=(True, False))
+    assert bench.error[-1] == 0
+    assert bench.queues.dropped == [(0, 40, 0xBBBB)]
+
+    # the same word with the memory free at that edge finds room, since one word leaves as it arrives
+    bench.edge(result=(0, 41, 0xCCCC))
+    assert bench.error[-1] == 0
+    for _ in range(10):
+        bench.edge()
+    assert bench.queues.memory[0][40] == 0xAAAA and bench.queues.memory[0][41] == 0xCCCC
+
+
+def test_requantization_word_enters_ahead_of_load_word():
+    queues = model.RingQueues()
+    queues.edge(result=(1, 7, 1), load=(1, 7, 2))
+    assert list(queues.queues[1]) == [(7, 1), (7, 2)]
+    queues.edge()
+    assert queues.memory[1][7] == 1
+    queues.edge()
+    assert queues.memory[1][7] == 2
+
+
+def test_load_word_lost_behind_requantization_word():
+    queues = model.RingQueues()
+    for n in range(3):
+        queues.edge(reads=(True, False), load=(0, n, n))
+    assert queues.ld_ready == 0
+    queues.edge(reads=(True, False), result=(0, 50, 50), load=(0, 3, 3))
+    assert queues.xg_error == 0
+    assert queues.lost == [(0, 3, 3)]
+    assert [address for address, _ in queues.queues[0]] == [0, 1, 2, 50]
+
+
+def test_ld_ready_follows_the_queues_one_edge_late():
+    queues = model.RingQueues()
+    assert queues.edge() == (1, 0)
+    queues.edge(reads=(False, True), load=(1, 0, 0))
+    assert queues.ld_ready == 1
+    queues.edge(reads=(False, True), load=(1, 1, 1))
+    assert queues.ld_ready == 1
+    queues.edge(reads=(False, True))
+    assert queues.ld_ready == 0
+    queues.edge()
+    assert queues.ld_ready == 0 and len(queues.queues[1]) == 1
+    queues.edge()
+    assert queues.ld_ready == 1
+
+
+def test_tile_reset():
+    # rst_n captured 0 at edges 10 to 13, so edges 11 to 14 are cleared
+    rst_n = [1] * 10 + [0] * 4 + [1] * 10
+    cleared = model.cleared_edges(rst_n)
+    assert [e for e, value in enumerate(cleared) if value] == [11, 12, 13, 14]
+
+    queues = model.RingQueues()
+    for n in range(3):
+        queues.edge(reads=(True, False), load=(0, n, n))
+    queues.edge(reads=(True, False))
+    ready = []
+    for e in range(11, 17):
+        queues.edge(cleared=cleared[e], load=(0, 9, 9) if e == 11 else None)
+        ready.append(queues.ld_ready)
+    assert queues.memory[0] == {0: 0}
+    assert ready == [0, 0, 0, 0, 1, 1]
+
+    steps = {capture: model.command_steps(capture, cleared) for capture in (8, 9, 10, 11, 14, 15)}
+    assert steps[8] == {"taken": True, "read": True, "gather": False, "result": False}
+    assert steps[9] == {"taken": True, "read": True, "gather": False, "result": False}
+    assert steps[10] == {"taken": True, "read": False, "gather": False, "result": False}
+    assert not steps[11]["taken"] and not steps[14]["taken"]
+    assert all(steps[15].values())
+    assert not model.load_word_enters(10, cleared) and model.load_word_enters(15, cleared)
+
+    # a one-cycle reset clears exactly one edge
+    assert [e for e, value in enumerate(model.cleared_edges([1, 1, 0, 1, 1])) if value] == [3]
+
+
+def last_pass_reads(pixel, dx=1, dy=1):
+    y, x = divmod(pixel, model.MAP_WIDTH)
+    column, row = x + dx, y + dy
+    if not (0 <= column < model.MAP_WIDTH and 0 <= row < model.MAP_HEIGHT):
+        return None
+    return (column // 4) % 2
+
+
+@pytest.mark.parametrize("dx", [-1, 0, 1])
+def test_top_schedule_never_fills_a_queue(dx):
+    # a pass at one command a cycle with the next frame loading at full rate from each starting offset
+    start = 100
+    for offset in range(8):
+        beats = []
+        for pixel in range(model.PIXELS):
+            word = model.REGION_WORDS + pixel // 4
+            beats.append((word % 2, word // 2, word, pixel % 4, 0))
+        bench = QueueBench([])
+        for _ in range(offset):
+            bench.edge()
+        bench.beats = beats
+        results = {}
+        for pixel in range(3, model.PIXELS, 4):
+            results[start + pixel + model.REQUANT_ENTRY_EDGE[16]] = ((pixel // 4) % 2, pixel // 8, pixel)
+        for e in range(start + model.PIXELS + 40):
+            reads = [False, False]
+            pixel = e - model.RING_READ_EDGE - start
+            if 0 <= pixel < model.PIXELS:
+                memory = last_pass_reads(pixel, dx, 0 if dx != 1 else 1)
+                if memory is not None:
+                    reads[memory] = True
+            bench.edge(tuple(reads), results.get(e) if dx == 1 else None)
+        assert bench.queues.most_held <= 2, offset
+        assert bench.queues.dropped == [] and bench.queues.lost == []
+        assert bench.rule_kept
