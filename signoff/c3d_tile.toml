@@ -43,3 +43,16 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset synchronizer to bypass, so test_mode has no load inside it; the port keeps the tile's test controls the same as the top's"
+
+# the tile's own ports: full write queues, requantization into a full queue, a reset in mid-command
+[[extra_bench]]
+top = "c3d_tile_tb"
+files = ["tb/c3d_tile_tb.sv"]
+plusargs = [
+  "+test=frame",
+  "+test=queue_full",
+  "+test=queue_full +seed=2",
+  "+test=requant_full",
+  "+test=reset_mid_command",
+  "+test=reset_mid_command +seed=3 +verilator+rand+reset+2",
+]
