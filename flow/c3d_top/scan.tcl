@@ -22,11 +22,13 @@ proc flop_name {flop} {
   string map {\\ {}} [$flop getName]
 }
 
-# Orders flops so that those behind one clock gate follow each other, each group in the serpentine order of its
-# rows, and the groups by their mean height from the south. A chain then crosses from one gate's branch of the tree
-# to another's only where a group ends. In the order of location alone the egress FIFO's entries, each behind its
-# own gate, alternated from flop to flop, and every such hop took hold buffers.
+# Orders flops so that those behind one clock gate follow each other, and the groups by their mean height from the
+# south. A chain then crosses from one gate's branch of the tree to another's only where a group ends. In the order
+# of location alone the egress FIFO's entries, each behind its own gate, alternated from flop to flop, and every such
+# hop took hold buffers. Each group runs in a serpentine over bands of 16 rows, since a group is sparse and a
+# serpentine over single rows sent it back and forth across the spine.
 proc order_by_gate_group {flops} {
+  set band [expr {16 * [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
   set groups [dict create]
   foreach flop $flops {
     dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
@@ -34,6 +36,13 @@ proc order_by_gate_group {flops} {
   set keyed {}
   dict for {clock members} $groups {
     set heights [lmap flop $members { [$flop getBBox] yMin }]
+    set places {}
+    foreach flop $members {
+      set box [$flop getBBox]
+      set row [expr {[$box yMin] / $band}]
+      lappend places [list $row [expr {$row % 2 ? -[$box xMin] : [$box xMin]}] $flop]
+    }
+    set members [lmap place [lsort -integer -index 0 [lsort -integer -index 1 $places]] { lindex $place 2 }]
     lappend keyed [list [expr {[tcl::mathop::+ {*}$heights] / double([llength $heights])}] $members]
   }
   set ordered {}
