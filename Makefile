@@ -6,6 +6,7 @@ include flow/lib/kit.mk
 include flow/tile.mk
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 # CI: model tests, the sign-off's quick groups with mutants and coverage on both levels, each level's flow through global
 # placement with its checks, the early sign-off of both levels, and the bench at 8 lanes
