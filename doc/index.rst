@@ -10,3 +10,4 @@ hardened tiles and a top level.
    plan
    interface
    design_review
+   integration

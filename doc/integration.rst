@@ -1,0 +1,310 @@
+Campbell-C3D integration
+========================
+
+Campbell-C3D is handed over as one hardened block, the top ``c3d_top``, which holds its own logic in a vertical
+spine and eight placed copies of the compute tile ``c3d_tile``. Both levels are built on ASAP7 at 1.0 GHz. The top
+is used as a macro, and the tile's views serve flat timing and any rework of the top. The ports, packets, registers
+and ordering rules are given in *Campbell-C3D interface*, and the sizes and budgets are derived in *Campbell-C3D
+plan*.
+
+The tables of ports, tile placements, blockages, supply straps and scan chains are generated from the hand-off views
+by ``make handoff-doc`` and follow the layout that it last read. The first line of each generated file names its
+generator and inputs.
+
+Views
+-----
+
+``make handoff`` builds every view from the final databases of both levels (``final.odb``, ``final.def`` and
+``final.gds`` under ``build/c3d_tile`` and ``build/c3d_top``, and the tile's views under ``build/c3d_tile/views``)
+into ``build/handoff``. None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - built from
+   * - ``c3d_top.gds``
+     - the top with the tile's layout merged in
+     - the top's stream, checked against the tile's own stream, and merged with it where the top's copy of the tile
+       is empty
+   * - ``c3d_tile.gds``
+     - the tile
+     - the tile's stream
+   * - ``c3d_top.lef``, ``c3d_tile.lef``
+     - abstracts, with the pins and an obstruction over the whole outline on every layer that the level uses
+     - the final database, in the slow corner's session
+   * - ``c3d_top_ss.lib``, ``c3d_top_tt.lib``, ``c3d_top_ff.lib``
+     - timing views of the top in the ``func`` mode (estimates)
+     - the final database and its SPEF, one corner a session, with the tile's views of the same corner
+   * - ``c3d_tile_ss.lib``, ``c3d_tile_tt.lib``, ``c3d_tile_ff.lib``
+     - timing views of the tile (estimates)
+     - the tile's own views, one corner a session
+   * - ``c3d_top.v``, ``c3d_tile.v``
+     - final netlists, with the tile as a cell of the top
+     - the final database
+   * - ``c3d_top.spef``, ``c3d_tile.spef``
+     - extracted parasitics, one file for every corner
+     - the final database
+   * - ``c3d_top_func.sdc``, ``c3d_top_shift.sdc``, ``c3d_tile.sdc``
+     - constraints as the timer reads them, self-contained, the tile's with ``scan_en`` and ``test_mode`` free
+     - the project's constraints read on the final database with its SPEF at SS, then written out
+   * - ``c3d_top_pins.csv``, ``c3d_tile_pins.csv``
+     - every pin with its direction, edge, layer and place, and for the tile its budgets
+     - ``scripts/pin_table.py`` on the abstracts and the tile's constraints
+   * - ``c3d_top_tiles.csv``
+     - the tile placements
+     - ``scripts/floorplan_table.py`` on the top's DEF
+   * - ``c3d_top_scan_chains.csv``, ``c3d_tile_scan_chains.csv``
+     - every scan chain element in shift order
+     - the chain files of the layout
+   * - ``c3d_top_clock.rpt``
+     - clock arrival at the top's registers and at each tile's clock pin, at every corner
+     - the top's last layout step
+   * - ``flat_func_slow.rpt``, ``flat_func_fast.rpt``, ``flat_shift_slow.rpt``, ``flat_shift_fast.rpt``
+     - flat timing of both levels with every tile port budget (estimates)
+     - ``make flat-timing`` on the handed-off netlists and SPEF files
+
+The kit has a single set of extraction rules, so each level has one SPEF, which serves all three corners. The
+Liberty views of each level are written one corner a session, because with several corners loaded the fast view
+takes the slow corner's clock-to-output and hides hold misses at the next level. They are written from the
+constraints without ``set_driving_cell``, since the timing model would count the port driver into every arc. The
+constraint files keep the drivers and loads.
+
+The port budgets of both levels count from the mean clock arrival at the level's own registers. The written
+constraints name the register that stands nearest that mean at SS as the reference pin of every port delay, so they
+read without the project's helper scripts. The timing views do not carry the exceptions that end at the first stage
+of a synchronizer. The top's views therefore give ``rst_n`` and ``cfg_rst_n`` setup and hold checks against a
+clock, which the asynchronous resets need not meet (see Resets).
+
+The SRAM macros have a timing model at the typical corner only, which the slow and fast corners reuse, and an
+abstract without a layout. Every timing figure of a path that starts or ends at a macro is therefore an estimate, and
+the macros are empty cells in both streams.
+
+The target ends with a check. Every view must exist and hold something. The layouts must agree, so each level's
+stream and the tile's views must be newer than its database, and the top's database newer than the tile views that
+it was built on. Every view must be newer than the final database of each level that it comes from, so that no view
+of an earlier layout is handed on. Each flat timing report must have read the parasitics of both levels and pass.
+
+Floorplan
+---------
+
+The tiles stand in two columns of four, west and east of the spine. Tile ``k`` stands in row ``k / 2`` from the
+south, in the west column for even ``k``. Every tile has its pins on its own east edge. The east column is mirrored
+about the vertical axis (MY), so that every pin edge faces the spine. The mirror keeps the pin order and the pin
+heights, so every tile port lies at the same height above its tile's lower edge in all eight tiles.
+
+The PLL keep-out lies at the south edge of the spine. It holds no cell and no metal below M8, and only the M8 and
+M9 supply straps cross it. The top's abstract blocks every layer over the whole outline, the keep-out included, so a
+PLL placed inside the keep-out needs a copy of the abstract that leaves the layers below M8 open there.
+
+.. include:: tables/floorplan.rst
+
+Ports
+-----
+
+The input stream stands on the west edge and the output stream on the east edge, both within the middle channel.
+The other ports stand on the south and north edges within the spine's span, ``clk`` beside the keep-out. Places are
+measured along the edge from the die's lower left corner, as y on the west and east edges and as x on the south and
+north edges. The port budgets are given in *Campbell-C3D plan*, section Timing targets, and are part of
+``c3d_top_func.sdc`` and ``c3d_top_shift.sdc``.
+
+.. include:: tables/top_pins.rst
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - drives
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - the tiles, the sequencer, the exchange and both streams
+   * - ``cfg_clk``
+     - 100 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - the register ring node and the ring side of both handshakes
+
+The two clocks are asynchronous. Only the resets and the two register ring handshakes cross between them, each
+through a synchronizer, and every path into a first synchronizer stage is bounded to one core period. Both clocks
+have 30 ps of setup and 8 ps of hold uncertainty.
+
+The top's ``clk`` tree reaches each tile's clock pin earlier than the top's own registers by about the tile's own
+insertion delay, so that the tile's port registers switch with the top's. The figures below come from the top's
+clock report of the layout described in the run record *c3d_top, clock tree to GDS*, section Clock trees, and from
+the views of the signed-off tile (run record *c3d_tile, first route*), which that layout was built on. The report of
+the handed-off layout is ``c3d_top_clock.rpt``.
+
+.. list-table:: ``clk`` insertion delay (ps)
+   :header-rows: 1
+
+   * - corner
+     - top registers, mean
+     - top registers, spread
+     - tile clock pins
+     - tile pins ahead of the top's mean
+     - tile view, mean at its registers
+     - tile view, clock tree path
+   * - SS
+     - 405.8
+     - 396.3 to 414.9
+     - 230.0 to 250.3
+     - 155.5 to 175.8
+     - 149.3
+     - 135.6 to 174.2
+   * - TT
+     - 296.5
+     - 287.4 to 304.1
+     - 169.1 to 190.7
+     - 105.8 to 127.4
+     - 112.3
+     - 100.4 to 130.0
+   * - FF
+     - 233.9
+     - 223.7 to 241.6
+     - 134.1 to 155.1
+     - 78.9 to 99.8
+     - 91.5
+     - 80.6 to 104.9
+
+The tile view's clock tree path is its ``min_clock_tree_path`` and ``max_clock_tree_path`` at the smallest input
+slew. The ``cfg_clk`` tree is separate and short, about 175 ps at SS in the same run. A chip clock tree that drives
+``clk`` must meet the top's ``clk`` pin with the top's own insertion delay in mind, and the top's timing views carry
+it as their clock tree path.
+
+Resets
+------
+
+Both resets are active low and asynchronous at their pins. Each passes through a two-stage synchronizer of its own
+into every domain that it resets, and acts synchronously after it. With ``test_mode`` at 1 the synchronizers are
+bypassed, and in the ``shift`` mode each reset is timed as a synchronous input of its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - domains
+     - released
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - the core on ``clk``, and the ring node's status receiver on ``cfg_clk``
+     - ``in_ready`` stays low until the first control transfer from the ring has landed, at most 300 ``clk``
+       cycles after ``rst_n`` rises with ``cfg_clk`` running and ``cfg_rst_n`` high
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles
+     - the ring node on ``cfg_clk``, and the core's control receiver on ``clk``
+     - the ring node leaves reset at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and the core
+       takes control transfers once ``cfg_rst_n`` has been high for 64 ``clk`` cycles
+
+Both resets may be asserted and released together at power-up, in any order. The minimum lengths count cycles of
+a running clock. The functional constraints bound each path from a reset pin to its first synchronizer stages to one
+core period, without a hold check.
+
+Scan
+----
+
+Scan is full. Every flop is a scan flop, except the first stage of each synchronizer, and no chain mixes clocks.
+Chains 0 to 3 run on ``clk`` and chain 4 on ``cfg_clk``. Chains 0 to 3 pass through the matching chain of every
+tile, from tile 0 to tile 7, and through a strip of the top's own ``clk`` flops. The kit's scan flop has an inverting
+output only, so the data inverts at every flop of a chain. The chain files list every element in shift order.
+
+.. list-table:: Test control settings
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``cfg_clk``
+   * - functional
+     - 0
+     - 0
+     - 1.0 GHz
+     - 100 MHz
+   * - shift
+     - 1
+     - 1
+     - 100 MHz
+     - 100 MHz
+
+``scan_en`` is also the test enable of every clock gate, so the gated registers shift too.
+
+.. include:: tables/scan_chains.rst
+
+Supply
+------
+
+The supply nets are ``VDD`` and ``VSS`` at 0.7 V nominal. The tile's supply pins are its M6 straps, which the
+top's M7 straps cross and join over every tile. The top adds horizontal M8 and vertical M9 straps over the whole die,
+and its supply pins are its M9 straps. The widths and pitches of the pins are given with each level's port table, and
+those of the M8 and M9 straps under Floorplan.
+
+Static IR drop is limited to 3% of the supply on each rail, shared as 1.0% inside the tile and 2.0% in the top's
+grid. The drop analysis fed each net over every supply pin of the level along its whole length, on the pins' highest
+layer, since the sign-off configurations name no feed points. The tile was fed over its M6 straps and the top over
+its M9 straps. A chip grid that delivers the supply at discrete bumps adds its own drop to the 3%, and that drop
+has not been measured. Power is taken at the typical corner on the testbench's workload, with 2.5 mW for every SRAM
+macro, and the top counts each tile with the power of the tile's own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - fed over
+     - share
+     - measured
+     - run
+   * - tile
+     - the M6 supply straps
+     - 1.0% (7 mV)
+     - 0.39% (2.7 mV, estimate)
+     - run record *c3d_tile, first route*, section Sign-off, the second whole run
+   * - top
+     - the M9 supply straps
+     - 2.0% (14 mV)
+     - 1.68% (11.7 mV, estimate)
+     - run record *c3d_top, full sign-off run*, section Second run
+
+Tile
+----
+
+Every tile port lies on the tile's east edge in the order of ``flow/c3d_tile/pin_order.txt``, each bus from bit 0
+up, from 40 um above the tile's lower edge at a pitch of 0.288 um, on M4 and M6 in turn. A pin whose M6 place would
+meet a supply strap takes M4 instead. Every input except ``clk`` is captured by a register at the tile's edge, and
+every output leaves from one.
+
+Each port has 550 ps of the 1,000 ps period outside the tile at most and 0 ps at least, counted from the mean clock
+arrival at the tile's registers, which leaves 450 ps inside the tile. The budgets are checked in flat timing with
+extracted parasitics of both levels in every tile instance. ``clk`` has no budget.
+
+.. include:: tables/tile_pins.rst
+
+Building
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make handoff``
+     - every view above in ``build/handoff``, then the check; it remakes any level whose final database is out of
+       date
+   * - ``make handoff-doc``
+     - the generated tables of this document under ``doc/tables``, from the views that they are read from
+   * - ``make tile-views``
+     - the tile's abstract and timing views in ``build/c3d_tile/views``, which the top is built on
+
+Each timing view is written in a session of its own, which reads the kit's libraries of one corner, the tile's
+view of the same corner for the top, the final database, its extracted parasitics and the constraints without
+driving cells. The abstract comes from the slow corner's session. The constraint files are written from a session
+at SS. The tile's SPEF is extracted from its final database, since the tile's last step extracts for its own timing
+only, and the top's is the one that its last step wrote. Flat timing runs the project's flat timing target on the
+handed-off netlists and SPEF files, laid out as a sign-off run's, in ``build/handoff_work``. The runs take
+``THREADS`` threads on the cores ``CPUS``.
