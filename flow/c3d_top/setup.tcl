@@ -119,9 +119,10 @@ set fill_cells [concat {*}[lmap flavor {L R SL} {
 set routing_slack_floor -20.0
 
 # Repairs setup at every corner, then hold with the test controls free, so that the shift paths through the
-# chains get their hold cells too. In shift mode the reset synchronizers are bypassed and each reset is timed
-# against its clock, so the functional mode's hold exceptions on the resets are lifted for the repair as well.
-# The controls and exceptions are restored after.
+# chains get their hold cells too. In shift mode the reset synchronizers are bypassed and each reset pin is timed
+# against its own clock, from which cfg_rst_n also reaches core registers. For the hold repair the reset pins
+# therefore get the shift mode's early input delays, and the functional mode's hold exceptions on them are lifted.
+# The controls, delays and exceptions are restored after.
 proc repair_both {} {
   set_max_delay $::tile_input_delay -ignore_clock_latency -to [tile_inputs]
   repair_timing -setup -skip_pin_swap
@@ -130,12 +131,16 @@ proc repair_both {} {
   foreach {port stages} $resets {
     unset_path_exceptions -hold -from [get_ports $port] -to [get_cells -hierarchical $stages]
   }
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+  set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports cfg_rst_n]
   set outputs [tile_outputs]
   set_min_delay $::tile_output_reserve -through $outputs
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $::hold_margin
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   unset_path_exceptions -hold -through $outputs
+  unset_input_delay -min -clock clk [get_ports rst_n]
+  unset_input_delay -min -clock cfg_clk [get_ports cfg_rst_n]
   foreach {port stages} $resets {
     set_false_path -hold -from [get_ports $port] -to [get_cells -hierarchical $stages]
   }
