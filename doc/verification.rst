@@ -5,7 +5,8 @@ The top level is verified by one self-checking testbench, ``c3d_tb`` in ``tb/c3d
 *Campbell-C3D interface*. It instantiates ``c3d_top`` once as ``dut`` with its default parameters, drives both streams
 and the register ring, and predicts every output beat with a transaction-level reference model. The bench reads
 files but writes none, uses no DPI and refers to no signal inside the design. Each run is selected by plusargs and
-ends on the line ``BENCH PASS``, or prints ``BENCH FAIL`` and stops through ``$fatal``.
+ends on the line ``BENCH PASS``, or prints ``BENCH FAIL`` and stops through ``$fatal``. The tile is verified at its own
+ports as well, by a second bench (see Tile bench).
 
 Structure
 ---------
@@ -261,13 +262,169 @@ changed fails the ``vectors`` run at that pixel, a model without the rounding te
 output beat, a first ring access started one edge early reads 0 and fails ``cfg_reset``, and a ring write queue that
 writes a requantization word over a load word fails ``fullrate`` at output frame 4.
 
+Tile bench
+----------
+
+``c3d_tile_tb`` in ``tb/c3d_tile_tb.sv`` instantiates ``c3d_tile`` once as ``dut`` with its default parameters and
+checks it against *Campbell-C3D interface*, sections Tile ports to Tile reset. Its checks were written from that
+document and the reference model. Like the top's bench it reads no file, writes none, uses no DPI, refers to no signal
+inside the design and ends each run on ``BENCH PASS``, or on ``BENCH FAIL`` and ``$fatal``. Its stimulus reaches what
+the top's schedule never does: a full ring write queue, a requantization word that finds one, and a tile reset with
+commands in flight.
+
+Commands, resets and load beats come from two plans that the drivers present one entry a cycle at the falling edge of
+``clk``, so that a run places each of them in the exact cycle it needs. Every plan keeps to the interface's command
+order and to the eight-beat rule. At each rising edge a model of the tile, written from the interface, takes the inputs
+that the edge captures. It follows every command to its ring read at ``C+2``, its ``xg_data`` lane after ``C+3`` and its
+requantization word at ``C+19``, the load words into the two write queues, the queued words into the memories at edges
+without a read, and the edges that a reset clears. The ring starts unknown and becomes known word by word, and every run
+first loads all 480 words.
+
+Requantized words come from a reference of the tile's two output channels. The bench chooses the broadcast vector of
+each compute command (0 where the read is replaced by 0), drives it on ``xb_data`` for edge ``C+7``, and accumulates and
+requantizes it with the weights and parameters that it loaded, whose spare parameter bits are random.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - condition
+   * - ``xg_data``
+     - After every edge, the lane that the model's memory held when the read was sampled, or 0 after an edge that ends
+       no read. A word that the model has never written is not compared.
+   * - ``xg_error``
+     - After every edge, 1 exactly when the model dropped a requantization word at that edge.
+   * - ``ld_ready``
+     - After every edge, 1 exactly when both of the model's queues held at most one word before it and the edge was not
+       cleared.
+   * - load rule
+     - An immediate assertion on the bench's own driver: at most eight beats presented while ``ld_ready`` is 0. The
+       model also checks that the beats of a word come in lane order with one address.
+   * - run goals
+     - Each run fails unless it reached the cases listed for it below.
+   * - watchdog
+     - Each run ends within its own cycle limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - stimulus and goals
+   * - ``+test=frame``
+     - Weights, then three frames in slots 0 to 2 with histories 0, 1 and 2, each with its drain. The next frame's input
+       loads at one beat a cycle during layers 1 and 2.
+   * - ``+test=queue_full``, ``+test=queue_full +seed=2``
+     - Sixteen episodes in which drains hold one ring memory for 40 to 54 cycles while six load words arrive at one beat
+       a cycle: all into that memory, with gaps between words, or alternating between the memories, from starting delays
+       of 0 to 7 cycles. Drains that read words still queued must see the old contents, and two drains of region 9 read
+       everything back. Goals: both queues held four words, and the source presented eight beats after a fall of
+       ``ld_ready``.
+   * - ``+test=requant_full``
+     - The last pass of layer 0 in frame 0 pauses before eleven of its words, and drains hold the word's memory while
+       load words arrive on a fixed schedule. The words of groups 10 and 45, one in each memory, find four words queued
+       and are dropped. The word of group 21 finds three, and the load word that reaches the queue at the same edge is
+       lost. The words of groups 30 to 37 find one word and enter with a load word at the same edge, so that over four
+       meetings a queue's entries take every position. Layer 1 reads the dropped words' old contents, and frame 1 reads
+       the load words in slot 1. Goals: one word dropped in each memory, two ``xg_error`` pulses and one lost load word.
+   * - ``+test=reset_mid_command``, ``+test=reset_mid_command +seed=3 +verilator+rand+reset+2``
+     - Four words queued behind drains when a 4-cycle reset starts, their memory read at ``E0`` and free at ``E0+1``, so
+       that one word is written and three are lost. A drain and a lone lane 3 beat in the first cycle with ``rst_n``
+       high, which must be ignored, and a drain and a whole word from the second, which must take effect. A one-cycle
+       reset in a run of drains with a word in assembly. A frame cut by a 6-cycle reset in the last pass of layer 1, a
+       frame start in the first cycle after it, which must be ignored, and the next frame from the second cycle, which
+       reads the cut frame's words as history. Goals: one word written and three lost at the first reset, and four
+       resets.
+
+The runs also take ``+max_errors=N``. The sign-off runs them at 16 lanes. Built by hand with ``+define+C3D_LANES=8``,
+all six runs pass as well, which confirms the entry edge ``C+20`` of a requantization word at 8 lanes.
+
+Tile bench results
+~~~~~~~~~~~~~~~~~~
+
+Measured at commit ``18fd329``, with the bench built by Verilator 5.046 (``--binary --timing``) and run on one thread
+with ``clk`` at 1.0 ns. The seconds are wall time, start-up included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - seconds
+   * - ``frame``
+     - pass
+     - 0.20
+   * - ``queue_full``
+     - pass
+     - 0.02
+   * - ``queue_full +seed=2``
+     - pass
+     - 0.02
+   * - ``requant_full``
+     - pass
+     - 0.13
+   * - ``reset_mid_command``
+     - pass
+     - 0.10
+   * - ``reset_mid_command +seed=3``, random start
+     - pass
+     - 0.10
+   * - all runs together
+     - 6 of 6 pass
+     - 0.57
+
+The runs also pass from seeds 2 to 6 with a random start. Each check was seen to fail once on a copy of the bench with
+one fault, kept outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - run
+     - failure
+   * - no ``xg_error`` expected for a dropped word
+     - ``requant_full``
+     - ``xg_error`` 1 after edge 8380, expected 0
+   * - requantization queued behind a load word of the same edge
+     - ``requant_full``
+     - ``xg_error`` 0 after edge 8493, expected 1
+   * - ``ld_ready`` expected while a queue holds two words
+     - ``queue_full``
+     - ``ld_ready`` 0 after edge 1967, expected 1
+   * - driver allowed a ninth beat while ``ld_ready`` is 0
+     - ``queue_full``
+     - the load rule assertion
+   * - queued words visible to reads at once
+     - ``queue_full``
+     - ``xg_data`` d4de after edge 1979, expected d422
+   * - room for a fifth word in a queue
+     - ``requant_full``
+     - ``ld_ready`` 1 after edge 8501, expected 0
+   * - a requantization word taken into a full queue
+     - ``requant_full``
+     - ``xg_error`` 1 after edge 8380, expected 0
+   * - input in the first cycle with ``rst_n`` high taken
+     - ``reset_mid_command``
+     - ``ld_ready`` 0 after edge 10, expected 1
+   * - queues kept through a reset
+     - ``reset_mid_command``
+     - 4 words written and 6 lost at the reset, then ``xg_data`` mismatches
+   * - the next frame started in the first cycle with ``rst_n`` high
+     - ``reset_mid_command``
+     - ``xg_data`` 1500 after edge 19228, expected 0e00
+   * - ``xg_data`` expected nonzero after an edge without a read
+     - ``frame``
+     - ``xg_data`` 0000 after edge 2, expected 0001
+   * - no rounding term in the reference
+     - ``frame``
+     - ``xg_data`` 2d00 after edge 8537, expected 2c00
+
 Mutants
 -------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic at each level, and runs
-every bench entry against each. The tile's mutants are run through this bench, with the tile inside the top. Both
-levels were checked at 16 lanes with ``signoff run ... --only mutants,coverage`` before and after the ``fullrate`` run
-gained its loads with gaps.
+every bench entry against each. The tile's mutants were first run through the top's bench alone, with the tile inside
+the top. Both levels were checked at 16 lanes with ``signoff run ... --only mutants,coverage`` before and after the
+``fullrate`` run gained its loads with gaps.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +454,33 @@ The same runs cover all 637 lines and 242 of the 244 branches of the top. The tw
 the ring's shift register and the second cycle of a pixel at 8 lanes. In the tile they cover all 262 lines and all 80
 branches. The check took 8 minutes for the top and 4 for the tile.
 
+Since then the tile's sign-off configuration also names the tile bench as an extra bench. The tile was checked again at
+commit ``18fd329`` with both benches, by the following command, whose report is in
+``build/signoff/c3d_tile.tilebench``::
+
+    taskset -c 8-11 signoff run signoff/c3d_tile.toml --only bench,mutants,coverage -j 4 \
+        --out build/signoff/c3d_tile.tilebench
+
+An extra bench counts for the mutant and coverage checks of such a run but not at a release run, where the top's bench
+binds alone. The sign-off prints that share as a note, and it is the figure of commit ``67c9781``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - top's bench alone (release)
+     - both benches
+   * - all modules
+     - 28 of 30
+     - 29 of 30
+   * - control logic
+     - 17 of 20
+     - 18 of 20
+
+The tile bench catches the two survivors that the top's ports cannot reach: the dropped-word flag in ``requant_full``
+and ``ld_ready`` stuck at 1 in ``queue_full``. Coverage stays at all 262 lines and 80 branches of the tile, from the
+top's bench alone as well. The mutant check took 9 minutes.
+
 Several survivors change the ring write queues only when a queue is deeper than the schedule lets it become. At 16
 lanes a read holds a ring memory for at most four consecutive cycles. Load words of a frame alternate between the two
 memories, so each memory receives one at most every eight cycles, or seven when a packet cut short by ``in_last``
@@ -316,30 +500,36 @@ variants of ``fullrate`` with the loads started at each of 18 consecutive cycles
      - ``c3d_ring.sv:182``, ``tail == 2'(entry)`` stuck at 1 in ``result_here`` of entry 2 of queue 1 in tile 6
      - Caught by ``fullrate``. A requantization word and a load word that reach one queue in the same cycle go to
        adjacent entries, and the mutant writes the requantization word over the load word, which is lost. In the
-       full-rate loads the two met only with the requantization word in entry 0. The run now makes them meet at
-       every entry of both queues, and the lost word changes output frame 4. The same mutant at each of the eight
-       entries, applied by hand, fails ``fullrate`` as well.
-   * - top, tile
+       full-rate loads the two met only with the requantization word in entry 0. The run now makes them meet at every
+       entry of both queues, and the lost word changes output frame 4. The same mutant at each of the eight entries,
+       applied by hand, fails ``fullrate`` as well. Applied by hand to the tile alone, it fails the tile bench's
+       ``requant_full``.
+   * - top
      - ``c3d_xchg.sv:98``, ``error_clear`` inverted in the clear of ``overflow_error``, and ``c3d_ring.sv:161``,
        ``space == 3'd0`` stuck at 0 in ``result_drop``
-     - Not reachable. Both change only what happens when requantization finds its queue full, which needs four words
-       in a queue.
+     - Not reachable at the top's ports. Both change only what happens when requantization finds its queue full, which
+       needs four words in a queue.
+   * - tile
+     - ``c3d_ring.sv:161``, ``space == 3'd0`` stuck at 0 in ``result_drop``
+     - Caught by the tile bench's ``requant_full``. The word of group 10 is dropped, and ``xg_error`` stays 0.
    * - top
      - ``c3d_ring.sv:160``, ``result_accept`` inverted in ``load_accept`` of queue 0 in tile 4
-     - Not reachable. It changes only whether a load word is taken by a queue that holds three words.
+     - Not reachable at the top's ports. It changes only whether a load word is taken by a queue that holds three words.
+       Applied by hand to the tile alone, it fails ``queue_full`` and ``requant_full``.
    * - top
      - ``c3d_ring.sv:183``, ``load_slot == 2'(entry)`` stuck at 1 in ``load_here`` of entry 1 of queue 0 in tile 1
-     - Not reachable. It overwrites entry 1 when a load word is taken while entry 1 holds a word that is not written
-       to the memory in that cycle. That needs a load word to arrive while another word waits, which the bound above
-       excludes.
+     - Not reachable at the top's ports. It overwrites entry 1 when a load word is taken while entry 1 holds a word that
+       is not written to the memory in that cycle. That needs a load word to arrive while another word waits, which the
+       bound above excludes. Applied by hand to the tile alone, it fails ``queue_full`` and ``requant_full``.
    * - top
      - ``c3d_tile.sv:43``, the reset register of tile 3 stuck at 1
-     - Not reachable. Tile 3 then finishes the commands it holds when the core reset arrives. Its reads end before
-       the 16-cycle reset does, so the top's gather registers, which load through the reset, end on 0 as in the
-       design. Its late ring and partial-sum writes land in regions that the next frames write before they read
-       them, since a core reset empties the history. Its ``ld_ready``, which is not cleared, is hidden because
-       ``in_ready`` waits for the first control transfer, which the core takes no earlier than 64 cycles after its
-       reset ends.
+     - Not reachable at the top's ports. Tile 3 then finishes the commands it holds when the core reset arrives. Its
+       reads end before the 16-cycle reset does, so the top's gather registers, which load through the reset, end on 0
+       as in the design. Its late ring and partial-sum writes land in regions that the next frames write before they
+       read them, since a core reset empties the history. Its ``ld_ready``, which is not cleared, is hidden because
+       ``in_ready`` waits for the first control transfer, which the core takes no earlier than 64 cycles after its reset
+       ends. Applied by hand to the tile alone, it fails ``frame``, ``queue_full``, ``requant_full`` and
+       ``reset_mid_command`` at their first reset, where ``ld_ready`` stays 1.
    * - top (earlier draw)
      - ``c3d_handshake_receive.sv:33``, ``acknowledge`` stuck at 0 in the status receiver's capture condition
      - Not reachable. The receiver then captures in every cycle in which it sees the request, not only the first.
@@ -350,24 +540,37 @@ variants of ``fullrate`` with the loads started at each of 18 consecutive cycles
        draw.
    * - tile
      - ``c3d_clock_gate.sv:8``, test enable stuck at 1 on the gate of the requantization parameters
-     - Not reachable. The parameter registers then load the weight memory's output in every cycle. That output
-       holds the parameter word from its fetch at the start of a layer's last pass until the next fetch, which comes
-       after the layer's last requantization, so the registers hold the same values whenever they are used.
+     - Equivalent under the rule of *Campbell-C3D interface*, section Command order, that the first compute command of a
+       layer comes at least ``LAYER_GAP`` cycles after the last command of the layer before it. The parameter registers
+       then load the weight memory's output in every cycle. That output holds the parameter word from its fetch at the
+       start of a layer's last pass until the next fetch, which the rule places after the layer's last requantization,
+       so the registers hold the same values whenever they are used. A copy of the bench that runs two frames with their
+       layers back to back, outside the rule, passes on the design and fails on this mutant applied by hand, with 208
+       wrong lanes.
    * - tile
      - ``c3d_ring.sv:252``, ``ready_q`` stuck at 1
-     - Not reachable at the top's ports. ``ld_ready`` then stays 1. In and shortly after a core reset the ingress
-       holds ``in_ready`` at 0 regardless. Outside reset a queue reaches at most two words, where the design lowers
-       ``ld_ready`` for a cycle and the mutant does not. The queue can still take two words then, so no word is
-       lost, and only the cycles in which ``in_ready`` is 1 differ, which the specification leaves free.
+     - Caught by the tile bench's ``queue_full``. ``ld_ready`` stays 1 after a queue has held two words.
    * - tile
      - ``c3d_wbuf.sv:165``, ``!rst_n`` stuck at 0 in the enable of the parameters' gate
-     - Not reachable. The parameter registers have no reset, and every layer fetches its parameters before its first
-       requantization, so what they load in reset is never used.
+     - Equivalent under the rules of *Campbell-C3D interface*, section Command order, that a pass starts at pixel 0 and
+       that the first compute command after a tile reset starts a frame. The parameter registers have no reset, and
+       every last pass fetches its parameters at pixel 0 before its first requantization, so what they load in reset is
+       never used. A copy of the bench that cuts a frame by a reset in tap 25 of layer 1 and resumes at pixel 4 of tap
+       26, outside both rules, gives other requantized words with this mutant applied by hand than with the design. Both
+       differ from the reference, as the weights of the cut pass are lost.
    * - tile
      - ``c3d_mac_array.sv:88``, ``!rst_n`` inverted in the enable of the operand gate
-     - Not reachable at 16 lanes. The operand register then loads the exchange input register in every cycle outside
-       reset. That register changes only in a capture cycle, and the operand register follows it in the next cycle in
-       the design as well, so both hold the same value in every cycle whose product is used.
+     - Still a survivor: no input at the tile's ports shows it at 16 lanes. The operand register then loads the exchange
+       input register in every cycle outside reset, and not at all in reset. The input register changes only in a
+       capture cycle, and the operand register follows it in the next cycle in the design as well, so both hold the same
+       value in every cycle whose product is used. A reset clears every command in flight, and the first product used
+       after it comes from an operand loaded for its own command. It passes every run of both benches in the sign-off,
+       and a copy of the tile bench that resets a frame's first pass at 24 different cycles passes with it applied by
+       hand.
+
+The eight-beat rule after a fall of ``ld_ready`` makes no mutant of the current draws equivalent. ``ready_q`` stuck at 1
+shows with a lawful input, because the bench checks ``ld_ready`` itself. The copies of the bench and the mutants applied
+by hand stay outside the repository.
 
 Two mutants that survived an earlier draw, the core taking its first control transfer as landed at once and the ring
 reset bypassing its synchronizer, are caught since by the checks of ``in_ready`` during a ring reset and of the
