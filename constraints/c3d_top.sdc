@@ -46,7 +46,10 @@ set_output_delay {*}$ring_clock -max 4000 [get_ports cfg_ring_out]
 set_output_delay {*}$ring_clock -min 0 [get_ports cfg_ring_out]
 
 # scan chains, 0 to 3 on clk and 4 on cfg_clk
-set_input_delay {*}$core_clock -max 450 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+# Chains 0 to 3 enter tile 0 straight from their ports, so the port's budget and the path to tile 0 share the
+# tile's 550 ps input budget. That path carries the delay that the tile's input hold asks for at FF, 120 to 160 ps
+# at SS, so the ports get 300 ps of it.
+set_input_delay {*}$core_clock -max 300 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core_clock -max 450 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]

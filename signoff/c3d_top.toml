@@ -40,6 +40,11 @@ name = ["scan_in[4]", "scan_out[4]"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# chains 0 to 3 enter tile 0 straight from their ports, and share the tile's input budget with the wire to it
+[[timing.port]]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+input_ns = [0.0, 0.30]
+
 [[timing.port]]
 name = ["scan_*"]
 input_ns = [0.0, 0.45]

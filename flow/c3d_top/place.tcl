@@ -22,6 +22,18 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# chain entries
+# Chains 0 to 3 enter tile 0 straight from their ports, as the RTL connects them. A port's earliest change, at the
+# mean clock arrival less the early derate, would reach the tile's first cells a few picoseconds before the tile's
+# input budget allows, and no hold check sees that budget. Each of these inputs therefore gets one more buffer,
+# kept through the later repairs.
+for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+  set pin [get_pins "g_tile\\\[0\\\].u_tile/scan_in\\\[$chain\\\]"]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name scan_entry_$chain \
+    -net_name scan_entry_$chain]
+  [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+}
+
 # timing repair
 # Setup only, with ideal clocks: hold is repaired behind the clock tree.
 repair_timing -setup
