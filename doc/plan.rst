@@ -5,7 +5,8 @@ Campbell-C3D computes three causal 3x3x3 convolution layers of 16 INT8 channels 
 every video frame, in ASAP7 at 1.0 GHz. It is built on two hardened levels. The tile (``c3d_tile``) owns two output
 channels and is laid out once and placed eight times. The top (``c3d_top``) holds the frame and layer sequencer, the
 activation exchange, the two 128-bit streams and the register ring node, and places the tiles. The engine has about
-220,000 placed cells (8 x 26,000 in the tiles and 12,000 in the top) and 48 SRAM macros (six in each tile).
+170,000 placed cells (8 x 19,564 in the tiles and about 14,000 in the top) and 48 SRAM macros (six in each tile),
+for the reason given under Planned size.
 
 This document is the specification of the design. Ports, packet formats, registers and the ordering rules seen at the
 ports are given in *Campbell-C3D interface* and are not repeated here.
@@ -111,6 +112,19 @@ Choice of LANES
 Floorplan). The first synthesis at the slow corner gave 16,746 cells at ``LANES`` = 16 and 12,196 at ``LANES`` = 8
 (runs record "c3d_tile, first placement"), so ``LANES`` is 16. The RTL takes ``LANES`` from the define ``C3D_LANES``,
 and the ``LANES`` = 8 build is still simulated in CI.
+
+Planned size
+~~~~~~~~~~~~
+
+The specification estimates 26,000 cells in each tile and 12,000 in the top, about 220,000 placed cells in all. At
+``LANES`` = 16, the top of the accepted range, the tile synthesizes to 16,746 cells and is routed with 19,564, the
+clock tree, scan, hold and repair cells included. The top's own logic synthesizes to 6,801 cells and is routed with
+about 14,000, most of the difference being hold and slew buffers on the long exchange, stream and scan wires. The
+engine therefore has about 8 x 19,564 + 14,000 = 170,500 placed cells, not 220,000. The estimate was made before the
+logic was written. The MAC array of 16 lanes for two channels, the partial-sum and requantization pipeline, the
+ring queues and the port registers are all that a tile needs, and ``LANES`` cannot go higher, so the tile stays at
+this size. No logic is added to reach the estimate and none was cut to stay below it. The tile outline was fixed
+from the synthesized area (see Floorplan), so the smaller count keeps the 54% starting utilization.
 
 Memory maps
 -----------
@@ -441,14 +455,17 @@ so no chain starts or ends on it. Chains do not mix clocks.
      - path
    * - 0 to 3
      - ``clk``
-     - ``scan_in[c]``, the top's own ``clk`` flops of chain ``c``, chain ``c`` of tiles 0 to 7 in order,
+     - ``scan_in[c]``, chain ``c`` of tiles 0 to 7 in order, the top's own ``clk`` flops of chain ``c``,
        ``scan_out[c]``
    * - 4
      - ``cfg_clk``
      - ``scan_in[4]``, every scan flop on ``cfg_clk``, ``scan_out[4]``
 
-Each tile has four chains on ``clk`` with their own ports in the RTL. The chains are stitched after placement, so that
-each chain follows the placement. With the tile placement given under Floorplan, each tile-to-tile hop of a chain
+Each tile has four chains on ``clk`` with their own ports in the RTL, which joins them from ``scan_in`` through tiles 0
+to 7. The stitching keeps those connections and appends the top's own flops behind tile 7, so that chains 0 to 3
+enter at the south edge beside tile 0 and leave at the north edge. The top's flops are stitched after placement,
+grouped by the clock gate that drives them, so that a chain crosses between branches of the clock tree only where a
+group ends. With the tile placement given under Floorplan, each tile-to-tile hop of a chain
 either crosses the spine or climbs one row.
 
 Floorplan
@@ -469,51 +486,55 @@ Sizes
    * - item
      - derivation
      - value
-   * - tile standard cells
-     - 26,000 cells x 0.12 um2 (estimate)
-     - 3,120 um2
+   * - tile cells and macros
+     - synthesized tile at RTL freeze, each flop counted as its scan twin, with the six macros
+     - 6,323 um2
    * - tile macros
      - 4 x (16.72 x 42.00) + 2 x (8.36 x 33.60) = 4 x 702.2 + 2 x 280.9
      - 3,371 um2
    * - tile core at 54% utilization
-     - (3,120 + 3,371) / 0.54
-     - 12,020 um2
+     - 6,323 / 0.54
+     - 11,709 um2
+   * - tile core
+     - sides in the proportion 104 : 116 (below), each rounded up to the macro grid of 0.432 x 2.16 um
+     - 114.480 x 103.680 um, 11,869 um2 (53.3%)
    * - tile outline
-     - the nearest size to 1.6:1 for the die (below)
-     - 116 x 104 um, 12,064 um2 (53.8%)
+     - core with a margin of two rows (0.54 um) on each side
+     - 115.560 x 104.760 um, 12,106 um2
    * - cell density beside the macros
-     - 3,120 / (12,064 - 3,371)
-     - 36%
+     - (6,323 - 3,371) / (11,869 - 3,371)
+     - 35%
    * - spine width
      - 45 um keep-out and 3.5 um on each side
      - 52 um
    * - channel width
-     - at most 12 um
-     - 12 um
+     - at most 12 um, on the track grid
+     - 11.976 um
    * - edge margin
      - 2 um at each die edge
      - 2 um
    * - die width
-     - 2 x 116 + 52 + 4
-     - 288 um
+     - 2 x 115.560 + 52 + 4, on the placement grid
+     - 287.226 um
    * - die height
-     - 4 x 104 + 3 x 12 + 4
-     - 456 um
+     - 4 x 104.760 + 3 x 12 + 4, rows on the site grid
+     - 459.540 um
    * - die aspect
-     - 456 / 288
-     - 1.58:1
+     - 459.540 / 287.226
+     - 1.600:1
    * - die area
-     - 288 x 456
-     - 131,328 um2
+     - 287.226 x 459.540
+     - 131,992 um2
 
-The tile outline follows from the die's aspect. A die of exactly 1.6:1 needs 4H + 40 = 1.6 (2W + 56), so H = 0.8W +
-12.4, and with W x H = 12,020 um2 this gives W = 115.1 and H = 104.5 um. The outline of 116 x 104 um holds the area
-(12,064 um2) and gives 1.58:1. The tile fills its outline with core rows, and the outline is snapped to the placement
-grid when it is fixed.
+The tile's proportion follows from the die's aspect. A die of exactly 1.6:1 needs 4H + 40 = 1.6 (2W + 56), so H =
+0.8W + 12.4, which for a tile of about 12,000 um2 gives W = 115.1 and H = 104.5 um, close to 116 x 104 um. The
+floorplan keeps the ratio 104 : 116 and takes the area from the synthesized tile. Before synthesis the tile was sized
+from the specification's estimate of 26,000 cells at 0.12 um2 each (3,120 um2), which gave nearly the same outline.
+The outline was fixed at RTL freeze, and the floorplan script takes it as numbers since.
 
-The spine's width is set by the keep-out, not by the logic. The 12,000 top cells take about 1,440 um2 (estimate), and
-the spine offers 52 x 456 - 45 x 35 = 22,137 um2, so its density stays near 7%. The 3.5 um beside the keep-out carry
-the ``clk`` entry and the routes that pass the keep-out.
+The spine's width is set by the keep-out, not by the logic. The top's own cells take about 2,100 um2 after routing,
+and the spine offers 52 x 459.5 - 45 x 35 = 22,319 um2, so its density stays near 10%. The 3.5 um beside the
+keep-out carry the ``clk`` entry, the scan chain inputs and the routes that pass the keep-out.
 
 Keep-out and pins
 ~~~~~~~~~~~~~~~~~
@@ -537,12 +558,13 @@ pin band 40 um higher, at y = 42 um, so the lowest tile pin and its route into t
    * - ``out_`` stream
      - east
      - span of the middle east channel, on M4 and M6
-   * - ``cfg_ring_``, ``cfg_clk``, ``cfg_rst_n``, ``rst_n``, ``test_mode``, ``scan_``
+   * - ``cfg_ring_``, ``cfg_clk``, ``cfg_rst_n``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[4]``,
+       ``scan_out``
      - north
      - within the spine's span, on M5
-   * - ``clk``
+   * - ``clk``, ``scan_in[0]`` to ``scan_in[3]``
      - south
-     - in the 3.5 um beside the keep-out, on M5
+     - in the 3.5 um west of the keep-out, clear of the tile's halo, on M5
 
 Each stream has 131 pins (128 data bits, valid, last and ready). At two tracks a pin, the 12 um channel gives 125 pin
 slots on M4 (pitch 48 nm) and 93 on M6 (pitch 64 nm). M4 alone is too short by six, and M4 and M6 together give 218.
@@ -613,6 +635,12 @@ Timing targets
      - 400 ps input and output delay, in ``func``
    * - ``cfg_ring_`` ports
      - 4 ns input and output delay, in ``func``
+   * - ``scan_in[0]`` to ``scan_in[3]``
+     - 300 ps input delay, in both modes
+   * - ``scan_out[0]`` to ``scan_out[3]``
+     - 450 ps output delay, in both modes
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - 4 ns input and output delay, in both modes
    * - SLVT cells
      - at most 35% of each level's cells, measured by the project's own script
 
@@ -667,7 +695,13 @@ ps outside.
    * - ``scan_out``
      - out
      - 550 ps
-     - the next tile's chain input in ``shift``
+     - the next tile's chain input, or the top's first flop of the chain behind tile 7, in ``shift``
+
+Chains 0 to 3 enter tile 0 straight from the ``scan_in`` ports, as the RTL connects them, so the port's budget and
+the path to tile 0 share the tile's 550 ps. That path carries the delay that the tile's input hold asks for at FF,
+which came to 120 to 160 ps at SS in flat timing of the routed layouts, so the ports get 300 ps. A port changes as early as the mean clock arrival less the early
+derate, which would reach tile 0 before its minimum of 0 ps outside, so each of these paths holds one more buffer,
+placed in the flow.
 
 The top takes the larger share because of its longest sides. The core reset reaches all eight tiles from one register,
 and ``ld_ready`` returns to the ingress at the center. Both run about 200 um and are estimated like a long exchange
@@ -680,5 +714,6 @@ RTL freeze
 
 The RTL is frozen at commit 9ee0e5f, the last commit that changed ``rtl/``. The tile passed a full sign-off run on
 that RTL, and the top was routed from it. ``LANES`` is 16, and the tile outline is fixed at 115.560 x 104.760 um (die)
-with a core of 114.480 x 103.680 um, as the tile's floorplan script derives it. From the freeze on, an RTL change
+with a core of 114.480 x 103.680 um, derived under Floorplan from the synthesized area and since given to the
+floorplan script as numbers. From the freeze on, an RTL change
 needs a reason from a report, a review or a failing test, and coverage runs in CI with the other function checks.
