@@ -114,7 +114,16 @@ throughput or a floorplan or test margin. Every fix is in the specification.
      - The core takes control transfers only after ``cfg_rst_n`` has been high for 64 ``clk`` cycles, and the ring
        takes status transfers only while ``rst_n`` is high, each seen through its own synchronizer.
      - ``make xcheck-netlist``, ``+test=both_resets``
+   * - 15
+     - At the tile's own ports, a ring memory held by reads while a requantization word and load words meet in its
+       write queue. The queue fills, and a load word among the eight beats that the tile was to take after
+       ``ld_ready`` falls is lost without an error. The top never makes this case, since its schedule leaves at most
+       two words in a queue.
+     - serious at the tile's ports, none at the top's
+     - No RTL change after the freeze. The interface states what the tile does with a full queue and which inputs it
+       takes after ``ld_ready`` falls, and the model keeps the same rule.
+     - tile testbench ``+test=requant_full``, the model's test of the top's queue bound
 
 Row 14 was found after the plan was fixed, by the four-state simulation of the synthesized top, and the fix
-changed the register ring node. The results of the runs named here are recorded in ``doc/verification.rst`` and in
+changed the register ring node. Row 15 was found after the RTL freeze by the tile-level testbench. The results of the runs named here are recorded in ``doc/verification.rst`` and in
 the records of the runs, and this table claims none of them.

@@ -133,8 +133,9 @@ Top ports
      - chain outputs, as ``scan_in``
 
 In functional operation ``scan_en`` and ``test_mode`` are 0. The RTL ties ``scan_out`` to 0 and leaves ``scan_in``
-unread at the top's own flops. Scan chains are stitched after placement. Chains 0 to 3 pass through the matching
-chains of tiles 0 to 7 in order.
+unread at the top's own flops. Scan chains are stitched after placement. Chains 0 to 3 enter the matching chain of
+tile 0 from ``scan_in``, pass through tiles 0 to 7 in order, as the RTL connects them, and then through the top's
+own flops to ``scan_out``.
 
 Input packets
 -------------
