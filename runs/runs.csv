@@ -20,3 +20,9 @@ c3d_top_2_cts,c3d_top,clock tree,146.1,0.0,7.2,,,2032,10924,c3d_top_routing.rst
 c3d_top_2_grt,c3d_top,global route,45.4,0.0,10.0,0,,2277,14063,c3d_top_routing.rst
 c3d_top_2_route,c3d_top,detailed route,103.7,0.0,8.1,0,0,2277,14063,c3d_top_routing.rst
 c3d_top_2_signoff,c3d_top,sign-off (FAIL: drc pending row; equiv rtl sdc open),101.1,0.0,6.8,0,0,2131,14063,c3d_top_routing.rst
+c3d_tile_4_signoff,c3d_tile,sign-off of the build of 91ac3a5 (PASS),31.9,0.0,8.2,0,0,6642,19564,c3d_closure.rst
+c3d_top_4_signoff,c3d_top,sign-off of the build of 91ac3a5 (FAIL: slack hold in shift),101.0,0.0,-209.5,0,0,2051,13009,c3d_closure.rst
+c3d_top_4_flat,c3d_top,flat timing of the build of 91ac3a5 (FAIL: tile 0 scan_in budgets; shift hold),31.9,0.0,-210.6,,,,,c3d_closure.rst
+c3d_tile_5_signoff,c3d_tile,sign-off of the build of b71fbb1 (PASS),31.9,0.0,8.2,0,0,6642,19564,c3d_closure.rst
+c3d_top_5_signoff,c3d_top,sign-off of the build of b71fbb1 (PASS),81.4,0.0,2.6,0,0,2028,12737,c3d_closure.rst
+c3d_top_5_flat,c3d_top,flat timing of the build of b71fbb1 (PASS),31.9,0.0,8.2,,,,,c3d_closure.rst

@@ -19,17 +19,17 @@ c3d_top,bench_frame_cycles,16074
 c3d_top,bench_lanes,16
 c3d_top,bench_power_from_ns,3370
 c3d_top,bench_power_to_ns,67049
-c3d_top,cell_area_um2,2131.09
+c3d_top,cell_area_um2,2028.44
 c3d_top,core_area_um2,128883
 c3d_top,die_area_um2,131992
-c3d_top,excepted_endpoints,116
+c3d_top,excepted_endpoints,120
 c3d_top,exceptions,10
 c3d_top,frame_cycles_at_16_lanes,16074
-c3d_top,hold_slack_ns,0.006844
+c3d_top,hold_slack_ns,0.002609
 c3d_top,max_delays_ns,1
 c3d_top,period_ns,1
-c3d_top,power_mw,370.592
-c3d_top,setup_slack_ns,0.101074
-c3d_top,synth_cells,6801
+c3d_top,power_mw,370.531
+c3d_top,setup_slack_ns,0.081402
+c3d_top,synth_cells,6809
 c3d_top,timed_endpoints,16784
-c3d_top,wire_length_um,222172
+c3d_top,wire_length_um,231081
