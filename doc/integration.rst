@@ -104,7 +104,8 @@ Ports
 -----
 
 The input stream stands on the west edge and the output stream on the east edge, both within the middle channel.
-The other ports stand on the south and north edges within the spine's span, ``clk`` beside the keep-out. Places are
+The other ports stand on the south and north edges within the spine's span, ``clk`` and the inputs of scan chains 0
+to 3 on the south edge west of the keep-out, next to tile 0, where those chains start. Places are
 measured along the edge from the die's lower left corner, as y on the west and east edges and as x on the south and
 north edges. The port budgets are given in *Campbell-C3D plan*, section Timing targets, and are part of
 ``c3d_top_func.sdc`` and ``c3d_top_shift.sdc``.
@@ -136,9 +137,8 @@ have 30 ps of setup and 8 ps of hold uncertainty.
 
 The top's ``clk`` tree reaches each tile's clock pin earlier than the top's own registers by about the tile's own
 insertion delay, so that the tile's port registers switch with the top's. The figures below come from the top's
-clock report of the layout described in the run record *c3d_top, clock tree to GDS*, section Clock trees, and from
-the views of the signed-off tile (run record *c3d_tile, first route*), which that layout was built on. The report of
-the handed-off layout is ``c3d_top_clock.rpt``.
+clock report of the signed-off build of commit b71fbb1 (run record *Closure of both levels on one build*, second
+build) and from the views of the tile of that build. The report of the handed-off layout is ``c3d_top_clock.rpt``.
 
 .. list-table:: ``clk`` insertion delay (ps)
    :header-rows: 1
@@ -151,31 +151,31 @@ the handed-off layout is ``c3d_top_clock.rpt``.
      - tile view, mean at its registers
      - tile view, clock tree path
    * - SS
-     - 405.8
-     - 396.3 to 414.9
-     - 230.0 to 250.3
-     - 155.5 to 175.8
+     - 415.6
+     - 402.3 to 428.8
+     - 234.9 to 253.5
+     - 162.2 to 180.7
      - 149.3
      - 135.6 to 174.2
    * - TT
-     - 296.5
-     - 287.4 to 304.1
-     - 169.1 to 190.7
-     - 105.8 to 127.4
+     - 299.8
+     - 290.0 to 309.3
+     - 174.7 to 192.7
+     - 107.1 to 125.1
      - 112.3
      - 100.4 to 130.0
    * - FF
-     - 233.9
-     - 223.7 to 241.6
-     - 134.1 to 155.1
-     - 78.9 to 99.8
+     - 233.6
+     - 223.9 to 241.2
+     - 139.4 to 156.4
+     - 77.2 to 94.2
      - 91.5
      - 80.6 to 104.9
 
 The tile view's clock tree path is its ``min_clock_tree_path`` and ``max_clock_tree_path`` at the smallest input
-slew. The ``cfg_clk`` tree is separate and short, about 175 ps at SS in the same run. A chip clock tree that drives
-``clk`` must meet the top's ``clk`` pin with the top's own insertion delay in mind, and the top's timing views carry
-it as their clock tree path.
+slew. The ``cfg_clk`` tree is separate and short, with a mean arrival of 165 ps at its registers at SS in the same
+build. A chip clock tree that drives ``clk`` must meet the top's ``clk`` pin with the top's own insertion delay in
+mind, and the top's timing views carry it as their clock tree path.
 
 Resets
 ------
@@ -264,12 +264,12 @@ macro, and the top counts each tile with the power of the tile's own run.
      - the M6 supply straps
      - 1.0% (7 mV)
      - 0.39% (2.7 mV, estimate)
-     - run record *c3d_tile, first route*, section Sign-off, the second whole run
+     - run record *Closure of both levels on one build*, second build
    * - top
      - the M9 supply straps
      - 2.0% (14 mV)
      - 1.68% (11.7 mV, estimate)
-     - run record *c3d_top, full sign-off run*, section Second run
+     - run record *Closure of both levels on one build*, second build
 
 Tile
 ----
@@ -280,7 +280,10 @@ meet a supply strap takes M4 instead. Every input except ``clk`` is captured by 
 every output leaves from one.
 
 Each port has 550 ps of the 1,000 ps period outside the tile at most and 0 ps at least, counted from the mean clock
-arrival at the tile's registers, which leaves 450 ps inside the tile. The budgets are checked in flat timing with
+arrival at the tile's registers, which leaves 450 ps inside the tile. Tile 0's ``scan_in`` pins are driven from the
+top's ``scan_in`` ports through the port buffer, one more buffer and the hold cells that the tile's input asks
+for, so those ports have 300 ps of input delay and the path to tile 0 the
+rest. The budgets are checked in flat timing with
 extracted parasitics of both levels in every tile instance. ``clk`` has no budget.
 
 .. include:: tables/tile_pins.rst

@@ -717,3 +717,12 @@ that RTL, and the top was routed from it. ``LANES`` is 16, and the tile outline 
 with a core of 114.480 x 103.680 um, derived under Floorplan from the synthesized area and since given to the
 floorplan script as numbers. From the freeze on, an RTL change
 needs a reason from a report, a review or a failing test, and coverage runs in CI with the other function checks.
+
+Release 1.0
+-----------
+
+Release 1.0 is the build of commit b71fbb1, made by one ``make -k signoff`` from a clean checkout. Both levels passed
+their whole sign-off run and the sign-off's release run on that build, with no item pending, and flat timing across
+both levels, the scan shift through every chain, the four-state checks and the floorplan check passed on it. The run
+records *Closure of both levels on one build* and *Release 1.0* give the figures, and *Campbell-C3D integration*
+describes the views handed over.

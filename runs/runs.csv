@@ -26,3 +26,5 @@ c3d_top_4_flat,c3d_top,flat timing of the build of 91ac3a5 (FAIL: tile 0 scan_in
 c3d_tile_5_signoff,c3d_tile,sign-off of the build of b71fbb1 (PASS),31.9,0.0,8.2,0,0,6642,19564,c3d_closure.rst
 c3d_top_5_signoff,c3d_top,sign-off of the build of b71fbb1 (PASS),81.4,0.0,2.6,0,0,2028,12737,c3d_closure.rst
 c3d_top_5_flat,c3d_top,flat timing of the build of b71fbb1 (PASS),31.9,0.0,8.2,,,,,c3d_closure.rst
+c3d_tile_5_release,c3d_tile,release run of the build of b71fbb1 (PASS),31.9,0.0,8.2,0,0,6642,19564,release_1_0.rst
+c3d_top_5_release,c3d_top,release run of the build of b71fbb1 (PASS),81.4,0.0,2.6,0,0,2028,12737,release_1_0.rst

@@ -6,69 +6,80 @@ requantizes with ReLU per channel. It is built on ASAP7 at 1.0 GHz as two harden
 `c3d_tile` (two output channels, a weight-stationary MAC array and six SRAM macros), laid out once and placed eight
 times, and the top `c3d_top` (frame and layer sequencer, activation exchange, stream interfaces and register ring).
 
-![The routed top: eight tiles in two columns around the spine, the PLL keep-out at the south edge](doc/images/c3d_top_routed.png)
+<img src="doc/images/c3d_top_routed.png" width="240" alt="The routed top: eight tiles in two columns around the spine, the PLL keep-out at the south edge">
 
 The specification is `doc/plan.rst`, the ports, packet formats and registers are in `doc/interface.rst`, the design
-review is `doc/design_review.rst`, and the testbench is described in `doc/verification.rst`.
+review is `doc/design_review.rst`, the testbenches are described in `doc/verification.rst`, and the hand-off views
+and integration data are in `doc/integration.rst`.
 
 ## Status
 
-The design is not signed off. The tile passes a full sign-off run (SIGNOFF PASS). The top is routed with the tile
-merged into its GDS, and its last full sign-off run leaves three items open (equiv, rtl and sdc), which stand in
-`signoff/pending` with their figures. Flat timing across both levels meets every target. The RTL is frozen at commit 9ee0e5f.
+Release 1.0 is the build of commit b71fbb1, made by one `make -k signoff` from a clean checkout. Both levels are
+signed off on that build: each passed its whole sign-off run and its release run (`signoff run --release`, with
+nothing pending), and flat timing and the project's own checks passed on it. The figures below come from those
+runs, recorded in `runs/c3d_closure.rst` and `runs/release_1_0.rst`; later commits change only documents and
+records.
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 | --- | --- | --- | --- |
-| tile sign-off | SIGNOFF PASS | PASS, 28 checks | `runs/c3d_tile_first_route.rst`, second sign-off run, commit a43dd70 |
-| top sign-off | SIGNOFF PASS | open: equiv and rtl (tile 0's scan inputs), sdc (reset pins); drc clean | `runs/c3d_top_signoff.rst`, layout of commit 2a15669 |
-| frame time at 16 lanes | at most 17,500 cycles | 16,074 cycles | testbench `+test=workload` in both sign-off runs |
-| lanes per tile | 8 to 16 | 16 (16,746 cells against 12,196 at 8, nearest 26,000) | `runs/c3d_tile_first_placement.rst` |
-| tile setup and hold, routed, SS and FF, both modes | no negative slack | +31.9 ps setup, +8.2 ps hold | tile sign-off run |
-| top setup and hold, routed, SS and FF, both modes | no negative slack | +101.1 ps setup, +6.8 ps hold | `runs/c3d_top_signoff.rst` |
-| flat timing across both levels, and every tile port budget | met | func setup +31.9 ps at SS, hold +6.8 ps at FF, all 1,664 tile port budgets held | `runs/c3d_top_routing.rst`, `make flat-timing` |
-| static IR drop | 1.0% tile, 2.0% top | 0.39% tile, 1.68% top (estimates, 2.5 mW per SRAM) | both sign-off runs |
-| clock-pin slew at TT | at most 60 ps | 33.4 ps tile, 32.0 ps top | both sign-off runs |
-| tile cells | about 26,000 planned, 52,000 limit | 16,746 synthesized, 19,564 routed | tile sign-off run |
-| top cells of its own | about 12,000 planned, 24,000 limit | 6,801 synthesized, 14,063 routed | top sign-off run |
-| SLVT cells | at most 35% per level | tile 5.9%, top 2.7%, routed | `scripts/vt_share.py` on the final netlists |
-| tile starting utilization | 54% | 53.3% at the floorplan, 56.0% routed | `runs/c3d_tile_first_placement.rst`, tile sign-off run |
-| die aspect, channels | about 1.6:1, at most 12 um | 287.2 x 459.5 um (1.600:1), channels 11.976 um | `make check-floorplan` |
-| function checks | bench, 90% coverage, mutant bars | 11 runs pass, top 100% lines and 99.2% branches, mutants 29 of 30 and 17 of 20 (top), 28 of 30 and 17 of 20 (tile) | `doc/verification.rst` |
+| tile sign-off | SIGNOFF PASS | PASS, 28 checks; release run PASS, 29 checks | `runs/c3d_closure.rst`, `runs/release_1_0.rst`, build of b71fbb1 |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 checks | `runs/c3d_closure.rst`, `runs/release_1_0.rst`, build of b71fbb1 |
+| frame time at 16 lanes | at most 17,500 cycles | 16,074 cycles | testbench `+test=workload`, both sign-off runs, b71fbb1 |
+| lanes per tile | 8 to 16 | 16 | `runs/c3d_tile_first_placement.rst` |
+| setup and hold, routed, SS and FF, both modes | no negative slack | tile +31.9 ps and +8.2 ps, top +81.4 ps and +2.6 ps | both sign-off runs, b71fbb1 |
+| flat timing across both levels, every tile port budget | met | `func` at SS setup +31.9 ps, hold +8.2 ps at FF, all 1,664 tile port budgets held; `shift` met | `make -k signoff`, b71fbb1 |
+| static IR drop | 1.0% tile, 2.0% top (3% in all) | 0.39% tile, 1.68% top (estimates, 2.5 mW per SRAM) | both sign-off runs, b71fbb1 |
+| clock-pin slew at TT | at most 60 ps | 33.4 ps tile, 32.5 ps top | both sign-off runs, b71fbb1 |
+| tile outline | 12,100 to 12,110 um2 | 115.560 x 104.760 um, 12,106.1 um2 | tile sign-off run, b71fbb1 |
+| top outline, aspect, channels | at most 132,000 um2, about 1.6:1, at most 12 um | 287.226 x 459.540 um, 131,992 um2, 1.600:1, 11.976 um | top sign-off run, `make check-floorplan`, b71fbb1 |
+| tile cells | 52,000 limit | 16,746 synthesized, 19,564 placed | tile sign-off run, b71fbb1 |
+| top cells of its own | 24,000 limit | 6,809 synthesized, 12,737 placed | top sign-off run, b71fbb1 |
+| SLVT cells | at most 35% per level | tile 5.9%, top 3.4% | `scripts/vt_share.py` on the final netlists, b71fbb1 |
+| tile starting utilization | 54% | 53.3% at the floorplan, 56.0% routed | tile sign-off run, b71fbb1 |
+| function checks | bench, 90% coverage, mutant bars (26 of 30, 14 of 20) | top: 100% lines, 99.2% branches, 29 of 30 and 17 of 20; tile: 100% and 100%, 29 of 30 and 18 of 20 with the tile bench, 28 of 30 and 17 of 20 without it | both sign-off runs, b71fbb1 |
 
-Figures through the SRAM macros rest on their typical-only abstract models and are estimates, and so are power
-and drop, which count 2.5 mW per SRAM macro.
+The engine has 8 x 19,564 + 12,737 = 169,249 placed cells and 48 SRAM macros, not the 220,000 cells of the first
+estimate; `doc/plan.rst`, section Planned size, gives the reason. Figures through the SRAM macros rest on their
+typical-only abstract models and are estimates, and so are power and drop, which count 2.5 mW per SRAM macro.
 
 ### Closed
 
-- Specification, interface, design review and reference model.
+- Specification, interface, design review, reference model and its tests.
 - RTL of both levels at full size, with `LANES` = 16, frozen at 9ee0e5f.
-- Self-checking testbench with eleven runs, at 16 and 8 lanes; coverage and mutant bars met at both levels.
-- Constraints of both levels in both modes, scan stitching, clock trees, routing, GDS and the tile's hand-off views
-  (LEF, and Liberty at SS, TT and FF).
-- Full sign-off of the tile.
-- The project's own checks: flat timing with the tile port budgets, scan shift through every chain of both levels,
-  the four-state simulation with no unknown control output after reset, the floorplan check and the SLVT share.
-  Each was seen to fail on a bad input.
+- Self-checking top-level testbench with eleven runs at 16 and 8 lanes, and a tile-level testbench with six runs
+  at the tile's own ports.
+- Constraints of both levels in both modes, with the reset pins asynchronous in `func`; scan stitching that keeps the
+  RTL's tile chain connections; clock trees, routing and GDS of both levels.
+- One `make -k signoff` from a clean checkout of b71fbb1: SIGNOFF PASS at both levels, flat timing in both modes at
+  SS and FF with every tile port budget, the scan shift through every chain, the four-state checks with no unknown
+  control output after reset, and the floorplan check, all passing on that build. Nothing stands in
+  `signoff/pending`.
+- The hand-off views (`make handoff`) and the integration notes.
 
 ### Open
 
-- The three top sign-off items in `signoff/pending`: tile 0's scan inputs are driven by the top's scan strip instead
-  of the scan ports as in the RTL (equiv and rtl), and the input delay on the reset pins (sdc, also listed for the
-  early run).
-- Thin hold margins: +8.2 ps inside the tile and +6.8 ps at the top's FF corner.
-- The mutant survivors that no input at the ports can reach, listed with their reasons in `doc/verification.rst`.
-- The bench's random-start runs use the simulator's random initialization only in Verilator.
+- Thin hold margins: +2.6 ps at the top, on the input stream port `in_last` at FF, and +8.2 ps inside the tile.
+- The drop analysis feeds each level over all of its top supply straps, since no bump map is given, and the chip's
+  own grid drop comes on top of the 3%.
+- Mutant survivors that no test catches are listed with their reasons in `doc/verification.rst`; the tile bench
+  does not count at a release run.
+- At the tile's own ports a full ring write queue can lose a load word after `ld_ready` falls, which the top never
+  causes (design review row 15); the RTL is frozen and unchanged.
+- The top's timing views give the reset pins setup and hold checks, because the timing model drops the exceptions
+  on the synchronizers, and the top's abstract blocks every layer over the PLL keep-out (`doc/integration.rst`).
 
 ## Building
 
 The flow needs the installed ASAP7 kit and flow scripts (`$PDK_ROOT`, `$FLOW_HOME`), OpenROAD, KLayout, Verilator,
-Python 3 with numpy and pytest, and the sign-off command `signoff`, which is the project's sign-off. The tools that
-run synthesis, layout, simulation and equivalence are listed in `tools/README.rst`. The build folder is `build/`.
+Python 3 with numpy and pytest, and the sign-off command `signoff`, which is the project's sign-off and a required
+tool. The tools that run synthesis, layout, simulation and equivalence are listed in `tools/README.rst`. The build
+folder is `build/`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests, the sign-off's lock, design, bench, mutant and coverage checks at both levels, both levels' flow through global placement with their checks and the equivalence proof, the early sign-off of both levels, the floorplan check and its self-test, and the testbench at 8 lanes |
-| `make -k signoff` | both levels from a clean checkout to GDS, the full sign-off of each level, and the project's own checks |
+| `make ci` | the test command: model tests, the sign-off's lock, design, bench, mutant and coverage checks at both levels, both levels' flow through global placement with their checks and the equivalence proof, the early sign-off of both levels, the floorplan check and the constraint check with their self-tests, and the testbench at 8 lanes |
+| `make -k signoff` | both levels from a clean checkout to GDS, the full sign-off of each level with its figures recorded, flat timing, the scan shift, the four-state checks and the floorplan check (about an hour on eight cores) |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, from the final databases |
 | `make tile-gds`, `make top-gds` | each level through routing to its GDS |
 | `tb/run_bench.sh --lanes 16` | the testbench runs outside the sign-off |
 
