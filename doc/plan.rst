@@ -4,9 +4,9 @@ Campbell-C3D plan
 Campbell-C3D computes three causal 3x3x3 convolution layers of 16 INT8 channels on a 16 x 12 feature map, once for
 every video frame, in ASAP7 at 1.0 GHz. It is built on two hardened levels. The tile (``c3d_tile``) owns two output
 channels and is laid out once and placed eight times. The top (``c3d_top``) holds the frame and layer sequencer, the
-activation exchange, the two 128-bit streams and the register ring node, and places the tiles. The engine has about
-170,000 placed cells (8 x 19,564 in the tiles and about 14,000 in the top) and 48 SRAM macros (six in each tile),
-for the reason given under Planned size.
+activation exchange, the two 128-bit streams and the register ring node, and places the tiles. The engine has
+169,249 placed cells (8 x 19,564 in the tiles and 12,737 in the top) and 48 SRAM macros (six in each tile), for the
+reason given under Planned size.
 
 This document is the specification of the design. Ports, packet formats, registers and the ordering rules seen at the
 ports are given in *Campbell-C3D interface* and are not repeated here.
@@ -118,9 +118,9 @@ Planned size
 
 The specification estimates 26,000 cells in each tile and 12,000 in the top, about 220,000 placed cells in all. At
 ``LANES`` = 16, the top of the accepted range, the tile synthesizes to 16,746 cells and is routed with 19,564, the
-clock tree, scan, hold and repair cells included. The top's own logic synthesizes to 6,801 cells and is routed with
-about 14,000, most of the difference being hold and slew buffers on the long exchange, stream and scan wires. The
-engine therefore has about 8 x 19,564 + 14,000 = 170,500 placed cells, not 220,000. The estimate was made before the
+clock tree, scan, hold and repair cells included. The top's own logic synthesizes to 6,809 cells and is routed with
+12,737, most of the difference being hold and slew buffers on the long exchange, stream and scan wires. The engine
+therefore has 8 x 19,564 + 12,737 = 169,249 placed cells, not 220,000 (figures of the release 1.0 build). The estimate was made before the
 logic was written. The MAC array of 16 lanes for two channels, the partial-sum and requantization pipeline, the
 ring queues and the port registers are all that a tile needs, and ``LANES`` cannot go higher, so the tile stays at
 this size. No logic is added to reach the estimate and none was cut to stay below it. The tile outline was fixed
