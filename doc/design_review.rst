@@ -120,10 +120,56 @@ throughput or a floorplan or test margin. Every fix is in the specification.
        ``ld_ready`` falls is lost without an error. The top never makes this case, since its schedule leaves at most
        two words in a queue.
      - serious at the tile's ports, none at the top's
-     - No RTL change after the freeze. The interface states what the tile does with a full queue and which inputs it
-       takes after ``ld_ready`` falls, and the model keeps the same rule.
-     - tile testbench ``+test=requant_full``, the model's test of the top's queue bound
+     - Release 1.1 (ECO): ``ld_ready`` also counts the requantization words due for each queue, from their commands
+       19 cycles ahead (20 with 8 lanes), and is 1 only while each queue's words and due words are at most one. A load
+       word that finds no room sets ``xg_error`` like a requantization word.
+     - tile testbench ``+test=requant_full`` and ``+test=requant_meets_loads`` at 16 and 8 lanes, both failing on
+       release 1.0; the model's queue tests
+   * - 16
+     - The first wording of the release 1.1 source rule gave its deadline both as 16 cycles after the fall and as the
+       16 edges after the edge after which ``ld_ready`` reads 0. With 16 lanes, a third load word whose lane 3 is
+       presented in the 16th cycle after the fall, into a memory held by drains, meets a requantization word of a
+       command captured at the last edge at which ``ld_ready`` was 1, and is dropped.
+     - serious at the tile's ports
+     - The rule counts edges only. Every beat while ``ld_ready`` is 0 is captured within the 16 edges after the edge
+       after which it first read 0, which leaves a margin of one edge with 16 lanes and two with 8.
+     - tile testbench ``+test=late_beats`` at 16 and 8 lanes
+   * - 17
+     - Beats of different ring words interleaved, lanes 0 to 2 of four words before their lanes 3, complete four words
+       for one queue inside the window that the derivation bounds at three.
+     - serious at the tile's ports
+     - Command order requires the four beats of a ring word to be consecutive load beats, which the top's load path
+       already does. The derivation counts three words a window for both memories together.
+     - the tile testbench's check of its own load source
+   * - 18
+     - A tile reset longer than 16 cycles while ``ld_ready`` is 0 leaves the first beat after the reset outside the
+       source rule, and beats presented during the reset count toward the eight.
+     - moderate
+     - A cleared edge ends the count, and beats captured at cleared edges are not counted.
+     - tile testbench ``+test=reset_mid_command``
+   * - 19
+     - "Not in reset" in the ``ld_ready`` rule can be read as the registered reset of the next cycle, which moves
+       ``ld_ready`` by one cycle at both ends of a reset.
+     - moderate
+     - The rule names cleared edges, as Tile reset defines them.
+     - tile testbench ``+test=reset_mid_command``, which compares ``ld_ready`` after every edge
+   * - 20
+     - The ``xg_error`` port row, the top's ordering rule for ring writes and the ``overflow_error`` bit still spoke
+       of requantization words alone, and of one cycle for each word.
+     - moderate
+     - The three texts are rewritten together. ``xg_error`` is 1 for one cycle after each edge that dropped a word, of
+       either kind, and within the interface only requantization words can be dropped.
+     - tile testbench ``+test=load_drop``
+   * - 21
+     - The cost of the new rule was given for 16 lanes only and as 211 cycles a last pass, and the top's compliance
+       with the source rule was assumed.
+     - moderate
+     - Interface, Ring write queues, gives both lane counts. The top's testbench checks the eight-beat rule on every
+       tile's load port, and the frame time was measured again.
+     - top testbench, every run at 16 and 8 lanes
 
 Row 14 was found after the plan was fixed, by the four-state simulation of the synthesized top, and the fix
-changed the register ring node. Row 15 was found after the RTL freeze by the tile-level testbench. The results of the runs named here are recorded in ``doc/verification.rst`` and in
-the records of the runs, and this table claims none of them.
+changed the register ring node. Row 15 was found after the RTL freeze by the tile-level testbench and is fixed by the
+functional ECO of release 1.1. Rows 16 to 21 were found by working cases through the proposed release 1.1 interface
+before its patch was written. The results of the runs named here are recorded in ``doc/verification.rst`` and in the
+records of the runs, and this table claims none of them.

@@ -280,9 +280,10 @@ Ordering rules
      - The enable is sampled when the frame header is accepted. Frames already accepted run and drain whatever the
        enable becomes.
    * - ring reads against load and requantization writes
-     - Reads win. Writes wait in a queue of four words for each ring memory. The ingress holds ``in_ready`` low while
-       the queue for its next word is near full. Requantization never waits. If it ever found its queue full, the word
-       would be lost and the ring overflow error bit set.
+     - Reads win. Writes wait in a queue of four words for each ring memory. The ingress holds ``in_ready`` low while a
+       tile's ``ld_ready`` is 0, that is while a queue is near full or requantization words are due for it, which is
+       the case through every last pass. Requantization never waits. A word that finds its queue full is lost and
+       sets the ring overflow error bit, which the top's schedule never causes.
    * - error clear and a new error
      - While the error clear bit is 1 in the core, every error bit is held at 0, and errors in that time are lost.
 
@@ -349,7 +350,7 @@ first, while shifting in the new control word), and updates.
    * - 11
      - ``overflow_error``
      - read
-     - requantization found a ring write queue full in some tile
+     - a ring write queue in some tile could not take a word
    * - 15:12
      - reserved
      - read
@@ -486,7 +487,7 @@ Every tile has the same ports. Tile ``k`` owns output channels ``2k`` and ``2k+1
    * - ``xg_error``
      - out
      - 1
-     - one cycle for each word that requantization could not queue
+     - 1 in the cycle after an edge at which a ring write queue could not take a word, driven by a register
    * - ``xb_data``
      - in
      - 128
@@ -518,7 +519,8 @@ Every tile has the same ports. Tile ``k`` owns output channels ``2k`` and ``2k+1
    * - ``ld_ready``
      - out
      - 1
-     - 1 in the cycle after one in which each ring write queue held at most one word, driven by a register
+     - 1 in the cycle after an edge before which each ring write queue had room for the load words of the eight-beat
+       rule (see Ring write queues), driven by a register
 
 Every tile input except ``clk`` is captured by a register at the tile's edge, and every output leaves from one.
 
@@ -590,7 +592,10 @@ same rules.
    * - Weight beats come only between frames, from ``LAYER_GAP`` cycles after a frame's last compute command until the
        next frame's first command.
      - A weight write and a weight fetch share the memory's port.
-   * - While ``ld_ready`` is 0, at most eight beats come, counted until ``ld_ready`` is 1 again.
+   * - The four beats of a ring word are consecutive load beats.
+     - The tile assembles one ring word at a time.
+   * - While ``ld_ready`` is 0, at most eight beats come, each captured within the 16 edges after the edge after which
+       ``ld_ready`` first read 0. A cleared edge ends this count, and beats captured at cleared edges are not counted.
      - See Ring write queues.
    * - After a tile reset, every ring word is loaded again from lane 0, and the first compute command starts a frame.
      - A reset loses the partial word and the weights of the pass in flight.
@@ -600,8 +605,9 @@ Ring write queues
 
 Each ring memory has a write queue of four words. A load word enters the queue of its memory at edge ``L+1``, where
 ``L`` is the edge that captured its lane 3 beat. A requantization word holds pixels ``4j`` to ``4j+3`` of a last pass
-and belongs to word ``48r + j`` of the layer's output region ``r`` (see Ring cache map). It enters its queue at edge
-``C+19`` (``C+20`` with 8 lanes), where ``C`` is the edge that captured the command of pixel ``4j+3``.
+and belongs to word ``48r + j`` of the layer's output region ``r`` (see Ring cache map), so it goes to ring memory
+``j mod 2``. It enters its queue at edge ``C+19`` (``C+20`` with 8 lanes), where ``C`` is the edge that captured the
+command of pixel ``4j+3``.
 
 At every edge at which a ring memory does not sample a read address, the oldest word of its queue is written into it. A
 word is therefore written one edge after it entered at the earliest. A read returns what the memory holds, so it does
@@ -609,17 +615,31 @@ not see a word that is still queued.
 
 A word that reaches a queue finds room if the queue holds fewer than four words once the word written at that edge has
 left. When a requantization word and a load word reach one queue at the same edge, the requantization word enters first.
-A requantization word that finds no room is dropped, and ``xg_error`` is 1 for the one cycle after that edge. A load
-word that finds no room is lost, and nothing at the ports shows it.
+A word of either kind that finds no room is dropped, and ``xg_error`` is 1 for the one cycle after that edge. Two words
+dropped at one edge give one such cycle.
 
-``ld_ready`` is 1 after an edge before which each queue held at most one word, and 0 otherwise. While it is 0 the source
-presents at most eight beats, counted from the fall until ``ld_ready`` is 1 again. With the beats presented before the
-fall, they complete at most three words for a queue that held at most one word, so the queue takes them all unless a
-requantization word enters it in that time. A beat beyond the eight is outside the interface.
+For each ring memory, let ``N`` be the number of words its queue holds in the cycle before edge ``E``, and ``D`` the
+number of requantization words due for it there: words whose command was captured before ``E`` and which enter the
+queue at ``E`` or later, that is commands captured at ``E-19`` to ``E-1`` (``E-20`` to ``E-1`` with 8 lanes).
+``ld_ready`` is 1 after edge ``E`` if ``E`` is not a cleared edge (see Tile reset) and ``N + D`` is at most 1 for both
+memories, and 0 otherwise.
+
+With this rule and the eight-beat rule of Command order, no load word is dropped. Let ``E0`` be an edge after which
+``ld_ready`` is 1 and ``E0+1`` the edge after which it is 0. The load words that reach a queue at ``E0`` or later are
+completed by beats captured from ``E0-1`` on: at most three while ``ld_ready`` was 1 and eight while it is 0. These
+eleven consecutive beats complete at most three words, and the last of them enters at ``E0+18`` at the latest. The
+requantization words that reach the queue by then are the ``D`` words due before ``E0``, since a command captured at
+``E0`` or later enters at ``E0+19`` at the earliest. Even with its memory read at every edge, the queue therefore
+holds at most ``N + D + 3``, which is four words, until every load word it owes has entered. The margin is one edge
+with 16 lanes and two with 8. A requantization word can still be dropped when reads hold its memory for many cycles
+while later words arrive. The top's schedule never does this.
 
 The top never fills a queue. With 16 lanes a ring memory is read in at most four consecutive cycles, load words
 alternate between the memories, and each memory receives a requantization word at most every eight cycles, so no queue
-holds more than two words.
+holds more than two words. The top meets the eight-beat rule because its own load path follows each tile's
+``ld_ready`` through a fixed number of registers. Requantization words are due for both memories through every last
+pass, so with 16 lanes ``ld_ready`` stays 0 for about 195 cycles of each last pass, and with 8 lanes it falls for a few
+cycles at a time. The input of the next frame loads during layers 1 and 2, and the frame time is unchanged.
 
 Tile reset
 ~~~~~~~~~~
