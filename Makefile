@@ -1,18 +1,22 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
+# The top, its checks and the hand-off take the tile after the functional ECO of release 1.1.
+TILE_FINAL_DIR ?= build/c3d_tile_eco
+
 include tools/tools.mk
 include flow/lib/kit.mk
 include flow/tile.mk
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # CI: model tests, the sign-off's quick groups with mutants and coverage on both levels, each level's flow through global
 # placement with its checks, the early sign-off of both levels, and the bench at 8 lanes
 CI_SIGNOFF ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_CORES ?= 6
-.PHONY: ci ci-model ci-signoff-tile ci-signoff-top ci-lanes8
+.PHONY: ci ci-model ci-signoff-tile ci-signoff-tiles ci-signoff-top ci-lanes8
 ci-model:
 	python3 -m pytest -q model
 ci-signoff-tile:
@@ -21,14 +25,17 @@ ci-signoff-top:
 	signoff run signoff/c3d_top.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out build/signoff/c3d_top.ci
 ci-lanes8:
 	tb/run_bench.sh --lanes 8 --jobs 8
-ci: ci-model ci-signoff-tile ci-signoff-top $(CI_TARGETS) ci-lanes8
+# the released tile and the tile after the ECO side by side
+ci-signoff-tiles:
+	$(MAKE) --no-print-directory -j 2 ci-signoff-tile ci-signoff-tile-eco
+ci: ci-model ci-signoff-tiles ci-signoff-top $(CI_TARGETS) ci-lanes8
 	@echo "ci: every step passed"
 
 # Every level from a clean checkout to GDS, the sign-off of each level with its figures recorded (the tile first,
 # since the top's levels check needs the tile's pass), and the project's own checks on the final layouts. Each step
 # runs in a make of its own, after the one before, even where that failed, so that every failure is seen and the
 # flat timing finds the parasitics that both sign-off runs extracted.
-SIGNOFF_STEPS := signoff-tile signoff-top signoff-checks
+SIGNOFF_STEPS := signoff-tile-eco signoff-top signoff-checks
 .PHONY: signoff signoff-checks
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record || status=1; done; \

@@ -1,26 +1,26 @@
 {
   "top": "c3d_top",
   "files": [
-    "rtl/c3d_pkg.sv",
-    "rtl/c3d_sync.sv",
-    "rtl/c3d_clock_gate.sv",
-    "rtl/c3d_sram_sp.sv",
-    "rtl/c3d_sram_2p.sv",
-    "rtl/c3d_tile_ctrl.sv",
-    "rtl/c3d_ring.sv",
-    "rtl/c3d_wbuf.sv",
-    "rtl/c3d_mac_array.sv",
-    "rtl/c3d_psum.sv",
-    "rtl/c3d_requant.sv",
-    "rtl/c3d_tile.sv",
-    "rtl/c3d_handshake_send.sv",
-    "rtl/c3d_handshake_receive.sv",
-    "rtl/c3d_cfg_ring.sv",
-    "rtl/c3d_seq.sv",
-    "rtl/c3d_xchg.sv",
-    "rtl/c3d_ingress.sv",
-    "rtl/c3d_egress.sv",
-    "rtl/c3d_top.sv"
+    "build/eco/rtl/c3d_pkg.sv",
+    "build/eco/rtl/c3d_sync.sv",
+    "build/eco/rtl/c3d_clock_gate.sv",
+    "build/eco/rtl/c3d_sram_sp.sv",
+    "build/eco/rtl/c3d_sram_2p.sv",
+    "build/eco/rtl/c3d_tile_ctrl.sv",
+    "build/eco/rtl/c3d_ring.sv",
+    "build/eco/rtl/c3d_wbuf.sv",
+    "build/eco/rtl/c3d_mac_array.sv",
+    "build/eco/rtl/c3d_psum.sv",
+    "build/eco/rtl/c3d_requant.sv",
+    "build/eco/rtl/c3d_tile.sv",
+    "build/eco/rtl/c3d_handshake_send.sv",
+    "build/eco/rtl/c3d_handshake_receive.sv",
+    "build/eco/rtl/c3d_cfg_ring.sv",
+    "build/eco/rtl/c3d_seq.sv",
+    "build/eco/rtl/c3d_xchg.sv",
+    "build/eco/rtl/c3d_ingress.sv",
+    "build/eco/rtl/c3d_egress.sv",
+    "build/eco/rtl/c3d_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -50,8 +50,8 @@
   "bench": {
     "top": "c3d_tb",
     "files": [
-      "tb/c3d_tb_pkg.sv",
-      "tb/c3d_tb.sv"
+      "build/eco/tb/c3d_tb_pkg.sv",
+      "build/eco/tb/c3d_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -11,15 +11,18 @@ expect = while read -r pattern; do grep -qP -- "$$pattern" $(2) || { echo "not f
 SCAN_STAGE ?= 3_place
 SCAN_TOP_STAGE ?= 3_place
 SCAN_TILE_STAGE ?= $(SCAN_STAGE)
+scan_tile_dir = $(if $(filter final,$(1)),$(TILE_FINAL_DIR),$(TILE_DIR))
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator "$(simulate)" --models $(SIM_MODELS) --library $(KIT_CELL_MODELS)
 
-scan-shift-tile: $(TILE_DIR)/$(SCAN_STAGE).odb
-	$(SCAN_SHIFT) --top $(TILE) --netlist $(TILE_DIR)/$(SCAN_STAGE).v --chains $(TILE_DIR)/scan_chains.csv \
+scan-shift-tile: $(call scan_tile_dir,$(SCAN_STAGE))/$(SCAN_STAGE).odb
+	$(SCAN_SHIFT) --top $(TILE) --netlist $(call scan_tile_dir,$(SCAN_STAGE))/$(SCAN_STAGE).v \
+	  --chains $(call scan_tile_dir,$(SCAN_STAGE))/scan_chains.csv \
 	  --work $(CHECKS_DIR)/scan_$(TILE)
 
-scan-shift-top: $(TOP_DIR)/$(SCAN_TOP_STAGE).odb $(TILE_DIR)/$(SCAN_TILE_STAGE).odb
+scan-shift-top: $(TOP_DIR)/$(SCAN_TOP_STAGE).odb $(call scan_tile_dir,$(SCAN_TILE_STAGE))/$(SCAN_TILE_STAGE).odb
 	$(SCAN_SHIFT) --top $(TOP) --netlist $(TOP_DIR)/$(SCAN_TOP_STAGE).v --chains $(TOP_DIR)/scan_chains.csv \
-	  --tile-netlist $(TILE_DIR)/$(SCAN_TILE_STAGE).v --tile-chains $(TILE_DIR)/scan_chains.csv \
+	  --tile-netlist $(call scan_tile_dir,$(SCAN_TILE_STAGE))/$(SCAN_TILE_STAGE).v \
+	  --tile-chains $(call scan_tile_dir,$(SCAN_TILE_STAGE))/scan_chains.csv \
 	  --work $(CHECKS_DIR)/scan_$(TOP)
 
 # The check must fail on a copy of the tile with the chain faults that tests/cases/scan_bad/make_bad.py plants,
@@ -47,10 +50,10 @@ xcheck: $(TOP_RTL) $(SIM_MODELS) $(XCHECK_BENCH)
 # The kit has models of the regular threshold cells alone, and the other cells share their function.
 kit_flavours = sed -E -e '1i `timescale 1ns/1ps' -e 's/(_ASAP7_75t_)(L|SL)\b/\1R/g' $(1) > $(2)
 
-xcheck-netlist: $(TOP_DIR)/1_synth/synth.v $(TILE_DIR)/1_synth/synth.v $(SIM_MODELS) $(XCHECK_BENCH)
+xcheck-netlist: $(TOP_DIR)/1_synth/synth.v $(TILE_FINAL_DIR)/1_synth/synth.v $(SIM_MODELS) $(XCHECK_BENCH)
 	mkdir -p $(CHECKS_DIR)/xcheck_netlist
 	$(call kit_flavours,$(TOP_DIR)/1_synth/synth.v,$(CHECKS_DIR)/xcheck_netlist/top.v)
-	$(call kit_flavours,$(TILE_DIR)/1_synth/synth.v,$(CHECKS_DIR)/xcheck_netlist/tile.v)
+	$(call kit_flavours,$(TILE_FINAL_DIR)/1_synth/synth.v,$(CHECKS_DIR)/xcheck_netlist/tile.v)
 	printf '%s\n' rtl/c3d_pkg.sv $(CHECKS_DIR)/xcheck_netlist/top.v $(CHECKS_DIR)/xcheck_netlist/tile.v $(SIM_MODELS) \
 	  $(addprefix -v ,$(KIT_CELL_MODELS)) $(XCHECK_BENCH) > $(CHECKS_DIR)/xcheck_netlist/files.f
 	$(call xcheck_run,$(CHECKS_DIR)/xcheck_netlist)

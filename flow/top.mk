@@ -7,7 +7,7 @@ TOP_FLOW := flow/c3d_top/setup.tcl $(wildcard flow/lib/*.tcl)
 # tile views
 # The top is built on the routed tile's own views, the same that its sign-off reads, so that its tree meets each
 # tile's clock pin with the tile's final insertion delay.
-TOP_VIEWS := $(TILE_DIR)/views
+TOP_VIEWS := $(TILE_FINAL_DIR)/views
 TOP_TILE_LEF := $(TOP_VIEWS)/c3d_tile.lef
 TOP_TILE_LIBS := $(TOP_VIEWS)/c3d_tile_ss.lib $(TOP_VIEWS)/c3d_tile_tt.lib $(TOP_VIEWS)/c3d_tile_ff.lib
 
@@ -110,7 +110,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/5_3_eco.odb flow/c3d_top/finish.tcl $(TOP_FLOW)
 
 # GDS of the top with the cells' and the tile's layouts merged in. KLayout reads the LEF files that its
 # technology file names, counted from the DEF's folder, so a run-time copy names them by full path.
-TILE_GDS := $(TILE_DIR)/final.gds
+TILE_GDS := $(TILE_FINAL_DIR)/final.gds
 KLAYOUT_TECH := $(KIT_DIR)/KLayout/asap7.lyt
 KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(TOP_DIR)/klayout.lyt: $(KLAYOUT_TECH) $(TOP_TILE_LEF)
@@ -133,9 +133,9 @@ doc/images/c3d_top_routed.png: $(TOP_DIR)/final.odb flow/lib/picture.tcl flow/c3
 # the layout's own, and without the tile's parasitics the report says that it is no sign-off timing.
 FLAT_DIR := build/flat_timing
 TOP_SIGNOFF_OUT ?= build/signoff/c3d_top.full
-TILE_SIGNOFF_OUT ?= build/signoff/c3d_tile.full
+TILE_SIGNOFF_OUT ?= build/signoff/$(notdir $(TILE_FINAL_DIR)).full
 FLAT_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_SIGNOFF_OUT)/layout/final.v) $(TOP_DIR)/final.v)
-FLAT_TILE_NETLIST ?= $(firstword $(wildcard $(TILE_SIGNOFF_OUT)/layout/final.v) $(TILE_DIR)/final.v)
+FLAT_TILE_NETLIST ?= $(firstword $(wildcard $(TILE_SIGNOFF_OUT)/layout/final.v) $(TILE_FINAL_DIR)/final.v)
 flat_spef = $(firstword $(wildcard $(1)/parasitics/$(2).spef) $(3))
 FLAT_CHECKS := func_slow func_fast shift_slow shift_fast
 
@@ -150,7 +150,7 @@ $(FLAT_DIR)/%.pass: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETL
 	  FLAT_LIBS="$(if $(filter slow,$(corner)),$(SLOW_LIBS),$(FAST_LIBS))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_TOP_SPEF=$(call flat_spef,$(TOP_SIGNOFF_OUT),$(corner_tag),$(TOP_DIR)/final.spef) \
-	  FLAT_TILE_SPEF=$(call flat_spef,$(TILE_SIGNOFF_OUT),$(corner_tag),$(wildcard $(TILE_DIR)/final.spef)) \
+	  FLAT_TILE_SPEF=$(call flat_spef,$(TILE_SIGNOFF_OUT),$(corner_tag),$(wildcard $(TILE_FINAL_DIR)/final.spef)) \
 	  $(PINNED) sta -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
 	  || (tail -5 $(FLAT_DIR)/$*.log; exit 1)
 	touch $@

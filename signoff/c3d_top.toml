@@ -24,9 +24,10 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "c3d_tile"
-lef = "build/c3d_tile/views/c3d_tile.lef"
-gds = "build/c3d_tile/final.gds"
-lib = { slow = "build/c3d_tile/views/c3d_tile_ss.lib", typical = "build/c3d_tile/views/c3d_tile_tt.lib", fast = "build/c3d_tile/views/c3d_tile_ff.lib" }
+lef = "build/c3d_tile_eco/views/c3d_tile.lef"
+gds = "build/c3d_tile_eco/final.gds"
+lib = { slow = "build/c3d_tile_eco/views/c3d_tile_ss.lib", typical = "build/c3d_tile_eco/views/c3d_tile_tt.lib", fast = "build/c3d_tile_eco/views/c3d_tile_ff.lib" }
+report = "build/signoff/c3d_tile_eco.full/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

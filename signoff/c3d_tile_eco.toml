@@ -1,0 +1,65 @@
+include = "signoff/c3d_tile.limits.toml"
+design = "designs/c3d_tile_eco.json"
+
+[files]
+synth = "build/c3d_tile_eco/1_synth/synth.v"
+def = "build/c3d_tile_eco/final.def"
+gds = "build/c3d_tile_eco/final.gds"
+
+# the released tile, routed, as the ECO starts from it
+[frozen]
+start = "build/c3d_tile/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_*"]
+reason = "the cells of the changed next-state logic of u_ring.ready_q and u_ring.error_q are new, and the gates of their old logic are removed"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/c3d_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/c3d_tile.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# budgets written from the top's exchange, command and load paths
+[[timing.port]]
+name = ["seq_*", "xb_*", "ld_*", "xg_*", "scan_*", "rst_n", "test_mode"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer to bypass, so test_mode has no load inside it; the port keeps the tile's test controls the same as the top's"
+
+# the tile's own ports: full write queues, requantization into a full queue, a reset in mid-command
+[[extra_bench]]
+top = "c3d_tile_tb"
+files = ["build/eco/tb/c3d_tile_tb.sv"]
+plusargs = [
+  "+test=frame",
+  "+test=queue_full",
+  "+test=queue_full +seed=2",
+  "+test=requant_full",
+  "+test=reset_mid_command",
+  "+test=reset_mid_command +seed=3 +verilator+rand+reset+2",
+]
