@@ -15,8 +15,10 @@ Views
 -----
 
 ``make handoff`` builds every view from the final databases of both levels (``final.odb``, ``final.def`` and
-``final.gds`` under ``build/c3d_tile`` and ``build/c3d_top``, and the tile's views under ``build/c3d_tile/views``)
-into ``build/handoff``. None of them is kept in the repository.
+``final.gds`` under the tile's final folder and ``build/c3d_top``, and the tile's views under ``views`` in the
+tile's final folder) into ``build/handoff``. The tile's final folder is named by ``TILE_FINAL_DIR``, which is
+``build/c3d_tile_eco``, the tile after its functional ECO, unless make is given another, such as the released
+tile's ``build/c3d_tile``. None of the views is kept in the repository.
 
 .. list-table::
    :header-rows: 1

@@ -3,16 +3,20 @@ HANDOFF_WORK := build/handoff_work
 HANDOFF_CORNERS := ss tt ff
 corner_name = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
 
+# The tile is read from its final folder, which a functional ECO may have written in place of the released one.
+HANDOFF_TILE_DIR := $(TILE_FINAL_DIR)
+HANDOFF_TILE_VIEWS := $(HANDOFF_TILE_DIR)/views
+
 # layouts
 # The top's stream normally holds the tile already; the script checks it against the tile's own stream and merges
 # the tile only where the top's copy is empty.
-$(HANDOFF)/c3d_tile.gds: $(TILE_DIR)/final.gds
+$(HANDOFF)/c3d_tile.gds: $(HANDOFF_TILE_DIR)/final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/c3d_top.gds: $(TOP_DIR)/final.gds $(TILE_DIR)/final.gds flow/handoff/gds.py
+$(HANDOFF)/c3d_top.gds: $(TOP_DIR)/final.gds $(HANDOFF_TILE_DIR)/final.gds flow/handoff/gds.py
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	$(PINNED) klayout -zz -rd top_gds=$< -rd tile_gds=$(TILE_DIR)/final.gds -rd tile_cell=$(TILE) -rd tile_count=8 \
+	$(PINNED) klayout -zz -rd top_gds=$< -rd tile_gds=$(HANDOFF_TILE_DIR)/final.gds -rd tile_cell=$(TILE) -rd tile_count=8 \
 	  -rd out_file=$@ -r flow/handoff/gds.py > $(HANDOFF_WORK)/gds.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/gds.log; rm -f $@; exit 1)
 	tail -1 $(HANDOFF_WORK)/gds.log
@@ -20,24 +24,28 @@ $(HANDOFF)/c3d_top.gds: $(TOP_DIR)/final.gds $(TILE_DIR)/final.gds flow/handoff/
 # netlists and parasitics
 # The kit has one set of extraction rules, so each level has a single SPEF for every corner. The top's comes from
 # its last step; the tile's last step extracts for timing alone, so its SPEF is written here.
-$(HANDOFF)/c3d_%.v: build/c3d_%/final.odb
+$(HANDOFF)/c3d_top.v: $(TOP_DIR)/final.odb
 	mkdir -p $(HANDOFF)
-	cp build/c3d_$*/final.v $@
+	cp $(TOP_DIR)/final.v $@
+
+$(HANDOFF)/c3d_tile.v: $(HANDOFF_TILE_DIR)/final.odb
+	mkdir -p $(HANDOFF)
+	cp $(HANDOFF_TILE_DIR)/final.v $@
 
 $(HANDOFF)/c3d_top.spef: $(TOP_DIR)/final.odb
 	mkdir -p $(HANDOFF)
 	cp $(TOP_DIR)/final.spef $@
 
-$(HANDOFF)/c3d_tile.spef: $(TILE_DIR)/final.odb flow/handoff/spef.tcl
+$(HANDOFF)/c3d_tile.spef: $(HANDOFF_TILE_DIR)/final.odb flow/handoff/spef.tcl
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	HANDOFF_DB=$< HANDOFF_SPEF=$@ $(call layout,flow/handoff/spef.tcl,$(HANDOFF_WORK)/c3d_tile_spef.log)
 
 # tile views, as the tile's flow wrote them
-$(HANDOFF)/c3d_tile.lef: $(TILE_VIEWS)/c3d_tile.lef
+$(HANDOFF)/c3d_tile.lef: $(HANDOFF_TILE_VIEWS)/c3d_tile.lef
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/c3d_tile_%.lib: $(TILE_VIEWS)/c3d_tile_%.lib
+$(HANDOFF)/c3d_tile_%.lib: $(HANDOFF_TILE_VIEWS)/c3d_tile_%.lib
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -52,13 +60,13 @@ $(HANDOFF_VIEWS_SDC)/c3d_top_func.sdc: constraints/c3d_top_func.sdc
 	mkdir -p $(HANDOFF_VIEWS_SDC)
 	cp $< $@
 
-HANDOFF_TOP_LIBRARIES := $(TILE_VIEWS)/c3d_tile.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/c3d_tile_$(corner).lib)
+HANDOFF_TOP_LIBRARIES := $(HANDOFF_TILE_VIEWS)/c3d_tile.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/c3d_tile_$(corner).lib)
 HANDOFF_TOP_STEPS := $(HANDOFF)/c3d_top_%.lib $(HANDOFF)/c3d_top_%.sdc
-$(HANDOFF_TOP_STEPS): private CELL_LEFS += $(TILE_VIEWS)/c3d_tile.lef
-$(HANDOFF_TOP_STEPS): private SLOW_LIBS += $(TILE_VIEWS)/c3d_tile_ss.lib
-$(HANDOFF_TOP_STEPS): private TYPICAL_LIBS += $(TILE_VIEWS)/c3d_tile_tt.lib
-$(HANDOFF_TOP_STEPS): private FAST_LIBS += $(TILE_VIEWS)/c3d_tile_ff.lib
+$(HANDOFF_TOP_STEPS): private CELL_LEFS += $(HANDOFF_TILE_VIEWS)/c3d_tile.lef
+$(HANDOFF_TOP_STEPS): private SLOW_LIBS += $(HANDOFF_TILE_VIEWS)/c3d_tile_ss.lib
+$(HANDOFF_TOP_STEPS): private TYPICAL_LIBS += $(HANDOFF_TILE_VIEWS)/c3d_tile_tt.lib
+$(HANDOFF_TOP_STEPS): private FAST_LIBS += $(HANDOFF_TILE_VIEWS)/c3d_tile_ff.lib
 
 $(HANDOFF)/c3d_top_%.lib: $(TOP_DIR)/final.odb $(HANDOFF)/c3d_top.spef $(HANDOFF_VIEWS_SDC)/c3d_top_func.sdc \
     $(HANDOFF_VIEWS_SDC)/c3d_top.sdc $(HANDOFF_TOP_LIBRARIES) flow/handoff/top_views.tcl
@@ -70,7 +78,7 @@ $(HANDOFF)/c3d_top_%.lib: $(TOP_DIR)/final.odb $(HANDOFF)/c3d_top.spef $(HANDOFF
 $(HANDOFF)/c3d_top.lef: $(HANDOFF)/c3d_top_ss.lib
 
 # constraints as the timer reads them, written out so that they stand alone
-$(HANDOFF)/c3d_tile.sdc: $(TILE_DIR)/final.odb $(HANDOFF)/c3d_tile.spef $(TILE_SDC) flow/handoff/sdc.tcl
+$(HANDOFF)/c3d_tile.sdc: $(HANDOFF_TILE_DIR)/final.odb $(HANDOFF)/c3d_tile.spef $(TILE_SDC) flow/handoff/sdc.tcl
 	HANDOFF_DB=$< HANDOFF_SPEF=$(HANDOFF)/c3d_tile.spef HANDOFF_SDC=$(TILE_SDC) HANDOFF_OUT=$@ \
 	  $(call layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/c3d_tile_sdc.log)
 	$(call check_unmatched,$(HANDOFF_WORK)/c3d_tile_sdc.log)
@@ -91,9 +99,13 @@ $(HANDOFF)/c3d_top_pins.csv: $(HANDOFF)/c3d_top.lef scripts/pin_table.py
 $(HANDOFF)/c3d_tile_pins.rst: $(HANDOFF)/c3d_tile_pins.csv
 $(HANDOFF)/c3d_top_pins.rst: $(HANDOFF)/c3d_top_pins.csv
 
-$(HANDOFF)/c3d_%_scan_chains.csv: build/c3d_%/final.odb
+$(HANDOFF)/c3d_top_scan_chains.csv: $(TOP_DIR)/final.odb
 	mkdir -p $(HANDOFF)
-	cp build/c3d_$*/scan_chains.csv $@
+	cp $(TOP_DIR)/scan_chains.csv $@
+
+$(HANDOFF)/c3d_tile_scan_chains.csv: $(HANDOFF_TILE_DIR)/final.odb
+	mkdir -p $(HANDOFF)
+	cp $(HANDOFF_TILE_DIR)/scan_chains.csv $@
 
 $(HANDOFF)/scan_chains.rst: $(HANDOFF)/c3d_top_scan_chains.csv $(HANDOFF)/c3d_tile_scan_chains.csv \
     $(HANDOFF)/c3d_top_pins.csv scripts/scan_table.py
@@ -143,9 +155,9 @@ HANDOFF_TABLES := $(HANDOFF)/c3d_tile_pins.rst $(HANDOFF)/c3d_top_pins.rst $(HAN
 HANDOFF_FILES := $(sort $(HANDOFF_VIEWS) $(HANDOFF_TABLES))
 HANDOFF_TILE_FILES := $(filter-out $(HANDOFF)/c3d_top%,$(HANDOFF_FILES))
 HANDOFF_TOP_FILES := $(filter-out $(HANDOFF)/c3d_tile%,$(HANDOFF_FILES))
-HANDOFF_SOURCES := $(TILE_DIR)/final.gds:$(TILE_DIR)/final.odb $(TOP_DIR)/final.gds:$(TOP_DIR)/final.odb \
-  $(TOP_DIR)/final.gds:$(TILE_DIR)/final.gds \
-  $(foreach view,$(HANDOFF_TOP_LIBRARIES),$(view):$(TILE_DIR)/final.odb $(TOP_DIR)/final.odb:$(view))
+HANDOFF_SOURCES := $(HANDOFF_TILE_DIR)/final.gds:$(HANDOFF_TILE_DIR)/final.odb $(TOP_DIR)/final.gds:$(TOP_DIR)/final.odb \
+  $(TOP_DIR)/final.gds:$(HANDOFF_TILE_DIR)/final.gds \
+  $(foreach view,$(HANDOFF_TOP_LIBRARIES),$(view):$(HANDOFF_TILE_DIR)/final.odb $(TOP_DIR)/final.odb:$(view))
 handoff_older = for file in $(1); do \
   test ! -e $$file -o $$file -nt $(2) || { echo "handoff: $$file is older than $(2)"; missing=1; }; done;
 
@@ -158,7 +170,7 @@ handoff: $(HANDOFF_VIEWS)
 	for view in $(HANDOFF_FILES); do \
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; missing=1; }; \
 	done; \
-	$(call handoff_older,$(HANDOFF_TILE_FILES),$(TILE_DIR)/final.odb) \
+	$(call handoff_older,$(HANDOFF_TILE_FILES),$(HANDOFF_TILE_DIR)/final.odb) \
 	$(call handoff_older,$(HANDOFF_TOP_FILES),$(TOP_DIR)/final.odb) \
 	for report in $(filter $(HANDOFF)/flat_%,$(HANDOFF_VIEWS)); do \
 	  grep -qs 'with extracted parasitics of both levels' $$report || \
