@@ -34,8 +34,9 @@ tile's ``build/c3d_tile``. None of the views is kept in the repository.
      - the tile
      - the tile's stream
    * - ``c3d_top.lef``, ``c3d_tile.lef``
-     - abstracts, with the pins and an obstruction over the whole outline on every layer that the level uses
-     - the final database, in the slow corner's session
+     - abstracts, with the pins and an obstruction over the whole outline on every layer that the level uses,
+       except in the top's PLL keep-out (see Floorplan)
+     - the final database, in the slow corner's session, and for the top ``scripts/abstract_keepout.py``
    * - ``c3d_top_ss.lib``, ``c3d_top_tt.lib``, ``c3d_top_ff.lib``
      - timing views of the top in the ``func`` mode (estimates)
      - the final database and its SPEF, one corner a session, with the tile's views of the same corner
@@ -83,10 +84,13 @@ The SRAM macros have a timing model at the typical corner only, which the slow a
 abstract without a layout. Every timing figure of a path that starts or ends at a macro is therefore an estimate, and
 the macros are empty cells in both streams.
 
-The target ends with a check. Every view must exist and hold something. The layouts must agree, so each level's
+The target ends with checks. Every view must exist and hold something. The layouts must agree, so each level's
 stream and the tile's views must be newer than its database, and the top's database newer than the tile views that
 it was built on. Every view must be newer than the final database of each level that it comes from, so that no view
 of an earlier layout is handed on. Each flat timing report must have read the parasitics of both levels and pass.
+The top's abstract must leave the PLL keep-out as described under Floorplan (``scripts/check_keepout.py``).
+``check-keepout-selftest`` runs the keep-out check on the abstract as the router writes it and expects a fault on
+every layer.
 
 Floorplan
 ---------
@@ -97,8 +101,11 @@ about the vertical axis (MY), so that every pin edge faces the spine. The mirror
 heights, so every tile port lies at the same height above its tile's lower edge in all eight tiles.
 
 The PLL keep-out lies at the south edge of the spine. It holds no cell and no metal below M8, and only the M8 and
-M9 supply straps cross it. The top's abstract blocks every layer over the whole outline, the keep-out included, so a
-PLL placed inside the keep-out needs a copy of the abstract that leaves the layers below M8 open there.
+M9 supply straps cross it. The top's abstract blocks every layer over the whole outline except in the keep-out,
+where it has no obstruction below M8 and, on M8 and M9, exactly the strap shapes that cross it, cut at its edges.
+The M9 straps are also the top's supply pins. A PLL can therefore be placed in the keep-out from the abstract as it
+is handed over, and routed on M1 to M7 there. The keep-out and the straps are read from the top's database when the
+abstract is written, and the check reads them again from the top's DEF.
 
 .. include:: tables/floorplan.rst
 

@@ -68,14 +68,38 @@ $(HANDOFF_TOP_STEPS): private SLOW_LIBS += $(HANDOFF_TILE_VIEWS)/c3d_tile_ss.lib
 $(HANDOFF_TOP_STEPS): private TYPICAL_LIBS += $(HANDOFF_TILE_VIEWS)/c3d_tile_tt.lib
 $(HANDOFF_TOP_STEPS): private FAST_LIBS += $(HANDOFF_TILE_VIEWS)/c3d_tile_ff.lib
 
+# The slow corner's session also writes the abstract as the layout tool gives it, and the PLL keep-out with the
+# strap shapes across it, both from the database.
+HANDOFF_TOP_ABSTRACT := $(HANDOFF_WORK)/c3d_top_abstract.lef
+HANDOFF_KEEPOUT := $(HANDOFF_WORK)/c3d_top_keepout.txt
+
 $(HANDOFF)/c3d_top_%.lib: $(TOP_DIR)/final.odb $(HANDOFF)/c3d_top.spef $(HANDOFF_VIEWS_SDC)/c3d_top_func.sdc \
-    $(HANDOFF_VIEWS_SDC)/c3d_top.sdc $(HANDOFF_TOP_LIBRARIES) flow/handoff/top_views.tcl
+    $(HANDOFF_VIEWS_SDC)/c3d_top.sdc $(HANDOFF_TOP_LIBRARIES) flow/handoff/top_views.tcl flow/handoff/keepout.tcl
 	HANDOFF_DB=$< HANDOFF_SPEF=$(HANDOFF)/c3d_top.spef VIEWS_DIR=$(HANDOFF) VIEWS_SDC=$(HANDOFF_VIEWS_SDC)/c3d_top_func.sdc \
-	  CORNER_TAG=$* CORNER=$(call corner_name,$*) \
+	  VIEWS_ABSTRACT=$(HANDOFF_TOP_ABSTRACT) VIEWS_KEEPOUT=$(HANDOFF_KEEPOUT) CORNER_TAG=$* CORNER=$(call corner_name,$*) \
 	  $(call layout,flow/handoff/top_views.tcl,$(HANDOFF_WORK)/c3d_top_$*.log)
 	$(call check_unmatched,$(HANDOFF_WORK)/c3d_top_$*.log)
 
-$(HANDOFF)/c3d_top.lef: $(HANDOFF)/c3d_top_ss.lib
+$(HANDOFF_TOP_ABSTRACT) $(HANDOFF_KEEPOUT): $(HANDOFF)/c3d_top_ss.lib
+
+# abstract of the top, with the PLL keep-out open below M8 and only the straps that cross it on M8 and M9
+$(HANDOFF)/c3d_top.lef: $(HANDOFF_TOP_ABSTRACT) $(HANDOFF_KEEPOUT) scripts/abstract_keepout.py
+	python3 scripts/abstract_keepout.py --lef $< --shapes $(HANDOFF_KEEPOUT) --out $@
+
+# The check reads the keep-out and the straps from the top's DEF, apart from the database that the rewrite read.
+CHECK_KEEPOUT = python3 scripts/check_keepout.py --macro $(TOP) --def $(TOP_DIR)/final.def --tech-lef $(TECH_LEF)
+$(HANDOFF_WORK)/c3d_top_lef.pass: $(HANDOFF)/c3d_top.lef $(TOP_DIR)/final.odb scripts/check_keepout.py
+	rm -f $@
+	$(CHECK_KEEPOUT) --lef $<
+	touch $@
+
+# The check must fail on the abstract as the layout tool writes it, which blocks every layer over the keep-out.
+check-keepout-selftest: $(HANDOFF_TOP_ABSTRACT) $(TOP_DIR)/final.odb scripts/check_keepout.py
+	! $(CHECK_KEEPOUT) --lef $< > $(HANDOFF_WORK)/keepout_bad.log 2>&1
+	$(call expect,tests/cases/keepout_bad/expected.txt,$(HANDOFF_WORK)/keepout_bad.log)
+	cat $(HANDOFF_WORK)/keepout_bad.log
+
+.PHONY: check-keepout-selftest
 
 # constraints as the timer reads them, written out so that they stand alone
 $(HANDOFF)/c3d_tile.sdc: $(HANDOFF_TILE_DIR)/final.odb $(HANDOFF)/c3d_tile.spef $(TILE_SDC) flow/handoff/sdc.tcl
@@ -162,7 +186,7 @@ handoff_older = for file in $(1); do \
   test ! -e $$file -o $$file -nt $(2) || { echo "handoff: $$file is older than $(2)"; missing=1; }; done;
 
 .PHONY: handoff handoff-doc
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/c3d_top_lef.pass
 	@missing=0; \
 	for pair in $(HANDOFF_SOURCES); do \
 	  test $${pair%%:*} -nt $${pair#*:} || { echo "handoff: $${pair%%:*} is older than $${pair#*:}"; missing=1; }; \

@@ -17,7 +17,8 @@ write_timing_model -library_name c3d_top_$tag $views_dir/c3d_top_$tag.lib
 
 # abstract
 # The top routes M1 to M7 and lays its grid on M8 and M9, so the abstract blocks every occupied layer but at the
-# pins.
+# pins. The PLL keep-out is opened afterwards, from its rectangle and the straps across it as listed here.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/c3d_top.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_ABSTRACT)
+  source flow/handoff/keepout.tcl
 }
