@@ -38,7 +38,7 @@ tile's ``build/c3d_tile``. None of the views is kept in the repository.
        except in the top's PLL keep-out (see Floorplan)
      - the final database, in the slow corner's session, and for the top ``scripts/abstract_keepout.py``
    * - ``c3d_top_ss.lib``, ``c3d_top_tt.lib``, ``c3d_top_ff.lib``
-     - timing views of the top in the ``func`` mode (estimates)
+     - timing views of the top in the ``func`` mode (estimates), without checks at ``rst_n`` and ``cfg_rst_n``
      - the final database and its SPEF, one corner a session, with the tile's views of the same corner
    * - ``c3d_tile_ss.lib``, ``c3d_tile_tt.lib``, ``c3d_tile_ff.lib``
      - timing views of the tile (estimates)
@@ -52,6 +52,9 @@ tile's ``build/c3d_tile``. None of the views is kept in the repository.
    * - ``c3d_top_func.sdc``, ``c3d_top_shift.sdc``, ``c3d_tile.sdc``
      - constraints as the timer reads them, self-contained, the tile's with ``scan_en`` and ``test_mode`` free
      - the project's constraints read on the final database with its SPEF at SS, then written out
+   * - ``c3d_top_resets.sdc``
+     - the bounds of the chip's paths to ``rst_n`` and ``cfg_rst_n`` of every ``c3d_top`` instance (see Resets)
+     - the top's functional constraints read on the final database with its SPEF at SS
    * - ``c3d_top_pins.csv``, ``c3d_tile_pins.csv``
      - every pin with its direction, edge, layer and place, and for the tile its budgets
      - ``scripts/pin_table.py`` on the abstracts and the tile's constraints
@@ -77,8 +80,10 @@ constraint files keep the drivers and loads.
 The port budgets of both levels count from the mean clock arrival at the level's own registers. The written
 constraints name the register that stands nearest that mean at SS as the reference pin of every port delay, so they
 read without the project's helper scripts. The timing views do not carry the exceptions that end at the first stage
-of a synchronizer. The top's views therefore give ``rst_n`` and ``cfg_rst_n`` setup and hold checks against a
-clock, which the asynchronous resets need not meet (see Resets).
+of a synchronizer, so a view written from the functional constraints alone gives ``rst_n`` and ``cfg_rst_n`` setup
+and hold checks against both clocks. The top's views are therefore written with every path from the two resets
+taken out (``flow/handoff/views_resets.sdc``), and they have no timing arc at those pins. The bound that the top
+puts on the resets is handed over in ``c3d_top_resets.sdc`` (see Resets).
 
 The SRAM macros have a timing model at the typical corner only, which the slow and fast corners reuse, and an
 abstract without a layout. Every timing figure of a path that starts or ends at a macro is therefore an estimate, and
@@ -88,9 +93,11 @@ The target ends with checks. Every view must exist and hold something. The layou
 stream and the tile's views must be newer than its database, and the top's database newer than the tile views that
 it was built on. Every view must be newer than the final database of each level that it comes from, so that no view
 of an earlier layout is handed on. Each flat timing report must have read the parasitics of both levels and pass.
-The top's abstract must leave the PLL keep-out as described under Floorplan (``scripts/check_keepout.py``).
-``check-keepout-selftest`` runs the keep-out check on the abstract as the router writes it and expects a fault on
-every layer.
+The top's abstract must leave the PLL keep-out as described under Floorplan (``scripts/check_keepout.py``), and no
+Liberty view of the top may have a setup, hold, recovery or removal arc at ``rst_n`` or ``cfg_rst_n``
+(``scripts/check_lib_arcs.py``). ``check-keepout-selftest`` runs the keep-out check on the abstract as the router
+writes it and expects a fault on every layer, and ``check-reset-arcs-selftest`` runs the arc check on an FF view
+written from the functional constraints alone and expects the eight reset checks.
 
 Floorplan
 ---------
@@ -214,6 +221,42 @@ bypassed, and in the ``shift`` mode each reset is timed as a synchronous input o
 Both resets may be asserted and released together at power-up, in any order. The minimum lengths count cycles of
 a running clock. The functional constraints bound each path from a reset pin to its first synchronizer stages to one
 core period, without a hold check.
+
+The top's timing views leave the resets out, so chip timing needs ``c3d_top_resets.sdc`` to keep that bound. The file
+sets a maximum delay, without clock latency, to each reset pin of every ``c3d_top`` instance, of what the top's
+worst path from the pin to a first stage leaves of the core period at SS. The top's own share is the delay from the
+pin to the stage's data input, with the port driver of the functional constraints, and the stage's setup time. The
+chip's share starts wherever its reset is launched and takes its own driver. No hold check applies. OpenSTA takes
+such a macro pin as an internal path endpoint, with a warning that it is not a valid endpoint. The figures below
+come from the top built on the released tile, and the file keeps those of its own layout in its comments.
+
+.. list-table:: Reset budgets at SS (ps)
+   :header-rows: 1
+
+   * - reset
+     - first stage
+     - pin to the stage's input
+     - left to the chip
+   * - ``rst_n``
+     - ``u_core_reset_sync``
+     - 123.1
+     - 859
+   * - ``rst_n``
+     - ``u_core_reset_ring_sync``
+     - 56.0
+     - 924
+   * - ``cfg_rst_n``
+     - ``u_ring_reset_core_sync``
+     - 718.0
+     - 282
+   * - ``cfg_rst_n``
+     - ``u_cfg_reset_sync``
+     - 383.7
+     - 613
+
+The rest of each 1,000 ps is the stage's setup time, -0.9 to 19.8 ps. The smaller figure of each reset is the bound
+in the file. The ``cfg_rst_n`` path to the core's receiver is long, because it carries the hold cells that the
+shift mode's early input delay asked for.
 
 Scan
 ----

@@ -16,8 +16,8 @@ $(HANDOFF)/c3d_tile.gds: $(HANDOFF_TILE_DIR)/final.gds
 
 $(HANDOFF)/c3d_top.gds: $(TOP_DIR)/final.gds $(HANDOFF_TILE_DIR)/final.gds flow/handoff/gds.py
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	$(PINNED) klayout -zz -rd top_gds=$< -rd tile_gds=$(HANDOFF_TILE_DIR)/final.gds -rd tile_cell=$(TILE) -rd tile_count=8 \
-	  -rd out_file=$@ -r flow/handoff/gds.py > $(HANDOFF_WORK)/gds.log 2>&1 \
+	$(PINNED) klayout -zz -rd top_gds=$< -rd tile_gds=$(HANDOFF_TILE_DIR)/final.gds -rd tile_cell=$(TILE) \
+	  -rd tile_count=8 -rd out_file=$@ -r flow/handoff/gds.py > $(HANDOFF_WORK)/gds.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/gds.log; rm -f $@; exit 1)
 	tail -1 $(HANDOFF_WORK)/gds.log
 
@@ -50,8 +50,9 @@ $(HANDOFF)/c3d_tile_%.lib: $(HANDOFF_TILE_VIEWS)/c3d_tile_%.lib
 	cp $< $@
 
 # top views, one corner a session, from the functional constraints without their driving cells, which the timing
-# model would count into every arc
+# model would count into every arc, and without the paths from the asynchronous resets
 HANDOFF_VIEWS_SDC := $(HANDOFF_WORK)/views_sdc
+HANDOFF_VIEWS_EXCEPTIONS := flow/handoff/views_resets.sdc
 $(HANDOFF_VIEWS_SDC)/c3d_top.sdc: constraints/c3d_top.sdc
 	mkdir -p $(HANDOFF_VIEWS_SDC)
 	grep -v '^set_driving_cell' $< > $@
@@ -62,7 +63,7 @@ $(HANDOFF_VIEWS_SDC)/c3d_top_func.sdc: constraints/c3d_top_func.sdc
 
 HANDOFF_TOP_LIBRARIES := $(HANDOFF_TILE_VIEWS)/c3d_tile.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/c3d_tile_$(corner).lib)
-HANDOFF_TOP_STEPS := $(HANDOFF)/c3d_top_%.lib $(HANDOFF)/c3d_top_%.sdc
+HANDOFF_TOP_STEPS := $(HANDOFF)/c3d_top_%.lib $(HANDOFF)/c3d_top_%.sdc $(HANDOFF_WORK)/reset_arcs/c3d_top_%.lib
 $(HANDOFF_TOP_STEPS): private CELL_LEFS += $(HANDOFF_TILE_VIEWS)/c3d_tile.lef
 $(HANDOFF_TOP_STEPS): private SLOW_LIBS += $(HANDOFF_TILE_VIEWS)/c3d_tile_ss.lib
 $(HANDOFF_TOP_STEPS): private TYPICAL_LIBS += $(HANDOFF_TILE_VIEWS)/c3d_tile_tt.lib
@@ -72,12 +73,16 @@ $(HANDOFF_TOP_STEPS): private FAST_LIBS += $(HANDOFF_TILE_VIEWS)/c3d_tile_ff.lib
 # strap shapes across it, both from the database.
 HANDOFF_TOP_ABSTRACT := $(HANDOFF_WORK)/c3d_top_abstract.lef
 HANDOFF_KEEPOUT := $(HANDOFF_WORK)/c3d_top_keepout.txt
+top_views = HANDOFF_DB=$(TOP_DIR)/final.odb HANDOFF_SPEF=$(HANDOFF)/c3d_top.spef VIEWS_DIR=$(1) \
+  VIEWS_SDC=$(HANDOFF_VIEWS_SDC)/c3d_top_func.sdc VIEWS_EXCEPTIONS=$(2) \
+  VIEWS_ABSTRACT=$(HANDOFF_TOP_ABSTRACT) VIEWS_KEEPOUT=$(HANDOFF_KEEPOUT) \
+  CORNER_TAG=$(3) CORNER=$(call corner_name,$(3)) \
+  $(call layout,flow/handoff/top_views.tcl,$(4))
 
 $(HANDOFF)/c3d_top_%.lib: $(TOP_DIR)/final.odb $(HANDOFF)/c3d_top.spef $(HANDOFF_VIEWS_SDC)/c3d_top_func.sdc \
-    $(HANDOFF_VIEWS_SDC)/c3d_top.sdc $(HANDOFF_TOP_LIBRARIES) flow/handoff/top_views.tcl flow/handoff/keepout.tcl
-	HANDOFF_DB=$< HANDOFF_SPEF=$(HANDOFF)/c3d_top.spef VIEWS_DIR=$(HANDOFF) VIEWS_SDC=$(HANDOFF_VIEWS_SDC)/c3d_top_func.sdc \
-	  VIEWS_ABSTRACT=$(HANDOFF_TOP_ABSTRACT) VIEWS_KEEPOUT=$(HANDOFF_KEEPOUT) CORNER_TAG=$* CORNER=$(call corner_name,$*) \
-	  $(call layout,flow/handoff/top_views.tcl,$(HANDOFF_WORK)/c3d_top_$*.log)
+    $(HANDOFF_VIEWS_SDC)/c3d_top.sdc $(HANDOFF_VIEWS_EXCEPTIONS) $(HANDOFF_TOP_LIBRARIES) flow/handoff/top_views.tcl \
+    flow/handoff/keepout.tcl
+	$(call top_views,$(HANDOFF),$(HANDOFF_VIEWS_EXCEPTIONS),$*,$(HANDOFF_WORK)/c3d_top_$*.log)
 	$(call check_unmatched,$(HANDOFF_WORK)/c3d_top_$*.log)
 
 $(HANDOFF_TOP_ABSTRACT) $(HANDOFF_KEEPOUT): $(HANDOFF)/c3d_top_ss.lib
@@ -99,7 +104,38 @@ check-keepout-selftest: $(HANDOFF_TOP_ABSTRACT) $(TOP_DIR)/final.odb scripts/che
 	$(call expect,tests/cases/keepout_bad/expected.txt,$(HANDOFF_WORK)/keepout_bad.log)
 	cat $(HANDOFF_WORK)/keepout_bad.log
 
-.PHONY: check-keepout-selftest
+# No view of the top may check the reset pins against a clock.
+CHECK_RESET_ARCS = python3 scripts/check_lib_arcs.py --pins rst_n cfg_rst_n
+$(HANDOFF_WORK)/c3d_top_reset_arcs.pass: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/c3d_top_$(corner).lib) \
+    scripts/check_lib_arcs.py
+	rm -f $@
+	$(CHECK_RESET_ARCS) --lib $(filter %.lib,$^)
+	touch $@
+
+# The check must fail on a view written from the functional constraints alone, at FF.
+$(HANDOFF_WORK)/reset_arcs/c3d_top_%.lib: $(TOP_DIR)/final.odb $(HANDOFF)/c3d_top.spef \
+    $(HANDOFF_VIEWS_SDC)/c3d_top_func.sdc $(HANDOFF_VIEWS_SDC)/c3d_top.sdc $(HANDOFF_TOP_LIBRARIES) \
+    flow/handoff/top_views.tcl
+	mkdir -p $(HANDOFF_WORK)/reset_arcs
+	$(call top_views,$(HANDOFF_WORK)/reset_arcs,,$*,$(HANDOFF_WORK)/reset_arcs/c3d_top_$*.log)
+
+check-reset-arcs-selftest: $(HANDOFF_WORK)/reset_arcs/c3d_top_ff.lib scripts/check_lib_arcs.py
+	! $(CHECK_RESET_ARCS) --lib $< > $(HANDOFF_WORK)/reset_arcs_bad.log 2>&1
+	$(call expect,tests/cases/reset_arcs_bad/expected.txt,$(HANDOFF_WORK)/reset_arcs_bad.log)
+	cat $(HANDOFF_WORK)/reset_arcs_bad.log
+
+.PHONY: check-keepout-selftest check-reset-arcs-selftest
+
+# reset bounds for chip integration
+# Chip timing bounds the path to each reset pin by what the top's own path to its synchronizers leaves of the
+# top's bound at SS, read with the top's functional constraints as they are. Its session takes the tile's views
+# through the pattern of the constraint files above.
+$(HANDOFF)/c3d_top_resets.sdc: $(TOP_DIR)/final.odb $(HANDOFF)/c3d_top.spef constraints/c3d_top_func.sdc \
+    constraints/c3d_top.sdc $(HANDOFF_TOP_LIBRARIES) flow/handoff/resets.tcl
+	HANDOFF_DB=$< HANDOFF_SPEF=$(HANDOFF)/c3d_top.spef HANDOFF_SDC=constraints/c3d_top_func.sdc HANDOFF_OUT=$@ \
+	  $(call layout,flow/handoff/resets.tcl,$(HANDOFF_WORK)/c3d_top_resets.log)
+	$(call check_unmatched,$(HANDOFF_WORK)/c3d_top_resets.log)
+	cat $@
 
 # constraints as the timer reads them, written out so that they stand alone
 $(HANDOFF)/c3d_tile.sdc: $(HANDOFF_TILE_DIR)/final.odb $(HANDOFF)/c3d_tile.spef $(TILE_SDC) flow/handoff/sdc.tcl
@@ -165,7 +201,7 @@ $(HANDOFF)/flat_%.rpt: $(HANDOFF)/c3d_top.v $(HANDOFF)/c3d_tile.v $(HANDOFF)/c3d
 
 HANDOFF_VIEWS := $(foreach level,$(TILE) $(TOP),$(addprefix $(HANDOFF)/$(level),.gds .lef .v .spef \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))) \
-  $(HANDOFF)/c3d_tile.sdc $(HANDOFF)/c3d_top_func.sdc $(HANDOFF)/c3d_top_shift.sdc \
+  $(HANDOFF)/c3d_tile.sdc $(HANDOFF)/c3d_top_func.sdc $(HANDOFF)/c3d_top_shift.sdc $(HANDOFF)/c3d_top_resets.sdc \
   $(HANDOFF)/c3d_tile_pins.csv $(HANDOFF)/c3d_top_pins.csv $(HANDOFF)/c3d_tile_scan_chains.csv \
   $(HANDOFF)/c3d_top_scan_chains.csv $(HANDOFF)/scan_chains.rst $(HANDOFF)/c3d_top_tiles.csv $(HANDOFF)/c3d_top_clock.rpt \
   $(foreach check,$(FLAT_CHECKS),$(HANDOFF)/flat_$(check).rpt)
@@ -179,14 +215,15 @@ HANDOFF_TABLES := $(HANDOFF)/c3d_tile_pins.rst $(HANDOFF)/c3d_top_pins.rst $(HAN
 HANDOFF_FILES := $(sort $(HANDOFF_VIEWS) $(HANDOFF_TABLES))
 HANDOFF_TILE_FILES := $(filter-out $(HANDOFF)/c3d_top%,$(HANDOFF_FILES))
 HANDOFF_TOP_FILES := $(filter-out $(HANDOFF)/c3d_tile%,$(HANDOFF_FILES))
-HANDOFF_SOURCES := $(HANDOFF_TILE_DIR)/final.gds:$(HANDOFF_TILE_DIR)/final.odb $(TOP_DIR)/final.gds:$(TOP_DIR)/final.odb \
+HANDOFF_SOURCES := $(HANDOFF_TILE_DIR)/final.gds:$(HANDOFF_TILE_DIR)/final.odb \
+  $(TOP_DIR)/final.gds:$(TOP_DIR)/final.odb \
   $(TOP_DIR)/final.gds:$(HANDOFF_TILE_DIR)/final.gds \
   $(foreach view,$(HANDOFF_TOP_LIBRARIES),$(view):$(HANDOFF_TILE_DIR)/final.odb $(TOP_DIR)/final.odb:$(view))
 handoff_older = for file in $(1); do \
   test ! -e $$file -o $$file -nt $(2) || { echo "handoff: $$file is older than $(2)"; missing=1; }; done;
 
 .PHONY: handoff handoff-doc
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/c3d_top_lef.pass
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/c3d_top_lef.pass $(HANDOFF_WORK)/c3d_top_reset_arcs.pass
 	@missing=0; \
 	for pair in $(HANDOFF_SOURCES); do \
 	  test $${pair%%:*} -nt $${pair#*:} || { echo "handoff: $${pair%%:*} is older than $${pair#*:}"; missing=1; }; \

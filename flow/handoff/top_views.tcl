@@ -13,6 +13,11 @@ set_propagated_clock [all_clocks]
 utl::info FLW 60 "views: mean insertion delay [format %.1f [mean_clock_arrival clk]] ps at the $corner corner"
 
 # timing view
+# The model drops every exception that has -to, the reset bounds and hold exclusions included, so the paths from
+# the asynchronous resets are taken out by the exceptions file that follows.
+if {$::env(VIEWS_EXCEPTIONS) ne ""} {
+  read_sdc $::env(VIEWS_EXCEPTIONS)
+}
 write_timing_model -library_name c3d_top_$tag $views_dir/c3d_top_$tag.lib
 
 # abstract
