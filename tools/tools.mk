@@ -24,5 +24,10 @@ equivalence = EQUIV_FILES="$(5)" EQUIV_DEFINES="$(6)" EQUIV_SCAN_OUTPUTS="$(7)" 
   SLOW_LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) CPUS=$(CPUS) tools/equiv.sh $(1) $(2) $(3) $(4) > $(2).log 2>&1 \
   || (tail -20 $(2).log; exit 1)
 
+# registers of two netlists paired by name, with the points that differ written to FOLDER/differences.txt; it fails
+# only where the comparison has no complete answer: $(call compare_netlists,TOP,FOLDER,GOLDEN,CANDIDATE)
+compare_netlists = SLOW_LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) CPUS=$(CPUS) tools/compare.sh $(1) $(2) $(3) $(4) \
+  > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
+
 # four-state simulation from X of a file list, cells untimed: $(simulate) TOP FILE_LIST [+PLUSARG ...]
 simulate = THREADS=$(THREADS) CPUS=$(CPUS) tools/simulate.sh
