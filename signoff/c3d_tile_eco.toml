@@ -10,8 +10,8 @@ gds = "build/c3d_tile_eco/final.gds"
 [frozen]
 start = "build/c3d_tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_*"]
-reason = "the cells of the changed next-state logic of u_ring.ready_q and u_ring.error_q are new, and the gates of their old logic are removed"
+except = ["_32336_", "_32337_", "_32338_"]
+reason = "the three gates of the released next-state logic of u_ring.ready_q and u_ring.error_q that the new logic no longer reads are removed; new cells are not placement changes"
 
 [[mode]]
 name = "func"
