@@ -411,6 +411,7 @@ def run_stream(beats, enable=True):
 
 RING_QUEUE_WORDS = 4
 LOAD_BEATS_WHILE_NOT_READY = 8
+LOAD_EDGES_AFTER_FALL = 16
 RING_READ_EDGE = 2
 GATHER_EDGE = 3
 REQUANT_ENTRY_EDGE = {16: 19, 8: 20}
@@ -433,19 +434,32 @@ def ring_word_location(word):
 class RingQueues:
     """The two ring write queues of one tile and what they have written, stepped at each rising edge of clk."""
 
-    def __init__(self):
+    def __init__(self, lanes=16):
+        self.requant_edge = REQUANT_ENTRY_EDGE[lanes]
         self.queues = [deque(), deque()]
         self.memory = [{}, {}]
+        self.pending = []
+        self.edge_number = 0
         self.ld_ready = 0
         self.xg_error = 0
         self.dropped = []
         self.lost = []
         self.most_held = 0
+        self.arrivals = []
 
-    def edge(self, reads=(False, False), result=None, load=None, cleared=False):
-        """reads[m] is 1 when memory m samples a read address at this edge. result and load are
-        (memory, address, word) reaching their queue at this edge. cleared: the tile's registers are cleared."""
+    def due(self, memory):
+        """Requantization words due for a memory at the next edge: captured before it, not yet entered."""
+        return sum(1 for _, item in self.pending if item[0] == memory)
+
+    def edge(self, reads=(False, False), result=None, load=None, cleared=False, capture=None):
+        """reads[m] is 1 when memory m samples a read address at this edge. result and load are (memory, address,
+        word) reaching their queue at this edge, result for a word whose command the queues did not see. capture is
+        the (memory, address, word) of a requantization word whose command is captured at this edge, and which
+        reaches its queue REQUANT_ENTRY_EDGE edges later. cleared: the tile's registers are cleared."""
+        edge = self.edge_number
+        self.edge_number += 1
         held = [len(queue) for queue in self.queues]
+        due = [self.due(memory) for memory in range(2)]
         for memory, queue in enumerate(self.queues):
             if queue and not reads[memory]:
                 address, word = queue.popleft()
@@ -454,39 +468,76 @@ class RingQueues:
         if cleared:
             for queue in self.queues:
                 queue.clear()
+            self.pending = []
         else:
-            for kind, item in (("result", result), ("load", load)):
-                if item is None:
-                    continue
+            arriving = [item for arrival, item in self.pending if arrival == edge]
+            self.pending = [(arrival, item) for arrival, item in self.pending if arrival != edge]
+            if result is not None:
+                arriving.append(result)
+            words = [("result", item) for item in arriving] + ([("load", load)] if load is not None else [])
+            for kind, item in words:
                 memory, address, word = item
+                if kind == "result":
+                    self.arrivals.append((memory, len(self.queues[memory]), held[memory] + due[memory]))
                 if len(self.queues[memory]) < RING_QUEUE_WORDS:
                     self.queues[memory].append((address, word))
-                elif kind == "result":
-                    dropped = True
-                    self.dropped.append(item)
-                else:
-                    self.lost.append(item)
+                    continue
+                dropped = True
+                (self.dropped if kind == "result" else self.lost).append(item)
+            if capture is not None:
+                self.pending.append((edge + self.requant_edge, capture))
         self.most_held = max(self.most_held, *(len(queue) for queue in self.queues))
-        self.ld_ready = int(not cleared and max(held) <= 1)
+        self.ld_ready = int(not cleared and all(held[m] + due[m] <= 1 for m in range(2)))
         self.xg_error = int(dropped)
         return self.ld_ready, self.xg_error
 
 
 class LoadRule:
-    """Counts the beats presented while ld_ready is 0; more than eight before it is 1 again is outside the interface."""
+    """The load source rules of command order: while ld_ready is 0 at most eight beats, each captured within the 16
+    edges after the edge after which it first read 0, a cleared edge ending the count, and the four beats of a ring
+    word consecutive. present() is called once an edge and tells whether that edge's beat keeps the rules."""
 
     def __init__(self):
+        self.edge_number = 0
         self.count = 0
+        self.fall = None
+        self.next_lane = 0
+        self.word = None
+        self.most = 0
+        self.latest = 0
 
-    def allows(self, ld_ready):
-        return bool(ld_ready) or self.count < LOAD_BEATS_WHILE_NOT_READY
+    def allows(self, ld_ready, cleared=False):
+        """Whether a beat at the next edge keeps the eight-beat rule, ld_ready being its value before that edge."""
+        if cleared:
+            return False
+        if ld_ready:
+            return True
+        fall = self.edge_number - 1 if self.fall is None else self.fall
+        return self.count < LOAD_BEATS_WHILE_NOT_READY and self.edge_number - fall <= LOAD_EDGES_AFTER_FALL
 
-    def present(self, ld_ready, valid, in_reset=False):
-        if ld_ready or in_reset:
+    def present(self, ld_ready, valid, cleared=False, lane=None, word=None):
+        """ld_ready as read before this edge; lane and word (any key of the ring word) check the beat order."""
+        edge = self.edge_number
+        self.edge_number += 1
+        kept = True
+        if cleared or ld_ready:
             self.count = 0
-        elif valid:
-            self.count += 1
-        return self.count <= LOAD_BEATS_WHILE_NOT_READY
+            self.fall = None
+        else:
+            if self.fall is None:
+                self.fall = edge - 1
+            if valid:
+                self.count += 1
+                self.most = max(self.most, self.count)
+                self.latest = max(self.latest, edge - self.fall)
+                kept = self.count <= LOAD_BEATS_WHILE_NOT_READY and edge - self.fall <= LOAD_EDGES_AFTER_FALL
+        if cleared:
+            self.next_lane = 0
+        elif valid and lane is not None:
+            kept &= lane == self.next_lane and (lane == 0 or word == self.word)
+            self.word = word
+            self.next_lane = (lane + 1) % 4
+        return kept
 
 
 def cleared_edges(rst_n):

@@ -581,8 +581,8 @@ class QueueBench:
     """Drives RingQueues edge by edge as the tile's ports would: one beat a cycle from a source that keeps the
     eight-beat rule unless told otherwise."""
 
-    def __init__(self, beats, obey=True):
-        self.queues = model.RingQueues()
+    def __init__(self, beats, obey=True, lanes=16):
+        self.queues = model.RingQueues(lanes)
         self.rule = model.LoadRule()
         self.beats = list(beats)
         self.obey = obey
@@ -593,19 +593,19 @@ class QueueBench:
         self.rule_kept = True
         self.entered = {}
 
-    def edge(self, reads=(False, False), result=None, cleared=False):
+    def edge(self, reads=(False, False), result=None, cleared=False, capture=None):
         ready_before = self.queues.ld_ready
         beat = None
         if self.beats and (not self.obey or self.rule.allows(ready_before)):
             beat = self.beats.pop(0)
-        self.rule_kept &= self.rule.present(ready_before, beat is not None)
+        self.rule_kept &= self.rule.present(ready_before, beat is not None, cleared, *(beat[3:4] + beat[2:3] if beat else ()))
         load = None
         if self.previous is not None and self.previous[3] == 3:
             memory, address, word, _, _ = self.previous
             load = (memory, address, word)
             self.entered[word] = self.edge_count
         self.previous = None if cleared else beat
-        self.queues.edge(reads, result, load, cleared)
+        self.queues.edge(reads, result, load, cleared, capture)
         self.ready.append(self.queues.ld_ready)
         self.error.append(self.queues.xg_error)
         self.edge_count += 1
@@ -643,7 +643,7 @@ def test_beat_beyond_eight_loses_a_word():
         bench.edge(reads=(True, False))
     assert not bench.rule_kept
     assert bench.queues.lost == [(0, 4, 105)]
-    assert sum(bench.error) == 0
+    assert sum(bench.error) == 1
 
 
 def test_requantization_word_dropped_at_full_queue():
@@ -683,7 +683,7 @@ def test_load_word_lost_behind_requantization_word():
         queues.edge(reads=(True, False), load=(0, n, n))
     assert queues.ld_ready == 0
     queues.edge(reads=(True, False), result=(0, 50, 50), load=(0, 3, 3))
-    assert queues.xg_error == 0
+    assert queues.xg_error == 1
     assert queues.lost == [(0, 3, 3)]
     assert [address for address, _ in queues.queues[0]] == [0, 1, 2, 50]
 
@@ -767,3 +767,161 @@ def test_top_schedule_never_fills_a_queue(dx):
         assert bench.queues.most_held <= 2, offset
         assert bench.queues.dropped == [] and bench.queues.lost == []
         assert bench.rule_kept
+
+
+# release 1.1 rules, design review rows 15 to 21
+
+def staged_beats(memory, words, first=0):
+    return [beat for n in range(words) for beat in word_beats(memory, first + n, 1000 + first + n)]
+
+
+@pytest.mark.parametrize("lanes", [16, 8])
+def test_due_word_meets_loads_in_a_held_memory(lanes):
+    # row 15: memory 0 held by reads, a requantization word due, the source at one beat a cycle within the rules
+    states = set()
+    for start in range(-8, 22):
+        for words in (3, 5):
+            bench = QueueBench([], lanes=lanes)
+            for _ in range(30):
+                bench.edge()
+            command = 40
+            for e in range(30, 120):
+                if e == command + start:
+                    bench.beats = staged_beats(0, words)
+                bench.edge(reads=(command + 3 <= e < command + 60, False), capture=(0, 99, 99) if e == command else None)
+            assert bench.rule_kept
+            assert bench.queues.lost == [], (start, words)
+            assert bench.queues.memory[0] == {n: 1000 + n for n in range(words)} | {99: 99}
+            states |= {state for _, state, _ in bench.queues.arrivals}
+    assert states == {0, 1, 2, 3}
+
+
+@pytest.mark.parametrize("lanes", [16, 8])
+def test_owed_beats_at_the_deadline(lanes):
+    # row 16: ld_ready falls after e0 + 1 because group g's word is due beside group g-2's, and the three owed
+    # words end with a lane 3 at the 16th edge after that edge
+    def run(late, held):
+        queues = model.RingQueues(lanes)
+        rule = model.LoadRule()
+        step = 16 // lanes
+        e0 = 40
+        captures = {e0 - 8 * step: (0, 50, 50), e0: (0, 51, 51)}
+        beats = {}
+        for n, edges in enumerate(((e0 - 2, e0 - 1, e0, e0 + 1), (e0 + 10, e0 + 11, e0 + 12, e0 + 13),
+                                   (e0 + 14, e0 + 15, e0 + 16, e0 + 17))):
+            for lane, e in enumerate(edges):
+                beats[e + (late if n == 2 else 0)] = (0, n, 7 + n, lane)
+        ready = []
+        kept = True
+        previous = None
+        for e in range(e0 + 40):
+            beat = beats.get(e)
+            kept &= rule.present(queues.ld_ready, beat is not None, lane=beat and beat[3], word=beat and beat[1])
+            load = previous[:3] if previous and previous[3] == 3 else None
+            previous = beat
+            queues.edge(reads=(e0 + 3 <= e and (held or e != e0 + 19), False), load=load, capture=captures.get(e))
+            ready.append(queues.ld_ready)
+        return ready, kept, queues, rule
+
+    ready, kept, queues, rule = run(0, False)
+    assert ready[38:42] == [1, 1, 1, 0]
+    assert kept and rule.most == 8 and rule.latest == 16
+    assert queues.lost == [] and queues.dropped == [] and queues.most_held == 4
+
+    # one edge later the last beat breaks the rule, and with 16 lanes its word meets g's word in a full queue and is
+    # lost, where with 8 lanes the margin of two edges still takes it
+    ready, kept, queues, rule = run(1, True)
+    assert not kept and rule.latest == 17
+    if lanes == 16:
+        assert queues.lost == [(0, 2, 9)] and queues.dropped == []
+    else:
+        assert queues.lost == [] and queues.dropped == [(0, 51, 51)]
+
+
+def test_interleaved_lanes_break_the_rule():
+    # row 17: lanes 0 to 2 of two words before their lanes 3
+    rule = model.LoadRule()
+    order = [(0, 10), (1, 10), (0, 11), (1, 11), (2, 10), (3, 10), (2, 11), (3, 11)]
+    kept = [rule.present(1, True, lane=lane, word=word) for lane, word in order]
+    assert kept[:2] == [True, True] and not all(kept)
+    rule = model.LoadRule()
+    assert all(rule.present(1, True, lane=n % 4, word=n // 4) for n in range(8))
+
+
+def test_long_reset_ends_the_count():
+    # row 18: five beats after the fall, a reset of 20 cleared edges with beats at them, then the word again
+    rule = model.LoadRule()
+    assert all(rule.present(1, False) for _ in range(10))
+    assert all(rule.present(0, True, lane=n % 4, word=n // 4) for n in range(5))
+    assert all(rule.present(0, True, cleared=True, lane=n % 4, word=9) for n in range(20))
+    assert all(rule.present(0, True, lane=n, word=5) for n in range(1))
+    assert rule.present(1, True, lane=1, word=5)
+
+    # without the reset the same beat at that edge is outside the 16 edges
+    rule = model.LoadRule()
+    assert all(rule.present(1, False) for _ in range(10))
+    assert all(rule.present(0, n < 5, lane=n % 4, word=n // 4) for n in range(25))
+    assert not rule.present(0, True, lane=0, word=5)
+
+
+def test_ld_ready_at_the_ends_of_a_reset():
+    # row 19: 0 after every cleared edge, from N + D after E1 + 1; a command abandoned by the reset is not due,
+    # and a command captured at E1 + 1 is
+    rst_n = [1] * 10 + [0] * 3 + [1] * 10
+    cleared = model.cleared_edges(rst_n)
+    queues = model.RingQueues()
+    ready = []
+    for e in range(len(rst_n)):
+        capture = (0, 1, 1) if e in (9, 14) else None
+        load = (0, 2, 2) if e == 15 else None
+        queues.edge(reads=(e >= 15, False), load=load, cleared=cleared[e], capture=capture)
+        ready.append(queues.ld_ready)
+    assert [e for e, value in enumerate(cleared) if value] == [11, 12, 13]
+    assert ready[9:18] == [1, 1, 0, 0, 0, 1, 1, 0, 0]
+
+
+def test_dropped_load_word_sets_xg_error_once():
+    # row 20: one cycle for a load word alone, one for a load and a requantization word at one edge
+    bench = QueueBench(staged_beats(0, 5), obey=False)
+    for _ in range(30):
+        bench.edge(reads=(True, False))
+    assert bench.queues.lost == [(0, 4, 1004)] and sum(bench.error) == 1
+    assert not bench.rule_kept
+
+    queues = model.RingQueues()
+    for n in range(4):
+        queues.edge(reads=(False, True), load=(1, n, n))
+    queues.edge(reads=(False, True), result=(1, 8, 8), load=(1, 9, 9))
+    assert queues.xg_error == 1 and queues.dropped == [(1, 8, 8)] and queues.lost == [(1, 9, 9)]
+    queues.edge(reads=(False, True))
+    assert queues.xg_error == 0
+
+
+@pytest.mark.parametrize("lanes, longest", [(16, (180, 200)), (8, (1, 8))])
+def test_last_pass_lowers_ld_ready(lanes, longest):
+    # row 21: a last pass of the top's schedule, the next frame loading at one beat a cycle, the memories read as
+    # at dx = +1; no word is lost and the source keeps the rules
+    step = 16 // lanes
+    start = 100
+    beats = []
+    for pixel in range(model.PIXELS):
+        word = model.REGION_WORDS + pixel // 4
+        beats.append((word % 2, word // 2, word, pixel % 4, 0))
+    bench = QueueBench(beats, lanes=lanes)
+    for e in range(start + step * model.PIXELS + 60):
+        reads = [False, False]
+        pixel, phase = divmod(e - model.RING_READ_EDGE - start, step)
+        if 0 <= pixel < model.PIXELS and phase == 0:
+            memory = last_pass_reads(pixel)
+            if memory is not None:
+                reads[memory] = True
+        capture = None
+        pixel, phase = divmod(e - start, step)
+        if 0 <= pixel < model.PIXELS and phase == 0 and pixel % 4 == 3:
+            capture = ((pixel // 4) % 2, pixel // 8, pixel)
+        bench.edge(tuple(reads), capture=capture)
+    runs = "".join(str(value) for value in bench.ready[start:start + step * model.PIXELS + 30]).split("1")
+    low = max(len(run) for run in runs)
+    assert longest[0] <= low <= longest[1], low
+    assert bench.queues.dropped == [] and bench.queues.lost == []
+    assert bench.rule_kept and bench.queues.most_held <= 2
