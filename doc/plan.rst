@@ -726,3 +726,13 @@ their whole sign-off run and the sign-off's release run on that build, with no i
 both levels, the scan shift through every chain, the four-state checks and the floorplan check passed on it. The run
 records *Closure of both levels on one build* and *Release 1.0* give the figures, and *Campbell-C3D integration*
 describes the views handed over.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the tile by a functional ECO for design review row 15: ``ld_ready`` also counts the
+requantization words due for each ring write queue, a load word that finds no room sets ``xg_error``, and the load
+source's beats after a fall of ``ld_ready`` come within 16 edges (Campbell-C3D interface, Ring write queues). The
+frozen RTL is changed only by the patch in ``eco/``, on a copy, and the layout only by the ECO stage on the routed
+release tile, which keeps its floorplan, placement, clock tree, pins and outline. The top and its RTL are unchanged.
+Release 1.1 is not declared yet: the run record *Ring write queue ECO* lists what has been run and what has not.

@@ -28,3 +28,4 @@ c3d_top_5_signoff,c3d_top,sign-off of the build of b71fbb1 (PASS),81.4,0.0,2.6,0
 c3d_top_5_flat,c3d_top,flat timing of the build of b71fbb1 (PASS),31.9,0.0,8.2,,,,,c3d_closure.rst
 c3d_tile_5_release,c3d_tile,release run of the build of b71fbb1 (PASS),31.9,0.0,8.2,0,0,6642,19564,release_1_0.rst
 c3d_top_5_release,c3d_top,release run of the build of b71fbb1 (PASS),81.4,0.0,2.6,0,0,2028,12737,release_1_0.rst
+c3d_tile_eco_try,c3d_tile,ECO of the ring write queues on the release tile (FAIL: frozen list, tile bench),14.3,0.0,8.2,0,0,,19734,eco_1_1.rst

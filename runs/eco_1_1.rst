@@ -1,0 +1,102 @@
+Ring write queue ECO (release 1.1, in progress)
+===============================================
+
+The functional ECO of design review row 15 was carried on the released tile. The patch ``eco/1_ring_queue_rtl.patch``
+changes three files of the frozen RTL in a copy under ``build/eco``: the tile controller reports, for each ring
+memory, whether at least one and at least two requantization words are due (from its command register and the
+stages of its compute delay line), and the ring computes ``ld_ready`` from the words each queue holds plus those due,
+and sets ``xg_error`` for a dropped load word too. No register is added or removed. Before the patch was written,
+the proposed interface rules were given to a reviewer with no part in them, together with the requirements and the
+interface, and the faults that the worked cases showed are rows 16 to 21 of the design review.
+
+Layout
+------
+
+``make tile-eco-layout`` synthesizes the patched RTL with the release's script, compares it register by register
+with the released synthesis (only ``u_ring.ready_q`` and ``u_ring.error_q`` differ), proves the released netlist with
+the two new cones copied in equal to the new synthesis, and edits the routed release database: the cones are added,
+the dead gates swept, the new cells placed with every other cell locked, the touched nets routed incrementally and
+the slow paths into ``ready_q`` repaired on the cone's own cells. From ``build/c3d_tile_eco/eco.rpt``::
+
+  cells of the copied cones: 173
+  cells of the cones resized by repair: 9
+  cells removed by the sweep: 3
+  nets routed after the edit: 290, 117 of them existing nets whose wires were destroyed
+  nets routed again after repair: 28
+
+  worst slack in ps, extracted
+  corner check    released     routed      final
+  slow   setup        29.1      -68.5        4.5
+  slow   hold         29.6       29.6       29.6
+  fast   setup       223.4      223.4      223.4
+  fast   hold          8.5        8.5        8.4
+
+``make tile-eco-equiv`` proved the routed netlist after the ECO equal to the patched RTL, with scan held off
+(``Verdict: EQUIVALENT (exit 0)``). The ``ready_q`` cone reads about 100 register outputs spread over the controller's delay line, and after routing it
+missed setup by 68.5 ps, which the cone's own repair brought back to +4.5 ps in the layout's extraction.
+
+Sign-off of the tile after the ECO
+----------------------------------
+
+A whole run of ``signoff/c3d_tile_eco.toml`` on that layout (``build/signoff/c3d_tile_eco.try``, eight threads,
+before the frozen table named the removed gates and before the tile bench's patch) passed 26 checks, among them
+equiv, rtl, routing, drc, lvs, slack, clocks, electrical, ir and gatesim, and failed four::
+
+  FAIL  frozen       fail placement: 3 changes: _32336_ (removed), _32337_ (removed), _32338_ (removed)
+  ERROR coverage     run test=frame of c3d_tile_tb does not pass: ld_ready 0 after edge 8306, expected 1
+  ERROR mutants      (the same run)
+  ERROR record       runs/signoff.csv has no row for c3d_tile_eco
+
+The frozen table now lists the three removed gates with the reason. The tile bench's reference then still kept the
+release 1.0 rule. With ``eco/2_ring_queue_bench.patch`` its runs ``frame``, ``queue_full`` and ``reset_mid_command``
+pass on the patched RTL in Verilator, and ``requant_full`` fails, because its meeting plan presents load beats that
+break the eight-beat rule once ``ld_ready`` falls earlier (``bench load source presented 9 beats while ld_ready was
+0``). That run and the checks it stops stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 tile
+     - after the ECO
+   * - setup slack, func SS
+     - +31.9 ps
+     - +14.3 ps
+   * - hold slack, FF
+     - +8.2 ps
+     - +8.2 ps
+   * - synthesized cells
+     - 16,746
+     - 16,699
+   * - placed cells
+     - 19,564
+     - 19,734
+   * - cell area
+     - 3,218.3 um2
+     - 3,232.7 um2
+   * - cells added, removed, resized, moved
+     -
+     - 173, 3, 0, 0
+   * - nets rerouted
+     -
+     - 295
+   * - IR drop, DRC violations, clock slew
+     - 0.39%, 0, 33.4 ps
+     - 0.39%, 0, 33.5 ps
+
+Top
+---
+
+The top testbench runs ``workload``, ``fullrate``, ``reload`` and ``stalls`` passed on the patched RTL at 16 lanes in
+Verilator, and ``workload`` gave ``frame_cycles`` 16,074, the release's figure. The top was rebuilt through GDS on the
+tile's views after the ECO (48 s on three cores), but it was not signed off again, and flat timing, the scan shift and
+the four-state checks were not run on that build.
+
+Not done
+--------
+
+Release 1.1 is not declared. Still to run: the tile bench's row 15 to 21 runs (``requant_meets_loads``,
+``late_beats``, ``load_drop``, resets while ``ld_ready`` is 0, and 8 lanes), their failure on the release RTL, the
+check of the top's load source against the new source rule, the whole sign-off of the tile after the ECO and of the
+top on it from one ``make -k signoff``, flat timing, scan shift and four-state checks on that build, the release runs,
+and ``make handoff`` from the ECO'd databases.

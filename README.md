@@ -14,11 +14,18 @@ and integration data are in `doc/integration.rst`.
 
 ## Status
 
+Release 1.0 (commit b71fbb1) is the signed-off design. Release 1.1, a functional ECO on the tile for design review
+row 15, is in progress on main and not declared: its patch, its layout stage and its sign-off configuration are in,
+and its open items are listed below. The table gives release 1.0's figures. `make signoff` on main now builds the
+release tile, applies the ECO and signs off the tile after the ECO and the top on it; release 1.0 itself is rebuilt
+by checking out b71fbb1 and running `make -k signoff` there. Its recorded build took 64 minutes on eight cores, and
+95 minutes on eight cores of another machine.
+
 Release 1.0 is the build of commit b71fbb1, made by one `make -k signoff` from a clean checkout. Both levels are
 signed off on that build: each passed its whole sign-off run and its release run (`signoff run --release`, with
 nothing pending), and flat timing and the project's own checks passed on it. The figures below come from those
-runs, recorded in `runs/c3d_closure.rst` and `runs/release_1_0.rst`; later commits change only documents and
-records.
+runs, recorded in `runs/c3d_closure.rst` and `runs/release_1_0.rst`. The commits after b71fbb1 add release 1.1's
+patch, flow and checks without changing the frozen RTL or the release's tile scripts.
 
 | target | limit | measured | run, commit |
 | --- | --- | --- | --- |
@@ -54,7 +61,16 @@ typical-only abstract models and are estimates, and so are power and drop, which
   SS and FF with every tile port budget, the scan shift through every chain, the four-state checks with no unknown
   control output after reset, and the floorplan check, all passing on that build. Nothing stands in
   `signoff/pending`.
-- The hand-off views (`make handoff`) and the integration notes.
+- The hand-off views (`make handoff`) and the integration notes. Since release 1.0 the top's abstract leaves the PLL
+  keep-out open below M8 (only the M8 and M9 straps cross it) and `make handoff` fails on any other shape there, and
+  the top's timing views carry no setup or hold check on `rst_n` and `cfg_rst_n`, whose chip-level budgets are in
+  `c3d_top_resets.sdc`; both were built on the release 1.0 tile, not yet on the tile after the ECO.
+- Release 1.1 so far (`runs/eco_1_1.rst`): the interface rules for the ring write queues (`ld_ready` counts the
+  requantization words due, a dropped load word sets `xg_error`, beats after a fall within 16 edges), reviewed by
+  working cases before the patch, with rows 16 to 21 of the design review; the RTL patch in `eco/`, applied to copies
+  under `build/eco`; the model's queue rules; the ECO layout stage on the routed release tile (173 cells added, 3
+  removed, none moved, 295 nets rerouted, proved equal to the patched RTL), whose trial sign-off run passed 26 checks
+  with setup +14.3 ps (release +31.9 ps) and hold +8.2 ps.
 
 ### Open
 
@@ -63,10 +79,14 @@ typical-only abstract models and are estimates, and so are power and drop, which
   own grid drop comes on top of the 3%.
 - Mutant survivors that no test catches are listed with their reasons in `doc/verification.rst`; the tile bench
   does not count at a release run.
-- At the tile's own ports a full ring write queue can lose a load word after `ld_ready` falls, which the top never
-  causes (design review row 15); the RTL is frozen and unchanged.
-- The top's timing views give the reset pins setup and hold checks, because the timing model drops the exceptions
-  on the synchronizers, and the top's abstract blocks every layer over the PLL keep-out (`doc/integration.rst`).
+- Release 1.0 can lose a load word at the tile's own ports (design review row 15), which the top never causes.
+  Release 1.1 fixes it, but is open: the tile testbench's run `requant_full` fails on the patched RTL because its
+  meeting plan still keeps the release 1.0 source timing, so the tile-after-ECO configuration's coverage and mutant
+  checks stand in `signoff/pending`; the runs for rows 15 to 21 (and their failure on the release RTL), the top
+  bench's check of the new source rule on every tile, the whole sign-off of the tile after the ECO and of the top on
+  it from one `make -k signoff`, flat timing, scan shift and four-state checks on that build, the release runs and
+  the hand-off from the ECO'd databases have not been run.
+- The ECO's setup slack (+14.3 ps in its trial run) is 17.6 ps below the release's, on the new `ld_ready` logic.
 
 ## Building
 
@@ -77,8 +97,9 @@ folder is `build/`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests, the sign-off's lock, design, bench, mutant and coverage checks at both levels, both levels' flow through global placement with their checks and the equivalence proof, the early sign-off of both levels, the floorplan check and the constraint check with their self-tests, and the testbench at 8 lanes |
-| `make -k signoff` | both levels from a clean checkout to GDS, the full sign-off of each level with its figures recorded, flat timing, the scan shift, the four-state checks and the floorplan check (about an hour on eight cores) |
+| `make ci` | the test command: model tests, the sign-off's lock, design, bench, mutant and coverage checks of the released tile, of the tile after the ECO and of the top, both levels' flow through global placement with their checks and the equivalence proof, the early sign-off of both levels, the floorplan check and the constraint check with their self-tests, and the testbench at 8 lanes |
+| `make -k signoff` | both levels from a clean checkout to GDS, the tile's functional ECO, the full sign-off of the tile after the ECO and of the top with their figures recorded, flat timing, the scan shift, the four-state checks and the floorplan check (64 to 95 minutes on eight cores for release 1.0) |
+| `make tile-eco-layout`, `make tile-eco-equiv` | the ECO on the routed release tile, and its proof against the patched RTL |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, from the final databases |
 | `make tile-gds`, `make top-gds` | each level through routing to its GDS |
 | `tb/run_bench.sh --lanes 16` | the testbench runs outside the sign-off |
