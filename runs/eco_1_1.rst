@@ -51,7 +51,11 @@ The frozen table now lists the three removed gates with the reason. The tile ben
 release 1.0 rule. With ``eco/2_ring_queue_bench.patch`` its runs ``frame``, ``queue_full`` and ``reset_mid_command``
 pass on the patched RTL in Verilator, and ``requant_full`` fails, because its meeting plan presents load beats that
 break the eight-beat rule once ``ld_ready`` falls earlier (``bench load source presented 9 beats while ld_ready was
-0``). That run and the checks it stops stand in ``signoff/pending``.
+0``). That run and the checks it stops stand in ``signoff/pending``. The same patched bench against the release RTL fails
+``frame``, ``requant_full`` and ``reset_mid_command`` on ``ld_ready`` (for example ``ld_ready 1 after edge 8306,
+expected 0``, the first edge at which a requantization word is due), and passes ``queue_full``, which has no
+requantization words. With the three removed gates listed, ``signoff run signoff/c3d_tile_eco.toml --only frozen``
+passed (7 of 7 items).
 
 .. list-table::
    :header-rows: 1
