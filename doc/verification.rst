@@ -418,6 +418,19 @@ one fault, kept outside the repository.
      - ``frame``
      - ``xg_data`` 2d00 after edge 8537, expected 2c00
 
+Tile bench after the ring write queue ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile after the ECO of release 1.1 is tested with the same bench, patched on a copy like the RTL
+(``eco/2_ring_queue_bench.patch``). Its reference computes ``ld_ready`` from the words each queue holds plus the
+requantization words due for it, counted from the captured commands, and expects ``xg_error`` after a dropped load
+word too. On the patched RTL the runs ``frame``, ``queue_full`` and ``reset_mid_command`` pass in Verilator, and
+``requant_full`` fails because its meeting plan still presents the load beats that the release 1.0 timing of
+``ld_ready`` allowed. On the release RTL the patched bench fails ``frame``, ``requant_full`` and
+``reset_mid_command`` at the first edge where a requantization word is due. Runs for design review rows 15 to 21,
+the bench at 8 lanes and a check of the top's load source against the new rule are not written yet. The run record
+*Ring write queue ECO* gives the lines.
+
 Mutants
 -------
 
