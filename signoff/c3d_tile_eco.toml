@@ -51,7 +51,8 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset synchronizer to bypass, so test_mode has no load inside it; the port keeps the tile's test controls the same as the top's"
 
-# the tile's own ports: full write queues, requantization into a full queue, a reset in mid-command
+# the tile's own ports: full write queues, requantization words meeting load words, late and rule-breaking load beats,
+# resets in mid-command
 [[extra_bench]]
 top = "c3d_tile_tb"
 files = ["build/eco/tb/c3d_tile_tb.sv"]
@@ -60,6 +61,22 @@ plusargs = [
   "+test=queue_full",
   "+test=queue_full +seed=2",
   "+test=requant_full",
+  "+test=requant_meets_loads",
+  "+test=late_beats",
+  "+test=load_drop",
   "+test=reset_mid_command",
   "+test=reset_mid_command +seed=3 +verilator+rand+reset+2",
+]
+
+# the same runs of design review rows 15 to 21 with 8 lanes
+[[extra_bench]]
+top = "c3d_tile_tb"
+files = ["build/eco/tb/c3d_tile_tb.sv"]
+defines = ["C3D_LANES=8"]
+plusargs = [
+  "+test=requant_full",
+  "+test=requant_meets_loads",
+  "+test=late_beats",
+  "+test=load_drop",
+  "+test=reset_mid_command",
 ]
