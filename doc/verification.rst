@@ -424,11 +424,12 @@ Tile bench after the ring write queue ECO
 The tile after the ECO of release 1.1 is tested with the same bench, patched on a copy like the RTL
 (``eco/2_ring_queue_bench.patch``). Its reference computes ``ld_ready`` from the words each queue holds plus the
 requantization words due for it, counted from the captured commands, and expects ``xg_error`` after a dropped load
-word too. On the patched RTL the runs ``frame``, ``queue_full`` and ``reset_mid_command`` pass in Verilator, and
-``requant_full`` fails because its meeting plan still presents the load beats that the release 1.0 timing of
-``ld_ready`` allowed. On the release RTL the patched bench fails ``frame``, ``requant_full`` and
-``reset_mid_command`` at the first edge where a requantization word is due. Runs for design review rows 15 to 21,
-the bench at 8 lanes and a check of the top's load source against the new rule are not written yet. The run record
+word too. Its load source and rule checker keep the eight-beat rule with its 16-edge deadline, cleared edges and
+consecutive lanes, except in ``load_drop``, which breaks the rule on purpose and says so. The runs
+``requant_meets_loads``, ``late_beats`` and ``load_drop`` cover design review rows 15, 16 and 20, and
+``reset_mid_command`` holds a reset of 21 cycles while ``ld_ready`` is 0. The sign-off configuration of the tile after
+the ECO runs them at 16 lanes and again at 8. On the release RTL the bench fails at the first edge where a
+requantization word is due. The check of the top's load source against the new rule is not written. The run record
 *Ring write queue ECO* gives the lines.
 
 Mutants

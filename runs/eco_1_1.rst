@@ -47,15 +47,22 @@ equiv, rtl, routing, drc, lvs, slack, clocks, electrical, ir and gatesim, and fa
   ERROR mutants      (the same run)
   ERROR record       runs/signoff.csv has no row for c3d_tile_eco
 
-The frozen table now lists the three removed gates with the reason. The tile bench's reference then still kept the
-release 1.0 rule. With ``eco/2_ring_queue_bench.patch`` its runs ``frame``, ``queue_full`` and ``reset_mid_command``
-pass on the patched RTL in Verilator, and ``requant_full`` fails, because its meeting plan presents load beats that
-break the eight-beat rule once ``ld_ready`` falls earlier (``bench load source presented 9 beats while ld_ready was
-0``). That run and the checks it stops stand in ``signoff/pending``. The same patched bench against the release RTL fails
-``frame``, ``requant_full`` and ``reset_mid_command`` on ``ld_ready`` (for example ``ld_ready 1 after edge 8306,
-expected 0``, the first edge at which a requantization word is due), and passes ``queue_full``, which has no
-requantization words. With the three removed gates listed, ``signoff run signoff/c3d_tile_eco.toml --only frozen``
-passed (7 of 7 items).
+The frozen table now lists the three removed gates with the reason, and ``signoff run signoff/c3d_tile_eco.toml
+--only frozen`` then passed (7 of 7 items).
+
+The tile bench was then rebuilt on the release 1.1 rules by ``eco/2_ring_queue_bench.patch``: its reference takes
+``ld_ready`` from the words held and due and ``xg_error`` from dropped load words, its load source and rule checker
+keep the 16-edge deadline, cleared edges and consecutive lanes, and ``requant_full`` meets the queues with a source
+that keeps the rules. New runs are ``requant_meets_loads`` (row 15: words reaching queues that hold 0 to 3 words,
+with and without ``ld_ready``), ``late_beats`` (row 16: the last beat 16 edges after the fall) and ``load_drop``
+(row 20: a source that breaks the eight-beat rule on purpose, one ``xg_error`` cycle for one drop and for two drops at
+one edge), and ``reset_mid_command`` adds a 21-cycle reset while ``ld_ready`` is 0. In Verilator, every run passes on
+the patched RTL at 16 and at 8 lanes, and ``requant_full`` now loses no load word (release 1.0: one). On the release
+RTL the same bench fails ``requant_full``, ``requant_meets_loads`` and ``late_beats`` on ``ld_ready`` (``ld_ready 1
+after edge 8306, expected 0`` at 16 lanes) and ``load_drop`` on ``xg_error`` (``xg_error 0 after edge 8318, expected
+1``); ``frame`` and ``reset_mid_command`` fail on ``ld_ready`` too, and ``queue_full`` passes. Because the release RTL
+stops at the first ``ld_ready`` difference, those runs do not reach a lost word there. The model's ten new tests for
+rows 15 to 21 were each seen to fail with one of the release 1.0 rules put back in a scratch copy.
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +106,8 @@ the four-state checks were not run on that build.
 Not done
 --------
 
-Release 1.1 is not declared. Still to run: the tile bench's row 15 to 21 runs (``requant_meets_loads``,
-``late_beats``, ``load_drop``, resets while ``ld_ready`` is 0, and 8 lanes), their failure on the release RTL, the
-check of the top's load source against the new source rule, the whole sign-off of the tile after the ECO and of the
-top on it from one ``make -k signoff``, flat timing, scan shift and four-state checks on that build, the release runs,
-and ``make handoff`` from the ECO'd databases.
+Release 1.1 is not declared. Still to run: the check of the top's load source against the new source rule (the top
+bench does not reach inside the design, and where such a check may live is open), the bench in Poppy, the mutant and
+coverage figures with the new runs outside CI, the whole sign-off of the tile after the ECO and of the top on it from
+one ``make -k signoff``, flat timing, scan shift and four-state checks on that build, the release runs, and ``make
+handoff`` from the ECO'd databases.
