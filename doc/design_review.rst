@@ -138,8 +138,8 @@ throughput or a floorplan or test margin. Every fix is in the specification.
      - Beats of different ring words interleaved, lanes 0 to 2 of four words before their lanes 3, complete four words
        for one queue inside the window that the derivation bounds at three.
      - serious at the tile's ports
-     - Command order requires the four beats of a ring word to be consecutive load beats, which the top's load path
-       already does. The derivation counts three words a window for both memories together.
+     - Command order requires the four beats of a ring word to be consecutive load beats. The derivation counts
+       three words a window for both memories together.
      - the tile testbench's check of its own load source
    * - 18
      - A tile reset longer than 16 cycles while ``ld_ready`` is 0 leaves the first beat after the reset outside the
@@ -164,9 +164,9 @@ throughput or a floorplan or test margin. Every fix is in the specification.
      - The cost of the new rule was given for 16 lanes only and as 211 cycles a last pass, and the top's compliance
        with the source rule was assumed.
      - moderate
-     - Interface, Ring write queues, gives both lane counts. The top's testbench checks the eight-beat rule on every
-       tile's load port, and the frame time was measured again.
-     - top testbench, every run at 16 and 8 lanes
+     - Interface, Ring write queues, gives both lane counts, and the frame time was measured again. A check of the
+       source rule on every tile's load port in the top's testbench is still to be written.
+     - top testbench ``+test=workload`` (frame time); the load-port check is open
 
 Row 14 was found after the plan was fixed, by the four-state simulation of the synthesized top, and the fix
 changed the register ring node. Row 15 was found after the RTL freeze by the tile-level testbench and is fixed by the
