@@ -99,7 +99,8 @@ Top
 ---
 
 The top testbench runs ``workload``, ``fullrate``, ``reload`` and ``stalls`` passed on the patched RTL at 16 lanes in
-Verilator, and ``workload`` gave ``frame_cycles`` 16,074, the release's figure. The top was rebuilt through GDS on the
+Verilator, and ``workload`` gave ``frame_cycles`` 16,074, the release's figure. At 8 lanes ``workload`` on the patched
+RTL gave 31,751, the same as the release RTL gives in CI's 8-lane run. The top was rebuilt through GDS on the
 tile's views after the ECO (48 s on three cores), but it was not signed off again, and flat timing, the scan shift and
 the four-state checks were not run on that build.
 
