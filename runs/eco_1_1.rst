@@ -107,7 +107,11 @@ the four-state checks were not run on that build.
 Not done
 --------
 
-Release 1.1 is not declared. Still to run: the check of the top's load source against the new source rule (the top
+Release 1.1 is not declared. In CI's function checks of the tile after the ECO, design, bench and coverage pass, and
+the mutant check fails before any mutant: with no mutant on, the 8-lane ``requant_full`` run fails on the RTL as that
+check reads it (``ld_ready 1 after edge 13313, expected 0``), although the same run passes in Verilator on the RTL and
+in the coverage check. The cause is not found, and the check stands in ``signoff/pending``. A clean-clone run of
+``.ci/run`` on commit 9d9140d, before the rebuilt bench, passed in 14 minutes 41 seconds. Still to run: the check of the top's load source against the new source rule (the top
 bench does not reach inside the design, and where such a check may live is open), the bench in Poppy, the mutant and
 coverage figures with the new runs outside CI, the whole sign-off of the tile after the ECO and of the top on it from
 one ``make -k signoff``, flat timing, scan shift and four-state checks on that build, the release runs, and ``make

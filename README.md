@@ -81,7 +81,9 @@ typical-only abstract models and are estimates, and so are power and drop, which
   does not count at a release run.
 - Release 1.0 can lose a load word at the tile's own ports (design review row 15), which the top never causes.
   Release 1.1 fixes it and its tile bench runs for rows 15 to 21 pass on the patched RTL at 16 and 8 lanes and fail
-  on the release RTL, but it is open: the top bench's check of the new source rule on every tile, the whole sign-off
+  on the release RTL, but it is open: the mutant check of the tile after the ECO stands in `signoff/pending`,
+  because its 8-lane `requant_full` run fails with no mutant on the RTL as that check reads it while it passes on the
+  RTL itself (cause not found); the top bench's check of the new source rule on every tile, the whole sign-off
   of the tile after the ECO and of the top on it from one `make -k signoff`, flat timing, scan shift and four-state
   checks on that build, the release runs and the hand-off from the ECO'd databases have not been run.
 - The ECO's setup slack (+14.3 ps in its trial run) is 17.6 ps below the release's, on the new `ld_ready` logic.
