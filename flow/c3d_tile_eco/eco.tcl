@@ -38,11 +38,13 @@ set changed_nets [lsort -unique [concat $::eco_touched_nets [nets_of $new_cells]
 set unwired [route_changed_nets $changed_nets 1]
 
 # repair of the changed paths
-# Slack is judged on the extracted wires. Repair runs only where a changed path misses, and every cell but those of
-# the new cones is held, so that the rest of the tile stays as released.
+# Slack is judged on the extracted wires. Repair runs only where a changed path ends below the released tile's worst
+# setup slack, so that the ECO leaves the tile's worst path where it was, and every cell but those of the new cones is
+# held, so that the rest of the tile stays as released.
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set slack_routed [corner_slacks]
-set missing [missed_endpoints]
+set setup_margin [expr {floor([dict get $slack_before slow setup]) - 1}]
+set missing [missed_endpoints $setup_margin]
 set changed_endpoints [changed_path_endpoints $new_cells]
 foreach pin $missing {
   if {$pin ni $changed_endpoints} {
@@ -53,7 +55,7 @@ set repaired {}
 set cone_resized {}
 set repair_nets {}
 if {[llength $missing]} {
-  utl::info FLW 51 "eco: [llength $missing] endpoints of changed paths miss, such as [lindex $missing 0]"
+  utl::info FLW 51 "eco: [llength $missing] endpoints of changed paths end below $setup_margin ps, such as [lindex $missing 0]"
   set held {}
   foreach object [concat [$block getInsts] [$block getNets]] {
     if {[$object getName] ni $new_cells && [$object getName] ni $::eco_new_nets && ![$object isDoNotTouch]} {
@@ -66,7 +68,7 @@ if {[llength $missing]} {
     dict set names_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  repair_timing -setup -hold -hold_margin 5
+  repair_timing -setup -setup_margin $setup_margin -hold -hold_margin 5
   foreach inst [$block getInsts] {
     if {![dict exists $names_before [$inst getName]]} {
       lappend repaired [$inst getName]
@@ -95,6 +97,10 @@ if {[llength $missing]} {
   set missing [missed_endpoints]
   if {[llength $missing]} {
     error "eco: [llength $missing] endpoints still miss timing after repair, such as [lindex $missing 0]"
+  }
+  set short [missed_endpoints $setup_margin]
+  if {[llength $short]} {
+    utl::warn FLW 52 "eco: [llength $short] endpoints of changed paths still end below $setup_margin ps, such as [lindex $short 0]"
   }
 }
 
@@ -137,6 +143,7 @@ puts $report "cells resized: [llength $resized]"
 puts $report "nets routed after the edit: [llength $changed_nets], [llength $unwired] of them existing nets whose wires were destroyed"
 puts $report "nets routed again after repair: [llength $repair_nets]"
 puts $report "antenna violations: $antennas"
+puts $report "setup margin of the repair: $setup_margin ps"
 puts $report ""
 puts $report "worst slack in ps, extracted"
 puts $report [format "%-6s %-6s %10s %10s %10s" corner check released routed final]

@@ -360,9 +360,9 @@ proc changed_path_endpoints {cells} {
 }
 
 # endpoints under 0 ps of setup or 5 ps of hold at either corner, the margins of the release's repairs
-proc missed_endpoints {} {
+proc missed_endpoints {{setup_margin 0}} {
   set missed {}
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 10000 -endpoint_path_count 1] {
     lappend missed [get_full_name [$path pin]]
   }
   foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 10000 -endpoint_path_count 1] {
