@@ -16,15 +16,23 @@ include flow/tile.mk
 # placement with its checks, the early sign-off of both levels, and the bench at 8 lanes
 CI_SIGNOFF ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_CORES ?= 6
-.PHONY: ci ci-model ci-signoff-tile ci-signoff-tiles ci-signoff-top ci-lanes8
+.PHONY: ci ci-model ci-signoff-tile ci-signoff-tiles ci-signoff-top
 ci-model:
 	python3 -m pytest -q model
 ci-signoff-tile:
 	signoff run signoff/c3d_tile.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out build/signoff/c3d_tile.ci
 ci-signoff-top:
 	signoff run signoff/c3d_top.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out build/signoff/c3d_top.ci
+# the released top bench, and the patched top and tile benches, at 8 lanes side by side; the sign-off's benches
+# cannot take the tile at 8 lanes, since its mutant check reads the RTL without a bench's defines
+LANES8_BENCHES := lanes8-top lanes8-eco-top lanes8-eco-tile
+.PHONY: ci-lanes8 $(LANES8_BENCHES)
 ci-lanes8:
-	tb/run_bench.sh --lanes 8 --jobs 8
+	$(MAKE) --no-print-directory -j 3 --output-sync=target $(LANES8_BENCHES)
+lanes8-top:
+	tb/run_bench.sh --lanes 8 --jobs 5
+lanes8-eco-top lanes8-eco-tile: lanes8-eco-%:
+	tb/run_bench.sh --lanes 8 --jobs 5 --source $(ECO_DIR) --bench $*
 # the released tile and the tile after the ECO side by side
 ci-signoff-tiles:
 	$(MAKE) --no-print-directory -j 2 ci-signoff-tile ci-signoff-tile-eco

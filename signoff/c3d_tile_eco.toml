@@ -68,15 +68,43 @@ plusargs = [
   "+test=reset_mid_command +seed=3 +verilator+rand+reset+2",
 ]
 
-# the same runs of design review rows 15 to 21 with 8 lanes
-[[extra_bench]]
-top = "c3d_tile_tb"
-files = ["build/eco/tb/c3d_tile_tb.sv"]
-defines = ["C3D_LANES=8"]
-plusargs = [
-  "+test=requant_full",
-  "+test=requant_meets_loads",
-  "+test=late_beats",
-  "+test=load_drop",
-  "+test=reset_mid_command",
-]
+# The tile bench's runs at 8 lanes are not a bench here: the mutant check reads the RTL once, without a bench's
+# defines, so they would meet the tile at 16 lanes. make ci-lanes8 runs them on the patched RTL.
+
+# ECO bounds
+# The patch changes the next state of u_ring.ready_q and u_ring.error_q alone. Their new cones synthesize to 173
+# cells, and repair may add a few buffers on them.
+[[goal]]
+figure = "cells_added"
+max = 200
+
+# the released next-state logic of both registers that nothing else reads: three gates
+[[goal]]
+figure = "cells_removed"
+max = 3
+
+# repair sizes only new cells
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# 173 nets of the new cells, 110 existing nets that they tap, the two register inputs and the nets of the removed
+# gates, about 290, with a tenth more for repair
+[[goal]]
+figure = "nets_rerouted"
+max = 320
+
+# The released tile has setup +31.9 ps at SS and hold +8.2 ps at FF. The ECO repairs its new paths to within 1 ps of
+# the released worst setup slack as the flow extracts it, and touches no clock or hold path, so it may cost at most
+# 5 ps of setup and 3 ps of hold.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0269
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0052

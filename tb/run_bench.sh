@@ -8,6 +8,8 @@ only=""
 jobs=8
 period_ns=1.0
 build=1
+source=.
+bench=top
 while [ $# -gt 0 ]; do
   case "$1" in
     --lanes) lanes=$2; shift 2 ;;
@@ -15,26 +17,57 @@ while [ $# -gt 0 ]; do
     --only) only=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
     --no-build) build=0; shift ;;
-    *) echo "usage: tb/run_bench.sh [--lanes 16|8] [--simulator verilator|other] [--only TEST] [--jobs N] [--no-build]" >&2
+    --source) source=$2; shift 2 ;;
+    --bench) bench=$2; shift 2 ;;
+    *) echo "usage: tb/run_bench.sh [--lanes 16|8] [--simulator verilator|other] [--only TEST] [--jobs N] [--no-build]" \
+         "[--source DIR] [--bench top|tile]" >&2
        exit 2 ;;
   esac
 done
 
-folder=build/tb/lanes$lanes-$simulator
+folder=build/tb/$bench-lanes$lanes-$simulator
+[ "$source" = . ] || folder=build/tb/$(basename "$source")-$bench-lanes$lanes-$simulator
 mkdir -p "$folder/logs"
 
-# the runs are the bench entries of the design description
-mapfile -t runs < <(python3 -c '
+# sources, from a patched copy of rtl/ and tb/ where --source names one
+case "$bench" in
+  top)
+    top=c3d_tb
+    files=$(cat tb/c3d_tb.f)
+    # the runs are the bench entries of the design description
+    mapfile -t runs < <(python3 -c '
 import json
 for entry in json.load(open("designs/c3d_top.json"))["bench"]["plusargs"]:
     print(entry)
 ')
+    ;;
+  tile)
+    top=c3d_tile_tb
+    files="$(grep -v -e c3d_top -e c3d_tb -e handshake -e cfg_ring -e c3d_seq -e c3d_xchg -e gress tb/c3d_tb.f)
+tb/c3d_tile_tb.sv"
+    config=signoff/c3d_tile.toml
+    [ "$source" = . ] || config=signoff/c3d_tile_eco.toml
+    # the runs are those of the tile bench in the sign-off configuration
+    mapfile -t runs < <(python3 -c '
+import sys, tomllib
+for bench in tomllib.load(open(sys.argv[1], "rb"))["extra_bench"]:
+    if bench["top"] == "c3d_tile_tb":
+        print("\n".join(bench["plusargs"]))
+        break
+' "$config")
+    ;;
+  *) echo "unknown bench $bench" >&2; exit 2 ;;
+esac
+if [ "$source" != . ]; then
+  files=$(sed -e "s|^rtl/|$source/rtl/|" -e "s|^tb/|$source/tb/|" <<< "$files")
+fi
+echo "$files" > "$folder/files.f"
 
 # build once
 if [ "$simulator" = verilator ] && [ "$build" -eq 1 ]; then
   start=$(date +%s)
   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps +define+C3D_LANES="$lanes" \
-    -f tb/c3d_tb.f --top-module c3d_tb -Mdir "$folder/obj" -o c3d_tb -j "$jobs" \
+    -f "$folder/files.f" --top-module $top -Mdir "$folder/obj" -o bench -j "$jobs" \
     > "$folder/build.log" 2>&1 || { tail -20 "$folder/build.log"; exit 1; }
   echo "built in $(( $(date +%s) - start )) s"
 # any other simulator comes as a command prefix that takes Verilator's source options
@@ -58,9 +91,9 @@ for plusargs in "${runs[@]}"; do
   set -- $plusargs +period_ns=$period_ns
   start=$(date +%s%N)
   if [ "$simulator" = verilator ]; then
-    "$folder/obj/c3d_tb" "$@" > "$log" 2>&1 || true
+    "$folder/obj/bench" "$@" > "$log" 2>&1 || true
   else
-    $SIMULATOR --timescale 1ns/1ps +define+C3D_LANES="$lanes" -f tb/c3d_tb.f --top c3d_tb --seed "${seed:-1}" \
+    $SIMULATOR --timescale 1ns/1ps +define+C3D_LANES="$lanes" -f "$folder/files.f" --top $top --seed "${seed:-1}" \
       "$@" > "$log" 2>&1 || true
   fi
   ms=$(( ($(date +%s%N) - start) / 1000000 ))
