@@ -429,8 +429,114 @@ consecutive lanes, except in ``load_drop``, which breaks the rule on purpose and
 ``requant_meets_loads``, ``late_beats`` and ``load_drop`` cover design review rows 15, 16 and 20, and
 ``reset_mid_command`` holds a reset of 21 cycles while ``ld_ready`` is 0. The sign-off configuration of the tile after
 the ECO runs them at 16 lanes and again at 8. On the release RTL the bench fails at the first edge where a
-requantization word is due. The check of the top's load source against the new rule is not written. The run record
-*Ring write queue ECO* gives the lines.
+requantization word is due. The run record *Ring write queue ECO* gives the lines. The top's load source is checked
+against the same rule (see Load-port source rule in the top).
+
+Load-port source rule in the top
+--------------------------------
+
+The source rule of *Campbell-C3D interface*, section Command order, is checked on the load port of every tile inside
+the top. ``c3d_load_rule_tb`` (``tb/c3d_load_rule_tb.sv``) instantiates the top's bench unchanged and adds one
+``c3d_load_rule_check`` for each of the eight tiles, connected to the ports of ``dut.g_tile[k].u_tile`` (``clk``,
+``rst_n``, ``ld_valid``, ``ld_weight``, ``ld_sel``, ``ld_addr``, ``ld_lane`` and ``ld_ready``). The top's bench itself
+still refers to no signal inside the design.
+
+Each checker samples the port at every rising edge of ``clk`` and keeps its own register of the tile's ``rst_n``, so
+that an edge is cleared exactly when it is cleared in the tile. Nothing is counted before the first cleared edge,
+because a random start leaves the load path undefined until then. The checker counts the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - count and failure
+   * - at most eight beats while ``ld_ready`` is 0
+     - Beats captured at edges before which ``ld_ready`` read 0, from the edge after which it first read 0 until it
+       reads 1 or an edge is cleared. The ninth beat fails.
+   * - each such beat within 16 edges
+     - Edges from the edge after which ``ld_ready`` first read 0 to the edge that captures the beat. A beat at the
+       17th edge or later fails.
+   * - the beats of a word consecutive and in lane order
+     - A beat of lane 1 to 3 must follow the lane before it of the same word (ring or weight, memory and address). A
+       lane 0 starts a new word. A word left before its lane 3 by a packet cut short or by a reset is never written,
+       so it is counted and does not fail.
+
+Beats captured at cleared edges are not counted, and a cleared edge also ends the word in assembly. Every break prints
+``BENCH FAIL load rule tile N`` with the time, the edge number and the figures (the beat's number in its low period,
+the edge after which ``ld_ready`` fell, and the limit). At the end of a run each checker prints the line
+``LOAD RULE tile N`` with its beats, the beats while ``ld_ready`` was 0, the low periods, the most beats in one of
+them, the latest beat after a fall in edges, the words left before lane 3 and the breaks. A tile that saw no load beat
+fails the run.
+
+``tb/run_load_rule.sh --lanes 16|8 --jobs N`` applies the ECO patches to the copies under ``build/eco``, builds the
+wrapper in Verilator under ``build/load_rule/lanesN`` and runs every bench entry of the design description, ``--jobs``
+runs at a time. A run passes when ``BENCH PASS`` is its last line apart from the checkers' summaries, no
+``BENCH FAIL`` is printed and all eight summaries are present. Because only some runs load while ``ld_ready`` is 0,
+the script also fails when a tile saw no such beat over all runs, as the count would then have gone unchecked.
+``make check-load-rule`` runs both lane counts, and ``make check-load-rule-selftest`` the self-test. Both are CI
+targets.
+
+The self-test builds a copy of the top with ``tests/load_rule/retimed_ports.patch``, in which tile 5 receives its load
+port through 16 more registers that ``ld_ready`` does not reach and tile 2 takes each beat's lane from the beat before.
+It runs ``fullrate`` at 16 lanes and passes only if the run fails with the lines listed in
+``tests/load_rule/retimed_ports.expect`` and with no load rule failure of any other tile.
+
+The top's load path follows ``ld_ready`` through two registers (one for each tile row, then ``in_ready``) and sends a
+beat through three (the ingress input register, the load register at the center and the one beside the row). Beats
+taken from two edges before the fall to two edges after it are therefore the last that can arrive, at most five beats
+and no later than the fifth edge after the fall.
+
+Results
+~~~~~~~
+
+Measured with the files of commit ``b385a03`` by ``taskset -c 8-11 make -f Makefile -f flow/load_rule.mk
+check-load-rule`` and the same with ``check-load-rule-selftest`` (``LOAD_RULE_JOBS`` of 4), Verilator 5.046, on a shared
+machine. Times in the lines are in picoseconds. The figures are the same on all eight tiles, which take the same
+commands and load beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - LANES = 16
+     - LANES = 8
+   * - runs
+     - 11 of 11 pass
+     - 11 of 11 pass
+   * - beats while ``ld_ready`` was 0, each tile
+     - 20, all in ``fullrate``
+     - 398, all in ``fullrate``
+   * - most beats in one low period (limit 8)
+     - 4
+     - 4
+   * - latest beat after a fall (limit 16 edges)
+     - 5 edges
+     - 5 edges
+   * - words left before lane 3, each tile
+     - 3 in ``packets``, 2 in ``core_reset``, 4 in ``vectors`` on ``bad_packets``
+     - the same
+   * - build and runs
+     - 121 s and 8.3 s
+     - 53 s and 8.1 s
+
+``make check-load-rule`` took 3 minutes 13 seconds from an empty build folder. The self-test took 1 minute 45 seconds
+and failed as it must, first with these lines::
+
+    BENCH FAIL load rule tile 2 at 2057500 (edge 2058): lane 3 of weight word 0 of memory 1 after lane 2 of weight
+    word 0 of memory 0
+    BENCH FAIL load rule tile 5 at 13827500 (edge 13828): beat 9 while ld_ready was 0 since edge 13819 (13818500),
+    at most 8 allowed
+    BENCH FAIL load rule tile 5 at 13835500 (edge 13836): beat 16 captured 17 edges after edge 13819 (13818500),
+    after which ld_ready read 0, at most 16 allowed
+
+The top's own bench then stops at the first output beat, which the two faults make wrong. A separate build, kept
+outside the repository, compared the valid, lane and address that the checkers sample with the tile's own load capture
+registers at every edge of ``fullrate``, ``packets``, ``first_frame``, ``core_reset`` and ``both_resets`` at 16 lanes,
+and found no difference.
+
+No run of the top's bench resets the core while ``ld_ready`` is 0 with beats in flight, so the end of a count at a
+cleared edge is reached at the top only without beats to count. The tile bench's ``reset_mid_command`` covers that
+case at the tile's ports.
 
 Mutants
 -------
