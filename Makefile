@@ -11,6 +11,7 @@ include flow/tile.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/load_rule.mk
 
 # CI: model tests, the sign-off's quick groups with mutants and coverage on both levels, each level's flow through global
 # placement with its checks, the early sign-off of both levels, and the bench at 8 lanes
@@ -30,14 +31,22 @@ LANES8_BENCHES := lanes8-top lanes8-eco-top lanes8-eco-tile
 ci-lanes8:
 	$(MAKE) --no-print-directory -j 3 --output-sync=target $(LANES8_BENCHES)
 lanes8-top:
-	tb/run_bench.sh --lanes 8 --jobs 5
+	tb/run_bench.sh --lanes 8 --jobs 3
 lanes8-eco-top lanes8-eco-tile: lanes8-eco-%:
-	tb/run_bench.sh --lanes 8 --jobs 5 --source $(ECO_DIR) --bench $*
+	tb/run_bench.sh --lanes 8 --jobs 3 --source $(ECO_DIR) --bench $*
 # the released tile and the tile after the ECO side by side
 ci-signoff-tiles:
 	$(MAKE) --no-print-directory -j 2 ci-signoff-tile ci-signoff-tile-eco
-ci: ci-model ci-signoff-tiles ci-signoff-top $(CI_TARGETS) ci-lanes8
+# The simulations at 8 lanes and of the load rule run on cores 8 to 14, beside the layout steps on cores 0 to 7.
+CI_BENCHES += ci-lanes8
+.PHONY: ci-layout ci-benches
+ci: ci-model ci-signoff-tiles ci-signoff-top
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-layout ci-benches
 	@echo "ci: every step passed"
+ci-layout:
+	$(MAKE) --no-print-directory $(CI_TARGETS)
+ci-benches:
+	taskset -c 8-14 $(MAKE) --no-print-directory $(CI_BENCHES)
 
 # Every level from a clean checkout to GDS, the sign-off of each level with its figures recorded (the tile first,
 # since the top's levels check needs the tile's pass), and the project's own checks on the final layouts. Each step

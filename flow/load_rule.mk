@@ -11,4 +11,4 @@ check-load-rule-16 check-load-rule-8: check-load-rule-%:
 check-load-rule-selftest:
 	tb/run_load_rule.sh --lanes 16 --jobs $(LOAD_RULE_JOBS) --bad retimed_ports
 
-CI_TARGETS += check-load-rule check-load-rule-selftest
+CI_BENCHES += check-load-rule check-load-rule-selftest
