@@ -140,7 +140,8 @@ throughput or a floorplan or test margin. Every fix is in the specification.
      - serious at the tile's ports
      - Command order requires the four beats of a ring word to be consecutive load beats. The derivation counts
        three words a window for both memories together.
-     - the tile testbench's check of its own load source
+     - the tile testbench's check of its own load source, and in the top the checker of every tile's load port
+       (``make check-load-rule``), which fails on a tile that takes the lane of the beat before
    * - 18
      - A tile reset longer than 16 cycles while ``ld_ready`` is 0 leaves the first beat after the reset outside the
        source rule, and beats presented during the reset count toward the eight.
@@ -164,9 +165,10 @@ throughput or a floorplan or test margin. Every fix is in the specification.
      - The cost of the new rule was given for 16 lanes only and as 211 cycles a last pass, and the top's compliance
        with the source rule was assumed.
      - moderate
-     - Interface, Ring write queues, gives both lane counts, and the frame time was measured again. A check of the
-       source rule on every tile's load port in the top's testbench is still to be written.
-     - top testbench ``+test=workload`` (frame time); the load-port check is open
+     - Interface, Ring write queues, gives both lane counts, and the frame time was measured again. The source rule
+       is checked on every tile's load port in every run of the top's testbench at 16 and 8 lanes, where at most
+       four beats came after a fall, the last at the fifth edge.
+     - top testbench ``+test=workload`` (frame time); ``make check-load-rule`` and its self-test
 
 Row 14 was found after the plan was fixed, by the four-state simulation of the synthesized top, and the fix
 changed the register ring node. Row 15 was found after the RTL freeze by the tile-level testbench and is fixed by the

@@ -636,8 +636,10 @@ while later words arrive. The top's schedule never does this.
 
 The top never fills a queue. With 16 lanes a ring memory is read in at most four consecutive cycles, load words
 alternate between the memories, and each memory receives a requantization word at most every eight cycles, so no queue
-holds more than two words. The top's load path follows each tile's ``ld_ready`` through a fixed number of registers,
-so it is expected to keep the eight-beat rule and its deadline; its testbench does not check this yet. Requantization words are due for both memories through every last
+holds more than two words. The top's load path follows each tile's ``ld_ready`` through two registers and
+carries each beat through three, so at most five beats reach a tile after a fall, the last at the fifth edge. A checker
+on every tile's load port in every run of the top's testbench confirms this at 16 and 8 lanes (Campbell-C3D
+verification, Load-port source rule in the top). Requantization words are due for both memories through every last
 pass, so with 16 lanes ``ld_ready`` stays 0 for about 195 cycles of each last pass, and with 8 lanes it falls for a few
 cycles at a time. The input of the next frame loads during layers 1 and 2, and the frame time is unchanged.
 
