@@ -13,6 +13,8 @@ layout = $(PINNED) laypnr -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 
 
 # pictures come from OpenROAD, which reads the layout as DEF: $(call picture,SCRIPT,LOG)
 picture = QT_QPA_PLATFORM=offscreen $(PINNED) openroad -no_splash -exit $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+# the same with the GUI's selection, for a script that ends in exit
+picture_selected = QT_QPA_PLATFORM=offscreen $(PINNED) openroad -gui -no_splash $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
 
 # A constraint that names nothing leaves one of these warnings in the log of the step that read it.
 UNMATCHED_CONSTRAINTS := STA-0101|STA-0132|STA-0349|STA-0351|STA-0354|STA-0355|STA-0361|STA-0363|STA-0366|STA-0471|SDC-002
