@@ -68,3 +68,10 @@ tile-eco-layout: $(TILE_ECO_DIR)/final.odb $(TILE_ECO_DIR)/scan_chains.csv $(TIL
 tile-eco-gds: $(TILE_ECO_DIR)/final.gds
 tile-eco-views: $(TILE_ECO_VIEWS)/c3d_tile.lef $(foreach corner,ss tt ff,$(TILE_ECO_VIEWS)/c3d_tile_$(corner).lib)
 tile-eco-equiv: $(TILE_ECO_DIR)/equiv.log
+
+# picture of the cells that the ECO added, for the run record
+doc/images/c3d_tile_eco.png: $(TILE_ECO_DIR)/final.odb flow/c3d_tile_eco/picture.tcl flow/c3d_top/palette.py
+	DEF=$(TILE_ECO_DIR)/final.def PICTURE=$(TILE_ECO_DIR)/eco.png $(call picture_selected,flow/c3d_tile_eco/picture.tcl,$(TILE_ECO_DIR)/picture.log)
+	klayout -zz -rd source=$(TILE_ECO_DIR)/eco.png -rd target=$@ -r flow/c3d_top/palette.py
+.PHONY: tile-eco-picture
+tile-eco-picture: doc/images/c3d_tile_eco.png
