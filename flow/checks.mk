@@ -14,12 +14,14 @@ SCAN_TILE_STAGE ?= $(SCAN_STAGE)
 scan_tile_dir = $(if $(filter final,$(1)),$(TILE_FINAL_DIR),$(TILE_DIR))
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator "$(simulate)" --models $(SIM_MODELS) --library $(KIT_CELL_MODELS)
 
-scan-shift-tile: $(call scan_tile_dir,$(SCAN_STAGE))/$(SCAN_STAGE).odb
+scan_chains_final = $(if $(filter final,$(1)),$(TILE_FINAL_DIR)/scan_chains.csv)
+scan-shift-tile: $(call scan_tile_dir,$(SCAN_STAGE))/$(SCAN_STAGE).odb $(call scan_chains_final,$(SCAN_STAGE))
 	$(SCAN_SHIFT) --top $(TILE) --netlist $(call scan_tile_dir,$(SCAN_STAGE))/$(SCAN_STAGE).v \
 	  --chains $(call scan_tile_dir,$(SCAN_STAGE))/scan_chains.csv \
 	  --work $(CHECKS_DIR)/scan_$(TILE)
 
-scan-shift-top: $(TOP_DIR)/$(SCAN_TOP_STAGE).odb $(call scan_tile_dir,$(SCAN_TILE_STAGE))/$(SCAN_TILE_STAGE).odb
+scan-shift-top: $(TOP_DIR)/$(SCAN_TOP_STAGE).odb $(call scan_tile_dir,$(SCAN_TILE_STAGE))/$(SCAN_TILE_STAGE).odb \
+    $(call scan_chains_final,$(SCAN_TILE_STAGE))
 	$(SCAN_SHIFT) --top $(TOP) --netlist $(TOP_DIR)/$(SCAN_TOP_STAGE).v --chains $(TOP_DIR)/scan_chains.csv \
 	  --tile-netlist $(call scan_tile_dir,$(SCAN_TILE_STAGE))/$(SCAN_TILE_STAGE).v \
 	  --tile-chains $(call scan_tile_dir,$(SCAN_TILE_STAGE))/scan_chains.csv \
