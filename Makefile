@@ -57,7 +57,7 @@ SIGNOFF_STEPS := signoff-tile-eco signoff-top signoff-checks
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record || status=1; done; \
 	  exit $$status
-signoff-checks: flat-timing scan-shift-final xcheck xcheck-netlist check-floorplan
+signoff-checks: flat-timing scan-shift-final xcheck xcheck-netlist check-floorplan check-top-pins
 .PHONY: scan-shift-final
 scan-shift-final:
 	$(MAKE) scan-shift-tile SCAN_STAGE=final

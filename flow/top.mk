@@ -56,6 +56,24 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --tile $(TILE_DIR)/3_place.
 check-floorplan: $(TOP_DIR)/3_place.odb $(TILE_DIR)/3_place.odb
 	$(CHECK_FLOORPLAN) --top $(TOP_DIR)/3_place.def
 
+# the top's pins against the places of release 1.0, on the floorplan and on the routed top
+TOP_PIN_PLACES := flow/c3d_top/pin_places.csv
+check_top_pins = python3 scripts/pin_places.py $(1) --out $(2) --source $(1) && \
+  diff <(grep -v '^\#' $(TOP_PIN_PLACES)) <(grep -v '^\#' $(2)) && echo "top pins: all as released, in $(1)"
+.PHONY: check-top-pins check-top-pins-floorplan check-top-pins-selftest
+check-top-pins: $(TOP_DIR)/final.odb
+	$(call check_top_pins,$(TOP_DIR)/final.def,$(TOP_DIR)/final.pins.csv)
+check-top-pins-floorplan: $(TOP_DIR)/2_floorplan.odb
+	$(call check_top_pins,$(TOP_DIR)/2_floorplan.def,$(TOP_DIR)/2_floorplan.pins.csv)
+
+# The check must fail on a copy of the floorplan with in_last one track higher, and name that pin.
+check-top-pins-selftest: $(TOP_DIR)/2_floorplan.odb
+	awk '/^    - in_last /{pin = 1} pin && /PLACED/{$$5 = $$5 + 96; pin = 0} {print}' $(TOP_DIR)/2_floorplan.def \
+	  > $(TOP_DIR)/pins_bad.def
+	! ($(call check_top_pins,$(TOP_DIR)/pins_bad.def,$(TOP_DIR)/pins_bad.csv)) > $(TOP_DIR)/pins_bad.log
+	grep -q '^> in_last,west,M6,229.872,' $(TOP_DIR)/pins_bad.log
+	cat $(TOP_DIR)/pins_bad.log
+
 # The check must fail on a copy of the placed top with the faults that tests/cases/floorplan_bad/make_bad.py
 # plants, and name each of them.
 check-floorplan-selftest: $(TOP_DIR)/3_place.odb $(TILE_DIR)/3_place.odb
@@ -190,4 +208,5 @@ ci-top: $(TOP_DIR)/3_1_global.odb
 early-top: $(TOP_DIR)/3_1_global.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/3_1_global.def --out build/signoff/$(TOP).early
 
-CI_TARGETS += ci-top early-top check-floorplan check-floorplan-selftest check-constraints-selftest
+CI_TARGETS += ci-top early-top check-floorplan check-floorplan-selftest check-constraints-selftest \
+  check-top-pins-floorplan check-top-pins-selftest

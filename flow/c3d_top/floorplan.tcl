@@ -135,38 +135,48 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_
 source flow/c3d_top/pdn.tcl
 
 # pins
-set tile_top [expr {$row_origin + ($tile_rows / 2 - 1) * $row_pitch + [$master getHeight]}]
-set tile_bottom [expr {$row_origin + ($tile_rows / 2) * $row_pitch}]
-set spine_west [expr {$core_x + [$master getWidth]}]
-set spine_east [expr {$core_x + $core_width - [$master getWidth]}]
-set channel_span [format "%.3f-%.3f" [microns $tile_top] [microns $tile_bottom]]
-set spine_span [format "%.3f-%.3f" [microns $spine_west] [microns $spine_east]]
-# The south pins keep clear of the tile's halo, so that none straddles the corner of tile 0.
-set clock_span [format "%.3f-%.3f" [expr {[microns $spine_west] + $tile_halo}] [microns [lindex $keepout 0]]]
-set groups {west {} east {} north {} south {}}
+# Every port keeps its place of release 1.0, so that the chip's routes to the top stay where they are. The file
+# gives each pin's edge, layer, centre along the edge and size, and each shape is drawn as given.
+set pin_places {}
+set handle [open flow/c3d_top/pin_places.csv]
+foreach line [split [read $handle] \n] {
+  if {$line eq "" || [string match "#*" $line] || [string match "port,*" $line]} {
+    continue
+  }
+  lassign [split $line ,] name edge layer place width height
+  dict set pin_places $name [list $edge $layer $place $width $height]
+}
+close $handle
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$bterm getName]
-  # The chains on clk enter at tile 0, in the south-west, so their inputs stand beside clk.
-  if {[regexp {^scan_in\[[0-3]\]$} $name]} {
-    dict lappend groups south $name
-    continue
+  if {![dict exists $pin_places $name]} {
+    error "floorplan: port $name has no place in flow/c3d_top/pin_places.csv"
   }
-  switch -glob -- $name {
-    in_* { dict lappend groups west $name }
-    out_* { dict lappend groups east $name }
-    clk { dict lappend groups south $name }
-    cfg_* - rst_n - test_mode - scan_* { dict lappend groups north $name }
-    default { error "floorplan: port $name has no edge" }
+  lassign [dict get $pin_places $name] edge layer place width height
+  if {[llength [$bterm getBPins]]} {
+    error "floorplan: port $name is placed already"
   }
+  set centre [expr {round($place * $dbu)}]
+  set half [expr {round(($edge in {west east} ? $height : $width) * $dbu / 2)}]
+  set depth [expr {round(($edge in {west east} ? $width : $height) * $dbu)}]
+  set box [dict get [dict create \
+    west [list [$die xMin] [expr {$centre - $half}] [expr {[$die xMin] + $depth}] [expr {$centre + $half}]] \
+    east [list [expr {[$die xMax] - $depth}] [expr {$centre - $half}] [$die xMax] [expr {$centre + $half}]] \
+    south [list [expr {$centre - $half}] [$die yMin] [expr {$centre + $half}] [expr {[$die yMin] + $depth}]] \
+    north [list [expr {$centre - $half}] [expr {[$die yMax] - $depth}] [expr {$centre + $half}] [$die yMax]]] $edge]
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] {*}$box
+  $pin setPlacementStatus PLACED
+  dict unset pin_places $name
 }
-set_io_pin_constraint -pin_names [dict get $groups west] -region left:$channel_span
-set_io_pin_constraint -pin_names [dict get $groups east] -region right:$channel_span
-set_io_pin_constraint -pin_names [dict get $groups north] -region top:$spine_span
-set_io_pin_constraint -pin_names [dict get $groups south] -region bottom:$clock_span
-place_pins -hor_layers $stream_layers -ver_layers $edge_layer
+if {[dict size $pin_places]} {
+  error "floorplan: flow/c3d_top/pin_places.csv names ports that the top lacks: [dict keys $pin_places]"
+}
 
 # scan
 # The synchronizers' first stages stay plain flops.
