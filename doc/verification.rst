@@ -428,9 +428,18 @@ word too. Its load source and rule checker keep the eight-beat rule with its 16-
 consecutive lanes, except in ``load_drop``, which breaks the rule on purpose and says so. The runs
 ``requant_meets_loads``, ``late_beats`` and ``load_drop`` cover design review rows 15, 16 and 20, and
 ``reset_mid_command`` holds a reset of 21 cycles while ``ld_ready`` is 0. The sign-off configuration of the tile after
-the ECO runs them at 16 lanes and again at 8. On the release RTL the bench fails at the first edge where a
+the ECO runs them at 16 lanes. At 8 lanes they run in ``make ci-lanes8`` (``tb/run_bench.sh --lanes 8 --source
+build/eco --bench tile``), next to the patched top bench at 8 lanes. They are not a sign-off bench at 8 lanes,
+because the sign-off's mutant check reads the RTL once, without a bench's defines, and such a bench then meets the
+tile at 16 lanes and fails with no mutant on. On the release RTL the bench fails at the first edge where a
 requantization word is due. The run record *Ring write queue ECO* gives the lines. The top's load source is checked
 against the same rule (see Load-port source rule in the top).
+
+The sign-off's function checks of the tile after the ECO (``signoff run signoff/c3d_tile_eco.toml --only
+lock,design,bench,mutants,coverage``, at commit ``334192a`` with the files of that commit) passed: all 269 lines and
+80 branches of the patched tile covered, and 29 of 30 mutants over all modules and 18 of 20 in control logic caught
+(26 of 30 and 17 of 20 by the top's bench alone). The three survivors are those of the release tile listed below
+(the test enable of the parameters' gate, and ``!rst_n`` in the enables of the parameters' and the operand gates).
 
 Load-port source rule in the top
 --------------------------------
@@ -624,6 +633,13 @@ variants of ``fullrate`` with the loads started at each of 18 consecutive cycles
        entry of both queues, and the lost word changes output frame 4. The same mutant at each of the eight entries,
        applied by hand, fails ``fullrate`` as well. Applied by hand to the tile alone, it fails the tile bench's
        ``requant_full``.
+   * - top, release 1.1
+     - ``c3d_ring.sv:186`` of the patched copy, the same mutant
+     - Not reachable at the top's ports after the ECO, and a survivor of the top's draw in the release 1.1 build.
+       ``ld_ready`` now falls at least 18 edges before a requantization word enters its queue, and the top's load
+       path delivers its last beat by the fifth edge after a fall, so no load word enters a queue at the edge at which a
+       requantization word does. Applied by hand to entry 2 of queue 1 of the patched tile alone, it fails the tile
+       bench's ``requant_full``, ``requant_meets_loads`` and ``late_beats``.
    * - top
      - ``c3d_xchg.sv:98``, ``error_clear`` inverted in the clear of ``overflow_error``, and ``c3d_ring.sv:161``,
        ``space == 3'd0`` stuck at 0 in ``result_drop``
@@ -687,6 +703,13 @@ variants of ``fullrate`` with the loads started at each of 18 consecutive cycles
        after it comes from an operand loaded for its own command. It passes every run of both benches in the sign-off,
        and a copy of the tile bench that resets a frame's first pass at 24 different cycles passes with it applied by
        hand.
+   * - tile, release 1.1
+     - ``c3d_tile_ctrl.sv:249`` and ``:250``, the terms of ``result_due_two`` and ``result_due_one`` stuck, and
+       ``c3d_ring.sv:259`` and ``:262``, ``result_due_one`` inverted in ``room`` and ``ready_q`` stuck at 1
+     - The ECO's new logic. Each only moves the cycles in which ``ld_ready`` is 0. The top's load path waits for
+       ``ld_ready`` wherever it falls, and its schedule never leaves more than two words in a queue, so no output of
+       the top changes and all four survive the release run, where the top's bench counts alone. In the whole sign-off
+       run of the same build the tile bench catches them, in ``queue_full`` and ``requant_full``.
 
 The eight-beat rule after a fall of ``ld_ready`` makes no mutant of the current draws equivalent. ``ready_q`` stuck at 1
 shows with a lawful input, because the bench checks ``ld_ready`` itself. The copies of the bench and the mutants applied
