@@ -123,7 +123,8 @@ The input stream stands on the west edge and the output stream on the east edge,
 The other ports stand on the south and north edges within the spine's span, ``clk`` and the inputs of scan chains 0
 to 3 on the south edge west of the keep-out, next to tile 0, where those chains start. Places are
 measured along the edge from the die's lower left corner, as y on the west and east edges and as x on the south and
-north edges. The port budgets are given in *Campbell-C3D plan*, section Timing targets, and are part of
+north edges. Every pin keeps the place, layer and size that it had in release 1.0, from ``flow/c3d_top/pin_places.csv``,
+and ``make check-top-pins`` compares the routed top's pins with that file. The port budgets are given in *Campbell-C3D plan*, section Timing targets, and are part of
 ``c3d_top_func.sdc`` and ``c3d_top_shift.sdc``.
 
 .. include:: tables/top_pins.rst
@@ -153,8 +154,8 @@ have 30 ps of setup and 8 ps of hold uncertainty.
 
 The top's ``clk`` tree reaches each tile's clock pin earlier than the top's own registers by about the tile's own
 insertion delay, so that the tile's port registers switch with the top's. The figures below come from the top's
-clock report of the signed-off build of commit b71fbb1 (run record *Closure of both levels on one build*, second
-build) and from the views of the tile of that build. The report of the handed-off layout is ``c3d_top_clock.rpt``.
+clock report of the release 1.1 build (run record *Ring write queue ECO*, section Release 1.1 build) and from the
+views of the tile after the ECO in that build. The report of the handed-off layout is ``c3d_top_clock.rpt``.
 
 .. list-table:: ``clk`` insertion delay (ps)
    :header-rows: 1
@@ -167,29 +168,29 @@ build) and from the views of the tile of that build. The report of the handed-of
      - tile view, mean at its registers
      - tile view, clock tree path
    * - SS
-     - 415.6
-     - 402.3 to 428.8
-     - 234.9 to 253.5
-     - 162.2 to 180.7
-     - 149.3
-     - 135.6 to 174.2
+     - 388.5
+     - 374.8 to 399.6
+     - 225.2 to 241.3
+     - 147.2 to 163.3
+     - 149.4
+     - 135.7 to 174.3
    * - TT
-     - 299.8
-     - 290.0 to 309.3
-     - 174.7 to 192.7
-     - 107.1 to 125.1
-     - 112.3
-     - 100.4 to 130.0
+     - 283.0
+     - 269.9 to 291.5
+     - 168.7 to 182.8
+     - 100.2 to 114.3
+     - 112.4
+     - 100.5 to 130.0
    * - FF
-     - 233.6
-     - 223.9 to 241.2
-     - 139.4 to 156.4
-     - 77.2 to 94.2
-     - 91.5
+     - 222.2
+     - 208.3 to 231.7
+     - 135.3 to 149.5
+     - 72.6 to 86.9
+     - 91.6
      - 80.6 to 104.9
 
 The tile view's clock tree path is its ``min_clock_tree_path`` and ``max_clock_tree_path`` at the smallest input
-slew. The ``cfg_clk`` tree is separate and short, with a mean arrival of 165 ps at its registers at SS in the same
+slew. The ``cfg_clk`` tree is separate and short, with a mean arrival of 163 ps at its registers at SS in the same
 build. A chip clock tree that drives ``clk`` must meet the top's ``clk`` pin with the top's own insertion delay in
 mind, and the top's timing views carry it as their clock tree path.
 
@@ -316,12 +317,12 @@ macro, and the top counts each tile with the power of the tile's own run.
      - the M6 supply straps
      - 1.0% (7 mV)
      - 0.39% (2.7 mV, estimate)
-     - run record *Closure of both levels on one build*, second build
+     - run record *Ring write queue ECO*, release 1.1 build
    * - top
      - the M9 supply straps
      - 2.0% (14 mV)
      - 1.68% (11.7 mV, estimate)
-     - run record *Closure of both levels on one build*, second build
+     - run record *Ring write queue ECO*, release 1.1 build
 
 Tile
 ----
