@@ -435,10 +435,9 @@ tile at 16 lanes and fails with no mutant on. On the release RTL the bench fails
 requantization word is due. The run record *Ring write queue ECO* gives the lines. The top's load source is checked
 against the same rule (see Load-port source rule in the top).
 
-The sign-off's function checks of the tile after the ECO (``signoff run signoff/c3d_tile_eco.toml --only
-lock,design,bench,mutants,coverage``, at commit ``334192a`` with the files of that commit) passed: all 269 lines and
-80 branches of the patched tile covered, and 29 of 30 mutants over all modules and 18 of 20 in control logic caught
-(26 of 30 and 17 of 20 by the top's bench alone). The three survivors are those of the release tile listed below
+The function checks of the tile's sign-off after the ECO passed in the whole run of the release 1.1 build (commit
+``63fc401``): all 269 lines and 80 branches of the patched tile covered, and 29 of 30 mutants over all modules and 18
+of 20 in control logic caught (26 of 30 and 17 of 20 by the top's bench alone, as the release run counts them). The three survivors are those of the release tile listed below
 (the test enable of the parameters' gate, and ``!rst_n`` in the enables of the parameters' and the operand gates).
 
 Load-port source rule in the top
