@@ -29,3 +29,10 @@ c3d_top_5_flat,c3d_top,flat timing of the build of b71fbb1 (PASS),31.9,0.0,8.2,,
 c3d_tile_5_release,c3d_tile,release run of the build of b71fbb1 (PASS),31.9,0.0,8.2,0,0,6642,19564,release_1_0.rst
 c3d_top_5_release,c3d_top,release run of the build of b71fbb1 (PASS),81.4,0.0,2.6,0,0,2028,12737,release_1_0.rst
 c3d_tile_eco_try,c3d_tile,ECO of the ring write queues on the release tile (FAIL: frozen list, tile bench),14.3,0.0,8.2,0,0,,19734,eco_1_1.rst
+c3d_tile_eco_1_layout,c3d_tile,ECO stage on the release tile with repair to the released worst setup (layout extraction),28.1,0.0,8.4,0,0,6656,19734,eco_1_1.rst
+c3d_top_6a_signoff,c3d_top,sign-off of the build of 334192a (PASS; pins placed anew, not released),51.5,0.0,10.4,0,0,2004,12399,eco_1_1.rst
+c3d_tile_eco_6_signoff,c3d_tile,sign-off of the tile after the ECO in the build of 63fc401 (PASS),31.9,0.0,8.2,0,0,6656,19734,eco_1_1.rst
+c3d_top_6_signoff,c3d_top,sign-off of the build of 63fc401 (PASS),118.6,0.0,9.0,0,0,2029,12674,eco_1_1.rst
+c3d_top_6_flat,c3d_top,flat timing of the build of 63fc401 (PASS),31.9,0.0,8.1,,,,,eco_1_1.rst
+c3d_tile_eco_6_release,c3d_tile,release run of the tile after the ECO in the build of 63fc401 (PASS),31.9,0.0,8.2,0,0,6656,19734,eco_1_1.rst
+c3d_top_6_release,c3d_top,release run of the build of 63fc401 (PASS),118.6,0.0,9.0,0,0,2029,12674,eco_1_1.rst
