@@ -734,5 +734,12 @@ Release 1.1 changes the tile by a functional ECO for design review row 15: ``ld_
 requantization words due for each ring write queue, a load word that finds no room sets ``xg_error``, and the load
 source's beats after a fall of ``ld_ready`` come within 16 edges (Campbell-C3D interface, Ring write queues). The
 frozen RTL is changed only by the patch in ``eco/``, on a copy, and the layout only by the ECO stage on the routed
-release tile, which keeps its floorplan, placement, clock tree, pins and outline. The top and its RTL are unchanged.
-Release 1.1 is not declared yet: the run record *Ring write queue ECO* lists what has been run and what has not.
+release tile, which keeps its floorplan, placement, clock tree, pins and outline. The top's RTL is unchanged. The top
+is laid out again on the tile after the ECO, with the floorplan and every pin of release 1.0. The top's hand-off
+views leave the PLL keep-out open below M8 and carry no check arc on the asynchronous resets. The frame time is
+unchanged at 16,074 cycles with 16 lanes and 31,751 with 8.
+
+Release 1.1 is the build of commit 63fc401. One ``make -k signoff`` from a clean checkout of that commit passed the
+sign-off of the tile after the ECO and of the top, flat timing and the project's own checks, and the release runs and
+the hand-off passed on that build (run record *Ring write queue ECO*). Release 1.0, the build of commit b71fbb1, is
+still built by ``make -k signoff`` in a checkout of that commit.

@@ -14,79 +14,81 @@ and integration data are in `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 (commit b71fbb1) is the signed-off design. Release 1.1, a functional ECO on the tile for design review
-row 15, is in progress on main and not declared: its patch, its layout stage and its sign-off configuration are in,
-and its open items are listed below. The table gives release 1.0's figures. `make signoff` on main now builds the
-release tile, applies the ECO and signs off the tile after the ECO and the top on it; release 1.0 itself is rebuilt
-by checking out b71fbb1 and running `make -k signoff` there. Its recorded build took 64 minutes on eight cores, and
-95 minutes on eight cores of another machine.
+Release 1.1 (build of commit 63fc401) is the signed-off design. It is release 1.0 with one functional ECO on the
+tile for design review row 15: `ld_ready` now also counts the requantization words due for each ring write queue, a
+load word that finds no room sets `xg_error`, and the load source keeps its beats after a fall of `ld_ready` within
+16 edges (*Campbell-C3D interface*, Ring write queues). The frozen RTL is changed only by the patch in `eco/`, applied
+to a copy, and the released tile layout only by the scripted ECO stage, which keeps its floorplan, placement, clock
+tree, pins and outline. The top was laid out again on the tile after the ECO, with the floorplan and every pin of
+release 1.0. The hand-off views now leave the PLL keep-out open below M8 and carry no setup or hold check on the
+asynchronous resets.
 
-Release 1.0 is the build of commit b71fbb1, made by one `make -k signoff` from a clean checkout. Both levels are
-signed off on that build: each passed its whole sign-off run and its release run (`signoff run --release`, with
-nothing pending), and flat timing and the project's own checks passed on it. The figures below come from those
-runs, recorded in `runs/c3d_closure.rst` and `runs/release_1_0.rst`. The commits after b71fbb1 add release 1.1's
-patch, flow and checks without changing the frozen RTL or the release's tile scripts.
+One `make -k signoff` from a clean checkout of 63fc401 built the release tile, applied the ECO and passed both
+sign-off runs, flat timing and the project's own checks. The release runs (`signoff run --release`) and `make
+handoff` passed on that build. The figures below come from those runs, recorded in `runs/eco_1_1.rst`. `make -k
+signoff` took 64 minutes for release 1.0 in its recorded run and 95 minutes on eight cores of another machine.
+For release 1.1 it took 62 minutes on eight cores, which includes the ECO.
 
-| target | limit | measured | run, commit |
-| --- | --- | --- | --- |
-| tile sign-off | SIGNOFF PASS | PASS, 28 checks; release run PASS, 29 checks | `runs/c3d_closure.rst`, `runs/release_1_0.rst`, build of b71fbb1 |
-| top sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 checks | `runs/c3d_closure.rst`, `runs/release_1_0.rst`, build of b71fbb1 |
-| frame time at 16 lanes | at most 17,500 cycles | 16,074 cycles | testbench `+test=workload`, both sign-off runs, b71fbb1 |
-| lanes per tile | 8 to 16 | 16 | `runs/c3d_tile_first_placement.rst` |
-| setup and hold, routed, SS and FF, both modes | no negative slack | tile +31.9 ps and +8.2 ps, top +81.4 ps and +2.6 ps | both sign-off runs, b71fbb1 |
-| flat timing across both levels, every tile port budget | met | `func` at SS setup +31.9 ps, hold +8.2 ps at FF, all 1,664 tile port budgets held; `shift` met | `make -k signoff`, b71fbb1 |
-| static IR drop | 1.0% tile, 2.0% top (3% in all) | 0.39% tile, 1.68% top (estimates, 2.5 mW per SRAM) | both sign-off runs, b71fbb1 |
-| clock-pin slew at TT | at most 60 ps | 33.4 ps tile, 32.5 ps top | both sign-off runs, b71fbb1 |
-| tile outline | 12,100 to 12,110 um2 | 115.560 x 104.760 um, 12,106.1 um2 | tile sign-off run, b71fbb1 |
-| top outline, aspect, channels | at most 132,000 um2, about 1.6:1, at most 12 um | 287.226 x 459.540 um, 131,992 um2, 1.600:1, 11.976 um | top sign-off run, `make check-floorplan`, b71fbb1 |
-| tile cells | 52,000 limit | 16,746 synthesized, 19,564 placed | tile sign-off run, b71fbb1 |
-| top cells of its own | 24,000 limit | 6,809 synthesized, 12,737 placed | top sign-off run, b71fbb1 |
-| SLVT cells | at most 35% per level | tile 5.9%, top 3.4% | `scripts/vt_share.py` on the final netlists, b71fbb1 |
-| tile starting utilization | 54% | 53.3% at the floorplan, 56.0% routed | tile sign-off run, b71fbb1 |
-| function checks | bench, 90% coverage, mutant bars (26 of 30, 14 of 20) | top: 100% lines, 99.2% branches, 29 of 30 and 17 of 20; tile: 100% and 100%, 29 of 30 and 18 of 20 with the tile bench, 28 of 30 and 17 of 20 without it | both sign-off runs, b71fbb1 |
+Release 1.0 is the build of commit b71fbb1 (`runs/c3d_closure.rst`, `runs/release_1_0.rst`). It is still built, and
+signed off, by checking out b71fbb1 and running `make -k signoff` there. On main, make builds the release tile
+unchanged (`make tile-gds`) as the start of the ECO.
 
-The engine has 8 x 19,564 + 12,737 = 169,249 placed cells and 48 SRAM macros, not the 220,000 cells of the first
+| target | limit | release 1.1 | release 1.0 | run |
+| --- | --- | --- | --- | --- |
+| tile sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 checks | PASS, 28 checks; release run PASS, 29 checks | both sign-off runs and release runs of each build |
+| top sign-off | SIGNOFF PASS | PASS, 29 checks; release run PASS, 30 checks | PASS, 29 checks; release run PASS, 30 checks | the same |
+| frame time at 16 lanes | at most 17,500 cycles | 16,074 cycles (31,751 at 8 lanes) | 16,074 cycles | testbench `+test=workload`, both sign-off runs |
+| lanes per tile | 8 to 16 | 16 | 16 | `runs/c3d_tile_first_placement.rst` |
+| setup and hold, routed, SS and FF, both modes | no negative slack | tile +31.9 ps and +8.2 ps, top +118.6 ps and +9.0 ps | tile +31.9 ps and +8.2 ps, top +81.4 ps and +2.6 ps | both sign-off runs |
+| flat timing across both levels, every tile port budget | met | `func` setup +31.9 ps at SS, hold +8.1 ps at FF, all 1,664 tile port budgets held; `shift` met | `func` +31.9 ps and +8.2 ps, all budgets held; `shift` met | `make -k signoff` |
+| static IR drop | 1.0% tile, 2.0% top (3% in all) | 0.39% tile, 1.68% top (estimates, 2.5 mW per SRAM) | 0.39%, 1.68% | both sign-off runs |
+| clock-pin slew at TT | at most 60 ps | 33.5 ps tile, 33.3 ps top | 33.4 ps, 32.5 ps | both sign-off runs |
+| tile outline | 12,100 to 12,110 um2 | 115.560 x 104.760 um, 12,106.1 um2 | the same | tile sign-off run |
+| top outline, aspect, channels | at most 132,000 um2, about 1.6:1, at most 12 um | 287.226 x 459.540 um, 131,992 um2, 1.600:1, 11.976 um | the same | top sign-off run, `make check-floorplan` |
+| tile cells | 52,000 limit | 16,699 synthesized, 19,734 placed | 16,746 and 19,564 | tile sign-off run |
+| top cells of its own | 24,000 limit | 6,878 synthesized, 12,674 placed | 6,809 and 12,737 | top sign-off run |
+| SLVT cells | at most 35% per level | tile 5.9%, top 3.2% | 5.9%, 3.4% | `scripts/vt_share.py` on the final netlists |
+| tile starting utilization | 54% | 53.3% at the floorplan, 56.1% routed | 53.3%, 56.0% | tile sign-off run |
+| function checks | bench, 90% coverage, mutant bars (26 of 30, 14 of 20) | top: 100% lines, 99.2% branches, 29 of 30 and 17 of 20; tile: 100% and 100%, 29 of 30 and 18 of 20 with the tile bench, 26 of 30 and 17 of 20 without it | top: the same; tile 29 and 18, 28 and 17 | both sign-off runs and release runs |
+| ECO of the tile | cells and nets bounded from the patch, setup within 5 ps and hold within 3 ps of the release | 173 cells added, 3 removed, none resized or moved, 295 nets rerouted, setup and hold as released | | tile sign-off run, goals and frozen table |
+
+The engine has 8 x 19,734 + 12,674 = 170,546 placed cells and 48 SRAM macros, not the 220,000 cells of the first
 estimate; `doc/plan.rst`, section Planned size, gives the reason. Figures through the SRAM macros rest on their
 typical-only abstract models and are estimates, and so are power and drop, which count 2.5 mW per SRAM macro.
 
 ### Closed
 
 - Specification, interface, design review, reference model and its tests.
-- RTL of both levels at full size, with `LANES` = 16, frozen at 9ee0e5f.
-- Self-checking top-level testbench with eleven runs at 16 and 8 lanes, and a tile-level testbench with six runs
-  at the tile's own ports.
+- RTL of both levels at full size, with `LANES` = 16, frozen at 9ee0e5f and changed since only by the patch in `eco/`.
+- Self-checking top-level testbench with eleven runs at 16 and 8 lanes, a tile-level testbench with nine runs at
+  the tile's own ports, and a checker of the load-port source rule on every tile inside the top.
 - Constraints of both levels in both modes, with the reset pins asynchronous in `func`; scan stitching that keeps the
   RTL's tile chain connections; clock trees, routing and GDS of both levels.
-- One `make -k signoff` from a clean checkout of b71fbb1: SIGNOFF PASS at both levels, flat timing in both modes at
-  SS and FF with every tile port budget, the scan shift through every chain, the four-state checks with no unknown
-  control output after reset, and the floorplan check, all passing on that build. Nothing stands in
-  `signoff/pending`.
-- The hand-off views (`make handoff`) and the integration notes. Since release 1.0 the top's abstract leaves the PLL
-  keep-out open below M8 (only the M8 and M9 straps cross it) and `make handoff` fails on any other shape there, and
-  the top's timing views carry no setup or hold check on `rst_n` and `cfg_rst_n`, whose chip-level budgets are in
-  `c3d_top_resets.sdc`; both were built on the release 1.0 tile, not yet on the tile after the ECO.
-- Release 1.1 so far (`runs/eco_1_1.rst`): the interface rules for the ring write queues (`ld_ready` counts the
-  requantization words due, a dropped load word sets `xg_error`, beats after a fall within 16 edges), reviewed by
-  working cases before the patch, with rows 16 to 21 of the design review; the RTL patch in `eco/`, applied to copies
-  under `build/eco`; the model's queue rules; the ECO layout stage on the routed release tile (173 cells added, 3
-  removed, none moved, 295 nets rerouted, proved equal to the patched RTL), whose trial sign-off run passed 26 checks
-  with setup +14.3 ps (release +31.9 ps) and hold +8.2 ps.
+- Release 1.0: one `make -k signoff` from a clean checkout of b71fbb1, SIGNOFF PASS at both levels, flat timing, scan
+  shift, four-state and floorplan checks, release runs and hand-off.
+- Release 1.1: the interface rules for the ring write queues, reviewed by working cases before the patch, with rows
+  16 to 21 of the design review; the RTL and bench patches; the model's queue rules; the ECO stage on the routed
+  release tile, proved equal to the patched RTL; the tile bench's runs for rows 15 to 21, which pass on the patched
+  RTL at 16 and 8 lanes and fail on the release RTL; SIGNOFF PASS of the tile after the ECO and of the top on it from
+  one `make -k signoff` of 63fc401, flat timing in both modes at SS and FF with every tile port budget, the scan shift
+  through every chain, both four-state checks and the floorplan check on that build; release runs of both levels;
+  `make handoff` from the databases after the ECO, whose checks include the PLL keep-out in the top's abstract and
+  the absence of reset check arcs in its timing views; the top's pins kept where release 1.0 had them, checked by
+  `make check-top-pins`. Nothing stands in a pending list.
 
 ### Open
 
-- Thin hold margins: +2.6 ps at the top, on the input stream port `in_last` at FF, and +8.2 ps inside the tile.
+- Thin hold margin inside the tile: +8.2 ps at FF (+8.1 ps in flat timing).
 - The drop analysis feeds each level over all of its top supply straps, since no bump map is given, and the chip's
   own grid drop comes on top of the 3%.
-- Mutant survivors that no test catches are listed with their reasons in `doc/verification.rst`; the tile bench
-  does not count at a release run.
-- Release 1.0 can lose a load word at the tile's own ports (design review row 15), which the top never causes.
-  Release 1.1 fixes it and its tile bench runs for rows 15 to 21 pass on the patched RTL at 16 and 8 lanes and fail
-  on the release RTL, but it is open: the mutant check of the tile after the ECO stands in `signoff/pending`,
-  because its 8-lane `requant_full` run fails with no mutant on the RTL as that check reads it while it passes on the
-  RTL itself (cause not found); the top bench's check of the new source rule on every tile, the whole sign-off
-  of the tile after the ECO and of the top on it from one `make -k signoff`, flat timing, scan shift and four-state
-  checks on that build, the release runs and the hand-off from the ECO'd databases have not been run.
-- The ECO's setup slack (+14.3 ps in its trial run) is 17.6 ps below the release's, on the new `ld_ready` logic.
+- Mutant survivors that no test catches are listed with their reasons in `doc/verification.rst`. The tile bench
+  does not count at a release run, where the tile's draw leaves four survivors in all modules and three in control
+  logic, four of the seven in the ECO's new logic, which only the tile bench reaches because the top never fills a
+  queue.
+- The sign-off's mutant check cannot take the tile bench at 8 lanes, since it reads the RTL without a bench's defines;
+  those runs are the project's own (`make ci-lanes8`).
+- The load-port checker in the top sees beats while `ld_ready` is 0 only in `fullrate`, and no top run resets a tile
+  while such beats are pending.
 
 ## Building
 
@@ -97,9 +99,10 @@ folder is `build/`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: model tests, the sign-off's lock, design, bench, mutant and coverage checks of the released tile, of the tile after the ECO and of the top, both levels' flow through global placement with their checks and the equivalence proof, the early sign-off of both levels, the floorplan check and the constraint check with their self-tests, and the testbench at 8 lanes |
-| `make -k signoff` | both levels from a clean checkout to GDS, the tile's functional ECO, the full sign-off of the tile after the ECO and of the top with their figures recorded, flat timing, the scan shift, the four-state checks and the floorplan check (64 to 95 minutes on eight cores for release 1.0) |
-| `make tile-eco-layout`, `make tile-eco-equiv` | the ECO on the routed release tile, and its proof against the patched RTL |
+| `make ci` | the test command: model tests, the sign-off's lock, design, bench, mutant and coverage checks of the released tile, of the tile after the ECO and of the top, both levels' flow through global placement with their checks and the equivalence proof, the early sign-off of both levels, the floorplan check and the constraint check with their self-tests, the top pin check on the floorplan, the testbenches at 8 lanes, and the load-port checker, each check with its self-test |
+| `make -k signoff` | both levels from a clean checkout to GDS, the tile's functional ECO, the full sign-off of the tile after the ECO and of the top with their figures recorded, flat timing, the scan shift, the four-state checks and the floorplan check (62 to 95 minutes on eight cores) |
+| `make tile-eco-layout`, `make tile-eco-equiv`, `make tile-eco-picture` | the ECO on the routed release tile, its proof against the patched RTL, and its picture |
+| `make ci-lanes8`, `make check-load-rule` | the released and patched benches at 8 lanes, and the load-port checker on every tile inside the top |
 | `make handoff` | the hand-off views of both levels in `build/handoff`, from the final databases |
 | `make tile-gds`, `make top-gds` | each level through routing to its GDS |
 | `tb/run_bench.sh --lanes 16` | the testbench runs outside the sign-off |
