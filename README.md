@@ -27,7 +27,8 @@ One `make -k signoff` from a clean checkout of 63fc401 built the release tile, a
 sign-off runs, flat timing and the project's own checks. The release runs (`signoff run --release`) and `make
 handoff` passed on that build. The figures below come from those runs, recorded in `runs/eco_1_1.rst`. `make -k
 signoff` took 64 minutes for release 1.0 in its recorded run and 95 minutes on eight cores of another machine.
-For release 1.1 it took 62 minutes on eight cores, which includes the ECO.
+For release 1.1 it took 62 minutes on eight cores, which includes the ECO. `.ci/run` in a clean clone of f0b7631
+passed in 25 minutes, with the top's release run beside it for its first 17 minutes.
 
 Release 1.0 is the build of commit b71fbb1 (`runs/c3d_closure.rst`, `runs/release_1_0.rst`). It is still built, and
 signed off, by checking out b71fbb1 and running `make -k signoff` there. On main, make builds the release tile
