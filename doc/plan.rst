@@ -743,3 +743,121 @@ Release 1.1 is the build of commit 63fc401. One ``make -k signoff`` from a clean
 sign-off of the tile after the ECO and of the top, flat timing and the project's own checks, and the release runs and
 the hand-off passed on that build (run record *Ring write queue ECO*). Release 1.0, the build of commit b71fbb1, is
 still built by ``make -k signoff`` in a checkout of that commit.
+
+Spare cells
+-----------
+
+After tape-out a fix must be made in metal alone, so both levels carry spare cells from release 1.2 on. They are added
+to the routed layouts of release 1.1, in sites that fill cells held, so that the floorplan, placement, clock tree and
+routes of 1.1 stay. A new layout with the spares placed before the logic would give them a better spread, but it would
+also repeat every closure step of both levels, and the free sites of the routed tile give the spread below.
+
+Mix
+~~~
+
+A fix is a change of a few gates in the next-state logic of some registers, as the ring write queue change of release
+1.1 was. Its 173 cells were 55 inverters, AND and OR gates of two to five inputs (77), AND-OR and OR-AND gates (20),
+NAND and NOR gates (10) and 8 majority gates, and no register. Two-input NAND and NOR gates and AND-OR-invert gates
+build each of these kinds, the wider ones as small trees, and an XOR gate covers comparisons, which are costly in
+NAND gates. Inverters come three to an island, since a fix needs most of them, for polarity, for the one output of the
+scan flop (QN) and for the majority and wide gates. A buffer drives a long wire to a pin that the fix reaches from
+afar. Every register of both levels is a scan flop (``SDFHx1``), and the top also has plain flops (``DFFHQNx1``) in
+its synchronizers. No register has an asynchronous reset, since every reset acts synchronously after its
+synchronizer, so the flops in the mix have none. A tie-high cell gives a fix a constant.
+
+Every spare has the regular threshold voltage, which most cells of both levels use, and the smallest drive of its
+kind that the design uses. Neither can be changed by a fix in metal alone.
+
+.. list-table:: One island
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - tile
+     - top
+   * - inverter
+     - ``INVx1``
+     - 3
+     - 3
+   * - buffer
+     - ``BUFx2``
+     - 1
+     - 1
+   * - two-input NAND
+     - ``NAND2x1``
+     - 2
+     - 2
+   * - two-input NOR
+     - ``NOR2x1``
+     - 2
+     - 2
+   * - AND-OR-invert
+     - ``AOI21x1``
+     - 1
+     - 1
+   * - OR-AND-invert
+     - ``OAI21x1``
+     - 1
+     - 1
+   * - exclusive OR
+     - ``XOR2x2``
+     - 1
+     - 1
+   * - scan flop
+     - ``SDFHx1``
+     - 1
+     - 1
+   * - flop
+     - ``DFFHQNx1``
+     -
+     - 1
+   * - tie high
+     - ``TIEHIx1``
+     - 1
+     - 1
+   * - tie low, holding the inputs
+     - ``TIELOx1``
+     - 1
+     - 1
+
+Amount and spread
+~~~~~~~~~~~~~~~~~
+
+Spares take about 2% of each level's placed cells, 395 in the tile (19,734 cells) and 253 in the top (12,674).
+
+In the tile, islands stand on a square grid of 22 um pitch over the core. An island whose grid point falls on a macro
+moves to the nearest sites with room for it, and where the grid leaves free sites farther than 17 um from every
+island, such as the rows between the weight macros, an island is added there. Its cells lie within about 3 um of
+its place, so every free site of the tile's core lies within 20 um of a spare of every kind. The distance is taken in
+a straight line, so a wire to a spare can be up to 28 um long. On the routed tile of release 1.1 this gives 28
+islands, 364 spares and 28 tie cells, 392 cells or 2.0%.
+
+The top's own logic lies in the spine and in the middle channel, where the streams enter and leave, and it is
+densest around the exchange registers at the die center. Fourteen islands stand in the spine, in two columns at x =
+131 and 157 um and seven rows from y = 60 to 420 um, the lowest 25 um above the PLL keep-out. Four more stand in the
+middle channel, two on each side of the spine, at x = 30, 80, 208 and 258 um. That gives 18 islands, 252 spares and
+18 tie cells. No island lies in the keep-out or in the two outer channels, which hold no logic.
+
+Connection
+~~~~~~~~~~
+
+The inputs of every spare of an island are tied low by the island's tie-low cell, on one net. Outputs stay open.
+Spares are placed FIXED, keep no scan connection and are named ``spare_ISLAND_KIND_N``, the tie cell
+``spare_ISLAND_tie`` and its net ``spare_ISLAND_tie_net``. The spare flops' clock pins are tied low as well. On the
+clock tree they would add sinks and load to released leaf nets, so the clock tree, its skew and the hold of its
+flops would change. Tied off, a fix that uses a spare flop must route its clock pin to the nearest leaf net of the
+tree in metal, which adds one sink, and its own timing run shows what that costs.
+
+How a fix uses them
+~~~~~~~~~~~~~~~~~~~
+
+The changed RTL is synthesized with only the kinds of the mix, and the cones of the registers and ports whose
+function changed are taken from that netlist, up to the registers and ports that both netlists share. Each cell of
+a cone takes the nearest free spare of its kind to the pins that it connects to, cells that drive a register or a
+port first. A cone that needs a kind with no free spare within 20 um of those pins cannot be made in metal, and the
+fix stops there. The chosen spares leave the tie net, the cone's nets are connected, and the input that the cone
+replaces leaves its old driver, whose cells stay in place and unloaded. Only the changed nets are routed again.
+
+A fix in the tile may use M1 to M6 and the vias between them, the layers that the tile routes its signals on. M7 and
+the grid's stripes belong to the top. A fix in the top may use M1 to M7 in the spine and the channels, and M7 alone
+over the tiles. M8 and M9 carry only the top's grid and are never changed by a fix.
