@@ -12,6 +12,7 @@ include flow/tile.mk
 -include flow/handoff.mk
 -include flow/eco.mk
 -include flow/load_rule.mk
+-include flow/spares.mk
 
 # CI: model tests, the sign-off's quick groups with mutants and coverage on both levels, each level's flow through global
 # placement with its checks, the early sign-off of both levels, and the bench at 8 lanes

@@ -58,7 +58,7 @@ def main():
     new_cells, new_nets, new_supplies = read_def(args.after)
 
     def filler(cells, name):
-        return cells[name][0].startswith("FILLER")
+        return cells[name][0].startswith(("FILLER", "DECAP"))
 
     old_names = {name for name in old_cells if not filler(old_cells, name)}
     new_names = {name for name in new_cells if not filler(new_cells, name)}

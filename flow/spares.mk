@@ -1,0 +1,3 @@
+-include flow/c3d_tile_spare/spares.mk
+-include flow/c3d_top_spare/spares.mk
+-include flow/c3d_tile_trial/trial.mk
