@@ -1,8 +1,11 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
-# The top, its checks and the hand-off take the tile after the functional ECO of release 1.1.
+# The top of release 1.1 is built on the tile after its functional ECO. Release 1.2 adds spare cells to both routed
+# levels, and the project's checks and the hand-off take those layouts.
 TILE_FINAL_DIR ?= build/c3d_tile_eco
+RELEASE_TILE_DIR ?= build/c3d_tile_spare
+RELEASE_TOP_DIR ?= build/c3d_top_spare
 
 include tools/tools.mk
 include flow/lib/kit.mk
@@ -49,15 +52,21 @@ ci-layout:
 ci-benches:
 	taskset -c 8-14 $(MAKE) --no-print-directory $(CI_BENCHES)
 
-# Every level from a clean checkout to GDS, the sign-off of each level with its figures recorded (the tile first,
-# since the top's levels check needs the tile's pass), and the project's own checks on the final layouts. Each step
-# runs in a make of its own, after the one before, even where that failed, so that every failure is seen and the
-# flat timing finds the parasitics that both sign-off runs extracted.
-SIGNOFF_STEPS := signoff-tile-eco signoff-top signoff-checks
-.PHONY: signoff signoff-checks
+# Both levels from a clean checkout to GDS in releases 1.1 and 1.2 and the trial fix on the spares, the sign-off of the
+# tile with spares, then of the top with spares beside that of the trial, with their figures recorded (the top's
+# levels check needs the tile's pass), and the project's own checks on the layouts of release 1.2. Each step runs in
+# a make of its own, after the one before, even where that failed, so that every failure is seen and the flat timing
+# finds the parasitics that both sign-off runs extracted.
+SIGNOFF_STEPS := release-1-1 signoff-tile-spare signoff-top-and-trial signoff-checks
+.PHONY: signoff signoff-checks release-1-1 signoff-top-and-trial
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record || status=1; done; \
 	  exit $$status
+release-1-1: $(TILE_ECO_DIR)/final.gds $(TOP_DIR)/final.gds
+# the trial's run takes the cores that the top's leaves free
+signoff-top-and-trial:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-top-spare signoff-tile-trial \
+	  TRIAL_SIGNOFF_PREFIX="taskset -c 8-14" TRIAL_SIGNOFF_CORES=6
 signoff-checks: flat-timing scan-shift-final xcheck xcheck-netlist check-floorplan check-top-pins
 .PHONY: scan-shift-final
 scan-shift-final:

@@ -11,18 +11,22 @@ expect = while read -r pattern; do grep -qP -- "$$pattern" $(2) || { echo "not f
 SCAN_STAGE ?= 3_place
 SCAN_TOP_STAGE ?= 3_place
 SCAN_TILE_STAGE ?= $(SCAN_STAGE)
-scan_tile_dir = $(if $(filter final,$(1)),$(TILE_FINAL_DIR),$(TILE_DIR))
+scan_tile_dir = $(if $(filter final,$(1)),$(RELEASE_TILE_DIR),$(TILE_DIR))
+scan_top_dir = $(if $(filter final,$(1)),$(RELEASE_TOP_DIR),$(TOP_DIR))
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator "$(simulate)" --models $(SIM_MODELS) --library $(KIT_CELL_MODELS)
 
-scan_chains_final = $(if $(filter final,$(1)),$(TILE_FINAL_DIR)/scan_chains.csv)
+scan_chains_final = $(if $(filter final,$(1)),$(RELEASE_TILE_DIR)/scan_chains.csv)
 scan-shift-tile: $(call scan_tile_dir,$(SCAN_STAGE))/$(SCAN_STAGE).odb $(call scan_chains_final,$(SCAN_STAGE))
 	$(SCAN_SHIFT) --top $(TILE) --netlist $(call scan_tile_dir,$(SCAN_STAGE))/$(SCAN_STAGE).v \
 	  --chains $(call scan_tile_dir,$(SCAN_STAGE))/scan_chains.csv \
 	  --work $(CHECKS_DIR)/scan_$(TILE)
 
-scan-shift-top: $(TOP_DIR)/$(SCAN_TOP_STAGE).odb $(call scan_tile_dir,$(SCAN_TILE_STAGE))/$(SCAN_TILE_STAGE).odb \
+scan-shift-top: $(call scan_top_dir,$(SCAN_TOP_STAGE))/$(SCAN_TOP_STAGE).odb \
+    $(if $(filter final,$(SCAN_TOP_STAGE)),$(RELEASE_TOP_DIR)/scan_chains.csv) \
+    $(call scan_tile_dir,$(SCAN_TILE_STAGE))/$(SCAN_TILE_STAGE).odb \
     $(call scan_chains_final,$(SCAN_TILE_STAGE))
-	$(SCAN_SHIFT) --top $(TOP) --netlist $(TOP_DIR)/$(SCAN_TOP_STAGE).v --chains $(TOP_DIR)/scan_chains.csv \
+	$(SCAN_SHIFT) --top $(TOP) --netlist $(call scan_top_dir,$(SCAN_TOP_STAGE))/$(SCAN_TOP_STAGE).v \
+	  --chains $(call scan_top_dir,$(SCAN_TOP_STAGE))/scan_chains.csv \
 	  --tile-netlist $(call scan_tile_dir,$(SCAN_TILE_STAGE))/$(SCAN_TILE_STAGE).v \
 	  --tile-chains $(call scan_tile_dir,$(SCAN_TILE_STAGE))/scan_chains.csv \
 	  --work $(CHECKS_DIR)/scan_$(TOP)

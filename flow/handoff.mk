@@ -3,8 +3,8 @@ HANDOFF_WORK := build/handoff_work
 HANDOFF_CORNERS := ss tt ff
 corner_name = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
 
-# The tile is read from its final folder, which a functional ECO may have written in place of the released one.
-HANDOFF_TILE_DIR := $(TILE_FINAL_DIR)
+# both levels of the release, with their spare cells
+HANDOFF_TILE_DIR := $(RELEASE_TILE_DIR)
 HANDOFF_TILE_VIEWS := $(HANDOFF_TILE_DIR)/views
 
 # layouts
@@ -14,7 +14,7 @@ $(HANDOFF)/c3d_tile.gds: $(HANDOFF_TILE_DIR)/final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/c3d_top.gds: $(TOP_DIR)/final.gds $(HANDOFF_TILE_DIR)/final.gds flow/handoff/gds.py
+$(HANDOFF)/c3d_top.gds: $(RELEASE_TOP_DIR)/final.gds $(HANDOFF_TILE_DIR)/final.gds flow/handoff/gds.py
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(PINNED) klayout -zz -rd top_gds=$< -rd tile_gds=$(HANDOFF_TILE_DIR)/final.gds -rd tile_cell=$(TILE) \
 	  -rd tile_count=8 -rd out_file=$@ -r flow/handoff/gds.py > $(HANDOFF_WORK)/gds.log 2>&1 \
@@ -24,17 +24,17 @@ $(HANDOFF)/c3d_top.gds: $(TOP_DIR)/final.gds $(HANDOFF_TILE_DIR)/final.gds flow/
 # netlists and parasitics
 # The kit has one set of extraction rules, so each level has a single SPEF for every corner. The top's comes from
 # its last step; the tile's last step extracts for timing alone, so its SPEF is written here.
-$(HANDOFF)/c3d_top.v: $(TOP_DIR)/final.odb
+$(HANDOFF)/c3d_top.v: $(RELEASE_TOP_DIR)/final.odb
 	mkdir -p $(HANDOFF)
-	cp $(TOP_DIR)/final.v $@
+	cp $(RELEASE_TOP_DIR)/final.v $@
 
 $(HANDOFF)/c3d_tile.v: $(HANDOFF_TILE_DIR)/final.odb
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_TILE_DIR)/final.v $@
 
-$(HANDOFF)/c3d_top.spef: $(TOP_DIR)/final.odb
+$(HANDOFF)/c3d_top.spef: $(RELEASE_TOP_DIR)/final.odb
 	mkdir -p $(HANDOFF)
-	cp $(TOP_DIR)/final.spef $@
+	cp $(RELEASE_TOP_DIR)/final.spef $@
 
 $(HANDOFF)/c3d_tile.spef: $(HANDOFF_TILE_DIR)/final.odb flow/handoff/spef.tcl
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
@@ -73,13 +73,13 @@ $(HANDOFF_TOP_STEPS): private FAST_LIBS += $(HANDOFF_TILE_VIEWS)/c3d_tile_ff.lib
 # strap shapes across it, both from the database.
 HANDOFF_TOP_ABSTRACT := $(HANDOFF_WORK)/c3d_top_abstract.lef
 HANDOFF_KEEPOUT := $(HANDOFF_WORK)/c3d_top_keepout.txt
-top_views = HANDOFF_DB=$(TOP_DIR)/final.odb HANDOFF_SPEF=$(HANDOFF)/c3d_top.spef VIEWS_DIR=$(1) \
+top_views = HANDOFF_DB=$(RELEASE_TOP_DIR)/final.odb HANDOFF_SPEF=$(HANDOFF)/c3d_top.spef VIEWS_DIR=$(1) \
   VIEWS_SDC=$(HANDOFF_VIEWS_SDC)/c3d_top_func.sdc VIEWS_EXCEPTIONS=$(2) \
   VIEWS_ABSTRACT=$(HANDOFF_TOP_ABSTRACT) VIEWS_KEEPOUT=$(HANDOFF_KEEPOUT) \
   CORNER_TAG=$(3) CORNER=$(call corner_name,$(3)) \
   $(call layout,flow/handoff/top_views.tcl,$(4))
 
-$(HANDOFF)/c3d_top_%.lib: $(TOP_DIR)/final.odb $(HANDOFF)/c3d_top.spef $(HANDOFF_VIEWS_SDC)/c3d_top_func.sdc \
+$(HANDOFF)/c3d_top_%.lib: $(RELEASE_TOP_DIR)/final.odb $(HANDOFF)/c3d_top.spef $(HANDOFF_VIEWS_SDC)/c3d_top_func.sdc \
     $(HANDOFF_VIEWS_SDC)/c3d_top.sdc $(HANDOFF_VIEWS_EXCEPTIONS) $(HANDOFF_TOP_LIBRARIES) flow/handoff/top_views.tcl \
     flow/handoff/keepout.tcl
 	$(call top_views,$(HANDOFF),$(HANDOFF_VIEWS_EXCEPTIONS),$*,$(HANDOFF_WORK)/c3d_top_$*.log)
@@ -92,14 +92,14 @@ $(HANDOFF)/c3d_top.lef: $(HANDOFF_TOP_ABSTRACT) $(HANDOFF_KEEPOUT) scripts/abstr
 	python3 scripts/abstract_keepout.py --lef $< --shapes $(HANDOFF_KEEPOUT) --out $@
 
 # The check reads the keep-out and the straps from the top's DEF, apart from the database that the rewrite read.
-CHECK_KEEPOUT = python3 scripts/check_keepout.py --macro $(TOP) --def $(TOP_DIR)/final.def --tech-lef $(TECH_LEF)
-$(HANDOFF_WORK)/c3d_top_lef.pass: $(HANDOFF)/c3d_top.lef $(TOP_DIR)/final.odb scripts/check_keepout.py
+CHECK_KEEPOUT = python3 scripts/check_keepout.py --macro $(TOP) --def $(RELEASE_TOP_DIR)/final.def --tech-lef $(TECH_LEF)
+$(HANDOFF_WORK)/c3d_top_lef.pass: $(HANDOFF)/c3d_top.lef $(RELEASE_TOP_DIR)/final.odb scripts/check_keepout.py
 	rm -f $@
 	$(CHECK_KEEPOUT) --lef $<
 	touch $@
 
 # The check must fail on the abstract as the layout tool writes it, which blocks every layer over the keep-out.
-check-keepout-selftest: $(HANDOFF_TOP_ABSTRACT) $(TOP_DIR)/final.odb scripts/check_keepout.py
+check-keepout-selftest: $(HANDOFF_TOP_ABSTRACT) $(RELEASE_TOP_DIR)/final.odb scripts/check_keepout.py
 	! $(CHECK_KEEPOUT) --lef $< > $(HANDOFF_WORK)/keepout_bad.log 2>&1
 	$(call expect,tests/cases/keepout_bad/expected.txt,$(HANDOFF_WORK)/keepout_bad.log)
 	cat $(HANDOFF_WORK)/keepout_bad.log
@@ -113,7 +113,7 @@ $(HANDOFF_WORK)/c3d_top_reset_arcs.pass: $(foreach corner,$(HANDOFF_CORNERS),$(H
 	touch $@
 
 # The check must fail on a view written from the functional constraints alone, at FF.
-$(HANDOFF_WORK)/reset_arcs/c3d_top_%.lib: $(TOP_DIR)/final.odb $(HANDOFF)/c3d_top.spef \
+$(HANDOFF_WORK)/reset_arcs/c3d_top_%.lib: $(RELEASE_TOP_DIR)/final.odb $(HANDOFF)/c3d_top.spef \
     $(HANDOFF_VIEWS_SDC)/c3d_top_func.sdc $(HANDOFF_VIEWS_SDC)/c3d_top.sdc $(HANDOFF_TOP_LIBRARIES) \
     flow/handoff/top_views.tcl
 	mkdir -p $(HANDOFF_WORK)/reset_arcs
@@ -130,7 +130,7 @@ check-reset-arcs-selftest: $(HANDOFF_WORK)/reset_arcs/c3d_top_ff.lib scripts/che
 # Chip timing bounds the path to each reset pin by what the top's own path to its synchronizers leaves of the
 # top's bound at SS, read with the top's functional constraints as they are. Its session takes the tile's views
 # through the pattern of the constraint files above.
-$(HANDOFF)/c3d_top_resets.sdc: $(TOP_DIR)/final.odb $(HANDOFF)/c3d_top.spef constraints/c3d_top_func.sdc \
+$(HANDOFF)/c3d_top_resets.sdc: $(RELEASE_TOP_DIR)/final.odb $(HANDOFF)/c3d_top.spef constraints/c3d_top_func.sdc \
     constraints/c3d_top.sdc $(HANDOFF_TOP_LIBRARIES) flow/handoff/resets.tcl
 	HANDOFF_DB=$< HANDOFF_SPEF=$(HANDOFF)/c3d_top.spef HANDOFF_SDC=constraints/c3d_top_func.sdc HANDOFF_OUT=$@ \
 	  $(call layout,flow/handoff/resets.tcl,$(HANDOFF_WORK)/c3d_top_resets.log)
@@ -143,7 +143,7 @@ $(HANDOFF)/c3d_tile.sdc: $(HANDOFF_TILE_DIR)/final.odb $(HANDOFF)/c3d_tile.spef 
 	  $(call layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/c3d_tile_sdc.log)
 	$(call check_unmatched,$(HANDOFF_WORK)/c3d_tile_sdc.log)
 
-$(HANDOFF)/c3d_top_%.sdc: $(TOP_DIR)/final.odb $(HANDOFF)/c3d_top.spef constraints/c3d_top_%.sdc constraints/c3d_top.sdc \
+$(HANDOFF)/c3d_top_%.sdc: $(RELEASE_TOP_DIR)/final.odb $(HANDOFF)/c3d_top.spef constraints/c3d_top_%.sdc constraints/c3d_top.sdc \
     $(HANDOFF_TOP_LIBRARIES) flow/handoff/sdc.tcl
 	HANDOFF_DB=$< HANDOFF_SPEF=$(HANDOFF)/c3d_top.spef HANDOFF_SDC=constraints/c3d_top_$*.sdc HANDOFF_OUT=$@ \
 	  $(call layout,flow/handoff/sdc.tcl,$(HANDOFF_WORK)/c3d_top_$*_sdc.log)
@@ -159,9 +159,9 @@ $(HANDOFF)/c3d_top_pins.csv: $(HANDOFF)/c3d_top.lef scripts/pin_table.py
 $(HANDOFF)/c3d_tile_pins.rst: $(HANDOFF)/c3d_tile_pins.csv
 $(HANDOFF)/c3d_top_pins.rst: $(HANDOFF)/c3d_top_pins.csv
 
-$(HANDOFF)/c3d_top_scan_chains.csv: $(TOP_DIR)/final.odb
+$(HANDOFF)/c3d_top_scan_chains.csv: $(RELEASE_TOP_DIR)/final.odb
 	mkdir -p $(HANDOFF)
-	cp $(TOP_DIR)/scan_chains.csv $@
+	cp $(RELEASE_TOP_DIR)/scan_chains.csv $@
 
 $(HANDOFF)/c3d_tile_scan_chains.csv: $(HANDOFF_TILE_DIR)/final.odb
 	mkdir -p $(HANDOFF)
@@ -172,16 +172,22 @@ $(HANDOFF)/scan_chains.rst: $(HANDOFF)/c3d_top_scan_chains.csv $(HANDOFF)/c3d_ti
 	python3 scripts/scan_table.py --top $< --tile $(HANDOFF)/c3d_tile_scan_chains.csv --pins $(HANDOFF)/c3d_top_pins.csv \
 	  --rst $@
 
+# every spare cell of both levels, for fixes in metal
+$(HANDOFF)/spares.csv: $(HANDOFF_TILE_DIR)/final.odb $(RELEASE_TOP_DIR)/final.odb scripts/spares.py
+	mkdir -p $(HANDOFF)
+	python3 scripts/spares.py list --level $(TILE) $(HANDOFF_TILE_DIR)/final.def --level $(TOP) $(RELEASE_TOP_DIR)/final.def \
+	  --out $@
+
 # tile placements, keep-out and upper straps, from the top's DEF
-$(HANDOFF)/c3d_top_tiles.csv: $(TOP_DIR)/final.odb $(HANDOFF)/c3d_tile.lef scripts/floorplan_table.py
-	python3 scripts/floorplan_table.py --def $(TOP_DIR)/final.def --lef $(HANDOFF)/c3d_tile.lef --master $(TILE) --tiles 8 \
+$(HANDOFF)/c3d_top_tiles.csv: $(RELEASE_TOP_DIR)/final.odb $(HANDOFF)/c3d_tile.lef scripts/floorplan_table.py
+	python3 scripts/floorplan_table.py --def $(RELEASE_TOP_DIR)/final.def --lef $(HANDOFF)/c3d_tile.lef --master $(TILE) --tiles 8 \
 	  --csv $@ --rst $(HANDOFF)/c3d_top_floorplan.rst
 
 $(HANDOFF)/c3d_top_floorplan.rst: $(HANDOFF)/c3d_top_tiles.csv
 
-$(HANDOFF)/c3d_top_clock.rpt: $(TOP_DIR)/final.odb
+$(HANDOFF)/c3d_top_clock.rpt: $(RELEASE_TOP_DIR)/final.odb
 	mkdir -p $(HANDOFF)
-	cp $(TOP_DIR)/final.clock.rpt $@
+	cp $(RELEASE_TOP_DIR)/final.clock.rpt $@
 
 # flat timing of the handed-off netlists and parasitics
 # The project's flat timing target runs on them as it would on a sign-off run's, from a folder of the same layout.
@@ -204,6 +210,7 @@ HANDOFF_VIEWS := $(foreach level,$(TILE) $(TOP),$(addprefix $(HANDOFF)/$(level),
   $(HANDOFF)/c3d_tile.sdc $(HANDOFF)/c3d_top_func.sdc $(HANDOFF)/c3d_top_shift.sdc $(HANDOFF)/c3d_top_resets.sdc \
   $(HANDOFF)/c3d_tile_pins.csv $(HANDOFF)/c3d_top_pins.csv $(HANDOFF)/c3d_tile_scan_chains.csv \
   $(HANDOFF)/c3d_top_scan_chains.csv $(HANDOFF)/scan_chains.rst $(HANDOFF)/c3d_top_tiles.csv $(HANDOFF)/c3d_top_clock.rpt \
+  $(HANDOFF)/spares.csv \
   $(foreach check,$(FLAT_CHECKS),$(HANDOFF)/flat_$(check).rpt)
 HANDOFF_TABLES := $(HANDOFF)/c3d_tile_pins.rst $(HANDOFF)/c3d_top_pins.rst $(HANDOFF)/scan_chains.rst \
   $(HANDOFF)/c3d_top_floorplan.rst
@@ -216,9 +223,9 @@ HANDOFF_FILES := $(sort $(HANDOFF_VIEWS) $(HANDOFF_TABLES))
 HANDOFF_TILE_FILES := $(filter-out $(HANDOFF)/c3d_top%,$(HANDOFF_FILES))
 HANDOFF_TOP_FILES := $(filter-out $(HANDOFF)/c3d_tile%,$(HANDOFF_FILES))
 HANDOFF_SOURCES := $(HANDOFF_TILE_DIR)/final.gds:$(HANDOFF_TILE_DIR)/final.odb \
-  $(TOP_DIR)/final.gds:$(TOP_DIR)/final.odb \
-  $(TOP_DIR)/final.gds:$(HANDOFF_TILE_DIR)/final.gds \
-  $(foreach view,$(HANDOFF_TOP_LIBRARIES),$(view):$(HANDOFF_TILE_DIR)/final.odb $(TOP_DIR)/final.odb:$(view))
+  $(RELEASE_TOP_DIR)/final.gds:$(RELEASE_TOP_DIR)/final.odb \
+  $(RELEASE_TOP_DIR)/final.gds:$(HANDOFF_TILE_DIR)/final.gds \
+  $(foreach view,$(HANDOFF_TOP_LIBRARIES),$(view):$(HANDOFF_TILE_DIR)/final.odb $(RELEASE_TOP_DIR)/final.odb:$(view))
 handoff_older = for file in $(1); do \
   test ! -e $$file -o $$file -nt $(2) || { echo "handoff: $$file is older than $(2)"; missing=1; }; done;
 
@@ -232,7 +239,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/c3d_top_lef.pass $(HANDOFF_WORK)/c3d_t
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; missing=1; }; \
 	done; \
 	$(call handoff_older,$(HANDOFF_TILE_FILES),$(HANDOFF_TILE_DIR)/final.odb) \
-	$(call handoff_older,$(HANDOFF_TOP_FILES),$(TOP_DIR)/final.odb) \
+	$(call handoff_older,$(HANDOFF_TOP_FILES),$(RELEASE_TOP_DIR)/final.odb) \
 	for report in $(filter $(HANDOFF)/flat_%,$(HANDOFF_VIEWS)); do \
 	  grep -qs 'with extracted parasitics of both levels' $$report || \
 	    { echo "handoff: $$report lacks the parasitics of a level"; missing=1; }; \

@@ -61,8 +61,8 @@ TOP_PIN_PLACES := flow/c3d_top/pin_places.csv
 check_top_pins = python3 scripts/pin_places.py $(1) --out $(2) --source $(1) && \
   diff <(grep -v '^\#' $(TOP_PIN_PLACES)) <(grep -v '^\#' $(2)) && echo "top pins: all as released, in $(1)"
 .PHONY: check-top-pins check-top-pins-floorplan check-top-pins-selftest
-check-top-pins: $(TOP_DIR)/final.odb
-	$(call check_top_pins,$(TOP_DIR)/final.def,$(TOP_DIR)/final.pins.csv)
+check-top-pins: $(RELEASE_TOP_DIR)/final.odb
+	$(call check_top_pins,$(RELEASE_TOP_DIR)/final.def,$(RELEASE_TOP_DIR)/final.pins.csv)
 check-top-pins-floorplan: $(TOP_DIR)/2_floorplan.odb
 	$(call check_top_pins,$(TOP_DIR)/2_floorplan.def,$(TOP_DIR)/2_floorplan.pins.csv)
 
@@ -150,10 +150,10 @@ doc/images/c3d_top_routed.png: $(TOP_DIR)/final.odb flow/lib/picture.tcl flow/c3
 # Flat timing of both levels: the sign-off's final netlists and parasitics where its runs have written them, else
 # the layout's own, and without the tile's parasitics the report says that it is no sign-off timing.
 FLAT_DIR := build/flat_timing
-TOP_SIGNOFF_OUT ?= build/signoff/c3d_top.full
-TILE_SIGNOFF_OUT ?= build/signoff/$(notdir $(TILE_FINAL_DIR)).full
-FLAT_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_SIGNOFF_OUT)/layout/final.v) $(TOP_DIR)/final.v)
-FLAT_TILE_NETLIST ?= $(firstword $(wildcard $(TILE_SIGNOFF_OUT)/layout/final.v) $(TILE_FINAL_DIR)/final.v)
+TOP_SIGNOFF_OUT ?= build/signoff/$(notdir $(RELEASE_TOP_DIR)).full
+TILE_SIGNOFF_OUT ?= build/signoff/$(notdir $(RELEASE_TILE_DIR)).full
+FLAT_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_SIGNOFF_OUT)/layout/final.v) $(RELEASE_TOP_DIR)/final.v)
+FLAT_TILE_NETLIST ?= $(firstword $(wildcard $(TILE_SIGNOFF_OUT)/layout/final.v) $(RELEASE_TILE_DIR)/final.v)
 flat_spef = $(firstword $(wildcard $(1)/parasitics/$(2).spef) $(3))
 FLAT_CHECKS := func_slow func_fast shift_slow shift_fast
 
@@ -167,8 +167,8 @@ $(FLAT_DIR)/%.pass: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETL
 	  FLAT_SDC=$(or $(FLAT_SDC),constraints/c3d_top_$(mode).sdc) FLAT_REPORT=$(FLAT_DIR)/$*.rpt \
 	  FLAT_LIBS="$(if $(filter slow,$(corner)),$(SLOW_LIBS),$(FAST_LIBS))" \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-	  FLAT_TOP_SPEF=$(call flat_spef,$(TOP_SIGNOFF_OUT),$(corner_tag),$(TOP_DIR)/final.spef) \
-	  FLAT_TILE_SPEF=$(call flat_spef,$(TILE_SIGNOFF_OUT),$(corner_tag),$(wildcard $(TILE_FINAL_DIR)/final.spef)) \
+	  FLAT_TOP_SPEF=$(call flat_spef,$(TOP_SIGNOFF_OUT),$(corner_tag),$(RELEASE_TOP_DIR)/final.spef) \
+	  FLAT_TILE_SPEF=$(call flat_spef,$(TILE_SIGNOFF_OUT),$(corner_tag),$(wildcard $(RELEASE_TILE_DIR)/final.spef)) \
 	  $(PINNED) sta -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 \
 	  || (tail -5 $(FLAT_DIR)/$*.log; exit 1)
 	touch $@

@@ -264,11 +264,11 @@ def listing(args):
         units, _, components = read_def(path)
         nets = read_ties(path)
         for name, master, left, bottom, status in spares_of(components, "spare_"):
-            rows.append([level, name, master, f"{left / units:.3f}", f"{bottom / units:.3f}", nets.get(name, "")])
+            rows.append([level, name, master, f"{left / units:.3f}", f"{bottom / units:.3f}", nets.get(name, "no input")])
         if not any(row[0] == level for row in rows):
             sys.exit(f"spares: {path} holds no spare cell")
     with open(args.out, "w", newline="") as handle:
-        writer = csv.writer(handle)
+        writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["level", "name", "cell", "x_um", "y_um", "tie"])
         writer.writerows(rows)
     print(f"spares: {len(rows)} cells listed in {args.out}")

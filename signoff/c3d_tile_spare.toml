@@ -72,10 +72,10 @@ plusargs = [
 # defines, so they would meet the tile at 16 lanes. make ci-lanes8 runs them on the patched RTL.
 
 # spare cells
-# 28 islands of 13 spares and a tie cell each, from the plan's 22 um grid on the released tile
+# the 364 spares of 28 islands on the plan's 22 um grid; the sign-off does not count their 28 tie cells as added cells
 [[goal]]
 figure = "cells_added"
-max = 392
+max = 364
 
 [[goal]]
 figure = "cells_removed"
@@ -89,11 +89,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 28 tie nets are new. The router moves some neighbouring wires aside to reach their pins, 18 nets in the stage's
-# run, bounded here at twice that.
+# The 28 tie nets are new, and the router moves some neighbouring wires aside to reach their pins, 18 nets in the
+# stage's run. The bound is the tie nets and twice those neighbours.
 [[goal]]
 figure = "nets_rerouted"
-max = 36
+max = 64
 
 # Release 1.1 has setup +31.9 ps at SS and hold +8.2 ps at FF. The spares load no released net, so they may cost at
 # most 5 ps of setup and 3 ps of hold through the wires moved aside.

@@ -109,10 +109,10 @@ modes = ["shift"]
 reason = "in scan shift test_mode bypasses the reset synchronizers, and the tester drives both resets as static inputs"
 
 # spare cells
-# 18 islands of 14 spares and a tie cell each, from the plan's places along the spine and the middle channel
+# the 252 spares of 18 islands at the plan's places; the sign-off does not count their 18 tie cells as added cells
 [[goal]]
 figure = "cells_added"
-max = 270
+max = 252
 
 [[goal]]
 figure = "cells_removed"
@@ -126,11 +126,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 18 tie nets are new. The router moves some neighbouring wires aside to reach their pins, 5 nets in the stage's
-# run, bounded here at twice the tie nets.
+# The 18 tie nets are new, and the router moves some neighbouring wires aside to reach their pins, 5 nets in the
+# stage's run. The bound is the tie nets and twice those neighbours.
 [[goal]]
 figure = "nets_rerouted"
-max = 36
+max = 28
 
 # Release 1.1 has setup +118.6 ps at SS and hold +9.0 ps at FF. The spares load no released net, and the tile with
 # spares keeps its ports' timing, so together they may cost at most 5 ps of setup and 3 ps of hold.

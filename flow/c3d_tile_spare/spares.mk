@@ -55,3 +55,11 @@ signoff-tile-spare: $(TILE_SPARE_DIR)/final.gds $(TILE_SPARE_DIR)/final.def
 	signoff run signoff/c3d_tile_spare.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/c3d_tile_spare.full
 ci-signoff-tile-spare:
 	signoff run signoff/c3d_tile_spare.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out build/signoff/c3d_tile_spare.ci
+
+# picture of the spares, for the run record
+doc/images/c3d_tile_spares.png: $(TILE_SPARE_DIR)/final.odb flow/c3d_tile_spare/picture.tcl flow/c3d_top/palette.py
+	DEF=$(TILE_SPARE_DIR)/final.def PICTURE=$(TILE_SPARE_DIR)/spares.png RESOLUTION=0.2 \
+	  $(call picture_selected,flow/c3d_tile_spare/picture.tcl,$(TILE_SPARE_DIR)/picture.log)
+	klayout -zz -rd source=$(TILE_SPARE_DIR)/spares.png -rd target=$@ -r flow/c3d_top/palette.py
+.PHONY: tile-spare-picture
+tile-spare-picture: doc/images/c3d_tile_spares.png

@@ -55,3 +55,29 @@ signoff-top-spare: $(TOP_SPARE_DIR)/final.gds
 	$(PINNED) signoff run signoff/c3d_top_spare.toml --out build/signoff/c3d_top_spare.full -j $(THREADS) $(SIGNOFF_FLAGS)
 ci-signoff-top-spare:
 	signoff run signoff/c3d_top_spare.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out build/signoff/c3d_top_spare.ci
+
+# The spare check must fail on a copy of the tile without island i11, whose rows between the weight macros are then
+# out of reach, and with one spare left movable, and on a copy of the top with a spare in the PLL keep-out.
+SPARES_BAD := build/checks/spares_bad
+spares-check-selftest: $(TILE_SPARE_DIR)/final.odb $(TOP_SPARE_DIR)/final.odb
+	mkdir -p $(SPARES_BAD)
+	grep -v '^    - spare_i11_' $(TILE_SPARE_DIR)/final.def \
+	  | sed -E 's/^(    - spare_i00_inv_1 \S+ \+ )FIXED/\1PLACED/' > $(SPARES_BAD)/tile.def
+	sed -E 's/^(    - spare_i00_inv_1 \S+ \+ FIXED \( )[0-9]+ [0-9]+/\1140022 10260/' $(TOP_SPARE_DIR)/final.def \
+	  > $(SPARES_BAD)/top.def
+	! python3 scripts/spares.py check $(SPARES_BAD)/tile.def --lef $(CELL_LEFS) --mix $(TILE_SPARE_MIX) --reach 20 \
+	  > $(SPARES_BAD).log
+	! python3 scripts/spares.py check $(SPARES_BAD)/top.def --lef $(CELL_LEFS) $(TOP_SPARE_TILE_LEF) --mix $(TOP_SPARE_MIX) \
+	  --keepout $(TOP_SPARE_KEEPOUT) --from-cells >> $(SPARES_BAD).log
+	$(call expect,tests/cases/spares_bad/expected.txt,$(SPARES_BAD).log)
+	grep '^SPARE FAIL' $(SPARES_BAD).log
+.PHONY: spares-check-selftest
+
+# picture of the spares, for the run record
+doc/images/c3d_top_spares.png: private CELL_LEFS += $(TOP_SPARE_TILE_LEF)
+doc/images/c3d_top_spares.png: $(TOP_SPARE_DIR)/final.odb flow/c3d_tile_spare/picture.tcl flow/c3d_top/palette.py
+	DEF=$(TOP_SPARE_DIR)/final.def PICTURE=$(TOP_SPARE_DIR)/spares.png RESOLUTION=0.5 \
+	  $(call picture_selected,flow/c3d_tile_spare/picture.tcl,$(TOP_SPARE_DIR)/picture.log)
+	klayout -zz -rd source=$(TOP_SPARE_DIR)/spares.png -rd target=$@ -r flow/c3d_top/palette.py
+.PHONY: top-spare-picture
+top-spare-picture: doc/images/c3d_top_spares.png
