@@ -14,11 +14,10 @@ generator and inputs.
 Views
 -----
 
-``make handoff`` builds every view from the final databases of both levels (``final.odb``, ``final.def`` and
-``final.gds`` under the tile's final folder and ``build/c3d_top``, and the tile's views under ``views`` in the
-tile's final folder) into ``build/handoff``. The tile's final folder is named by ``TILE_FINAL_DIR``, which is
-``build/c3d_tile_eco``, the tile after its functional ECO, unless make is given another, such as the released
-tile's ``build/c3d_tile``. None of the views is kept in the repository.
+``make handoff`` builds every view from the final databases of both levels of release 1.2 (``final.odb``,
+``final.def`` and ``final.gds`` under ``build/c3d_tile_spare`` and ``build/c3d_top_spare``, and the tile's views under
+``build/c3d_tile_spare/views``) into ``build/handoff``. Make names these folders ``RELEASE_TILE_DIR`` and
+``RELEASE_TOP_DIR``. None of the views is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +54,10 @@ tile's ``build/c3d_tile``. None of the views is kept in the repository.
    * - ``c3d_top_resets.sdc``
      - the bounds of the chip's paths to ``rst_n`` and ``cfg_rst_n`` of every ``c3d_top`` instance (see Resets)
      - the top's functional constraints read on the final database with its SPEF at SS
+   * - ``spares.csv``
+     - every spare cell of both levels with its level, name, cell, lower left corner in um and the net that ties its
+       inputs (see Spare cells)
+     - ``scripts/spares.py`` on the final DEF of each level
    * - ``c3d_top_pins.csv``, ``c3d_tile_pins.csv``
      - every pin with its direction, edge, layer and place, and for the tile its budgets
      - ``scripts/pin_table.py`` on the abstracts and the tile's constraints
@@ -341,6 +344,39 @@ extracted parasitics of both levels in every tile instance. ``clk`` has no budge
 
 .. include:: tables/tile_pins.rst
 
+Spare cells
+-----------
+
+Both levels carry spare cells for fixes in metal alone, in islands of one tie-low cell and the spares that it ties:
+three inverters, a buffer, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2, a scan flop (``SDFHx1``) and a tie-high
+cell, with a plain flop (``DFFHQNx1``) as well in the top. All have the regular threshold voltage. The tile has 28
+islands (364 spares), so that every free site of its core lies within 20 um of a spare of every kind, and the top 18
+(252 spares) along the spine and in the middle channel. ``spares.csv`` lists them, and *Campbell-C3D plan*, section
+Spare cells, gives the mix and the grid.
+
+Each spare's inputs, the flops' clock, scan input and scan enable included, are tied low by its island's
+``spare_ISLAND_tie`` on the net ``spare_ISLAND_tie_net``. Outputs are open. Spares are placed FIXED, marked do not
+touch, belong to no scan chain and take no part in the function, so equivalence, scan and timing are those of the
+layout without them.
+
+A fix is made on the final database of the level it changes:
+
+1. Synthesize the changed RTL with only the spare kinds available, and take the cones of the registers and ports
+   whose function changed, back to registers and ports that both netlists share.
+2. Give each cone cell the nearest free spare of its kind to the pins that it connects to. A spare is free while all
+   its inputs are on the tie net and its output is open. A kind with no free spare within 20 um of those pins means
+   that the fix cannot be made in metal.
+3. Take the chosen spares' inputs off the tie net and connect the cone. A new flop's clock pin goes to the leaf net
+   of the clock tree that clocks the register next to it, which adds one sink to that net. The input or port that
+   the cone replaces leaves its old driver, whose cells stay where they are, unloaded.
+4. Route the changed nets alone, on M1 to M6 in the tile and M1 to M7 in the top (M7 alone over the tiles), and
+   leave every cell and filler where it is.
+5. Sign the level off with a ``[frozen]`` table that keeps ``base_layers`` against the database before the fix, and
+   ``equiv`` against the changed RTL.
+
+The project shows such a fix once, on a scratch copy of the tile, in the run record *Spare cells, release 1.2*. That
+trial is not part of any view handed over.
+
 Building
 --------
 
@@ -354,8 +390,11 @@ Building
        date
    * - ``make handoff-doc``
      - the generated tables of this document under ``doc/tables``, from the views that they are read from
-   * - ``make tile-views``
-     - the tile's abstract and timing views in ``build/c3d_tile/views``, which the top is built on
+   * - ``make tile-spare-views``
+     - the abstract and timing views of the tile with spares in ``build/c3d_tile_spare/views``, on which the top of
+       release 1.2 is read
+   * - ``make tile-eco-views``
+     - the views of the tile of release 1.1 in ``build/c3d_tile_eco/views``, on which the top was laid out
 
 Each timing view is written in a session of its own, which reads the kit's libraries of one corner, the tile's
 view of the same corner for the top, the final database, its extracted parasitics and the constraints without

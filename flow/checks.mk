@@ -13,7 +13,10 @@ SCAN_TOP_STAGE ?= 3_place
 SCAN_TILE_STAGE ?= $(SCAN_STAGE)
 scan_tile_dir = $(if $(filter final,$(1)),$(RELEASE_TILE_DIR),$(TILE_DIR))
 scan_top_dir = $(if $(filter final,$(1)),$(RELEASE_TOP_DIR),$(TOP_DIR))
-SCAN_SHIFT = python3 scripts/scan_shift.py --simulator "$(simulate)" --models $(SIM_MODELS) --library $(KIT_CELL_MODELS)
+# The spare flops of release 1.2 are scan flops that belong to no chain.
+SCAN_SHIFT = python3 scripts/scan_shift.py --simulator "$(simulate)" --models $(SIM_MODELS) --library $(KIT_CELL_MODELS) \
+  --off-chain 'spare_*'
+
 
 scan_chains_final = $(if $(filter final,$(1)),$(RELEASE_TILE_DIR)/scan_chains.csv)
 scan-shift-tile: $(call scan_tile_dir,$(SCAN_STAGE))/$(SCAN_STAGE).odb $(call scan_chains_final,$(SCAN_STAGE))

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import fnmatch
 import re
 import shlex
 import subprocess
@@ -92,9 +93,11 @@ def level_chains(args, modules, top):
     return chains, problems
 
 
-def coverage_problems(chains, modules, top):
-    """Every scan flop of the netlist lies on exactly one chain, and every chain entry is a scan flop."""
+def coverage_problems(chains, modules, top, off_chain=()):
+    """Every scan flop of the netlist lies on exactly one chain, and every chain entry is a scan flop. Flops whose
+    name matches a pattern of off_chain, the spare cells, must stay off every chain."""
     problems = []
+    spares = []
     seen = {}
     for chain, path in chains.items():
         for names, cell in path:
@@ -103,6 +106,8 @@ def coverage_problems(chains, modules, top):
                 problems.append(f"chain {chain}: {key} is not in the netlist")
             elif not is_scan_flop(cell):
                 problems.append(f"chain {chain}: {key} is a {cell}, not a scan flop")
+            if any(fnmatch.fnmatchcase(names[-1], pattern) for pattern in off_chain):
+                problems.append(f"chain {chain}: {key} is a spare cell")
             if key in seen:
                 problems.append(f"{key} stands on chain {seen[key]} and chain {chain}")
             seen[key] = chain
@@ -112,9 +117,14 @@ def coverage_problems(chains, modules, top):
             if cell in modules:
                 walk(cell, prefix + [name])
             elif is_scan_flop(cell) and ".".join(prefix + [name]) not in seen:
-                problems.append(f"{'.'.join(prefix + [name])} is a scan flop on no chain")
+                if any(fnmatch.fnmatchcase(name, pattern) for pattern in off_chain):
+                    spares.append(".".join(prefix + [name]))
+                else:
+                    problems.append(f"{'.'.join(prefix + [name])} is a scan flop on no chain")
 
     walk(top, [])
+    if off_chain:
+        print(f"netlist: {len(spares)} spare scan flops off every chain, as {' '.join(off_chain)} allows")
     return problems
 
 
@@ -279,6 +289,7 @@ def main():
     parser.add_argument("--library", nargs="+", default=[], help="the kit's cell models, read as a library")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", required=True, help="command that takes a top module and a file list")
+    parser.add_argument("--off-chain", nargs="+", default=[], help="name patterns of spare flops, kept off the chains")
     args = parser.parse_args()
 
     folder = Path(args.work).resolve()
@@ -292,7 +303,7 @@ def main():
     if args.top not in modules:
         raise SystemExit(f"{args.netlist}: no module {args.top}")
     chains, problems = level_chains(args, modules, args.top)
-    problems += coverage_problems(chains, modules, args.top)
+    problems += coverage_problems(chains, modules, args.top, args.off_chain)
     count = len(chains)
     if sorted(chains) != list(range(count)):
         problems.append(f"chains are numbered {sorted(chains)}, not 0 to {count - 1}")

@@ -72,6 +72,7 @@ spares-check-selftest: $(TILE_SPARE_DIR)/final.odb $(TOP_SPARE_DIR)/final.odb
 	$(call expect,tests/cases/spares_bad/expected.txt,$(SPARES_BAD).log)
 	grep '^SPARE FAIL' $(SPARES_BAD).log
 .PHONY: spares-check-selftest
+CI_TARGETS += spares-check-selftest
 
 # picture of the spares, for the run record
 doc/images/c3d_top_spares.png: private CELL_LEFS += $(TOP_SPARE_TILE_LEF)
