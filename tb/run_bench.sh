@@ -10,6 +10,7 @@ period_ns=1.0
 build=1
 source=.
 bench=top
+config=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --lanes) lanes=$2; shift 2 ;;
@@ -19,8 +20,9 @@ while [ $# -gt 0 ]; do
     --no-build) build=0; shift ;;
     --source) source=$2; shift 2 ;;
     --bench) bench=$2; shift 2 ;;
+    --config) config=$2; shift 2 ;;
     *) echo "usage: tb/run_bench.sh [--lanes 16|8] [--simulator verilator|other] [--only TEST] [--jobs N] [--no-build]" \
-         "[--source DIR] [--bench top|tile]" >&2
+         "[--source DIR] [--bench top|tile] [--config SIGNOFF_TOML]" >&2
        exit 2 ;;
   esac
 done
@@ -45,8 +47,10 @@ for entry in json.load(open("designs/c3d_top.json"))["bench"]["plusargs"]:
     top=c3d_tile_tb
     files="$(grep -v -e c3d_top -e c3d_tb -e handshake -e cfg_ring -e c3d_seq -e c3d_xchg -e gress tb/c3d_tb.f)
 tb/c3d_tile_tb.sv"
-    config=signoff/c3d_tile.toml
-    [ "$source" = . ] || config=signoff/c3d_tile_eco.toml
+    if [ -z "$config" ]; then
+      config=signoff/c3d_tile.toml
+      [ "$source" = . ] || config=signoff/c3d_tile_eco.toml
+    fi
     # the runs are those of the tile bench in the sign-off configuration
     mapfile -t runs < <(python3 -c '
 import sys, tomllib
@@ -113,4 +117,8 @@ for plusargs in "${runs[@]}"; do
 done
 echo "all runs together: $(awk -v ms="$total_ms" 'BEGIN { printf "%.2f", ms / 1000 }') s"
 echo "$passed passed, $failed failed"
+if [ $(( passed + failed )) -eq 0 ]; then
+  echo "no run${only:+ named $only}" >&2
+  exit 1
+fi
 [ "$failed" -eq 0 ]
