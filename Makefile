@@ -53,7 +53,7 @@ ci: ci-model ci-signoff-tiles ci-signoff-top-spare
 ci-layout:
 	$(MAKE) --no-print-directory $(CI_TARGETS)
 ci-benches:
-	taskset -c 8-14 $(MAKE) --no-print-directory $(CI_BENCHES)
+	taskset -c 8-14 $(MAKE) --no-print-directory $(CI_BENCHES) CPUS=8-14 THREADS=7
 
 # Both levels from a clean checkout to GDS in releases 1.1 and 1.2 and the trial fix on the spares, the sign-off of the
 # tile with spares, then of the top with spares beside that of the trial, with their figures recorded (the top's
