@@ -440,6 +440,18 @@ The function checks of the tile's sign-off after the ECO passed in the whole run
 of 20 in control logic caught (26 of 30 and 17 of 20 by the top's bench alone, as the release run counts them). The three survivors are those of the release tile listed below
 (the test enable of the parameters' gate, and ``!rst_n`` in the enables of the parameters' and the operand gates).
 
+Trial fix on the spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial of a metal-only fix (*Campbell-C3D plan*, section Spare cells) holds ``xg_error`` for a second cycle. Its
+bench patch (``eco/trial/2_error_hold_bench.patch``) expects ``xg_error`` in the cycle after a drop as well, counts
+each pulse once, and adds the run ``error_hold``, which loses one load word in each memory and checks that each pulse
+is exactly two cycles wide before the cycle-by-cycle comparison. ``make trial-bench`` runs ``error_hold`` on the RTL
+of release 1.2, where it must fail on the width of ``xg_error`` (it stops at the first drop, "held for 1 cycle(s)"),
+and every tile run of the trial's sign-off configuration on the trial's RTL, where all ten pass. The run list of
+``tb/run_bench.sh`` comes from a sign-off configuration (``--config``), and a call whose ``--only`` names no run now
+fails.
+
 Load-port source rule in the top
 --------------------------------
 
