@@ -17,10 +17,11 @@ include flow/tile.mk
 -include flow/load_rule.mk
 -include flow/spares.mk
 
-# CI: model tests, the sign-off's quick groups with mutants and coverage of the released tile, of both levels of
-# release 1.2 and of the trial fix, each level's flow through global placement with its checks, the early sign-off of
-# both levels, the spare and reach checks with their self-tests, and the bench at 8 lanes. The configurations of
-# release 1.1 read the same RTL and benches as those of release 1.2, so CI runs only the latter.
+# CI: model tests, the sign-off's quick groups with mutants and coverage of both levels of release 1.2 and of the
+# trial fix, each level's flow through global placement with its checks, the early sign-off of both levels, the spare
+# and reach checks with their self-tests, and the bench at 8 lanes. The configurations of release 1.1 read the same
+# RTL and benches as those of release 1.2, so CI runs only the latter; the released tile of release 1.0 is now only
+# the start of the ECO, and its own checks run with make ci-signoff-tile.
 CI_SIGNOFF ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_CORES ?= 6
 .PHONY: ci ci-model ci-signoff-tile ci-signoff-tiles ci-signoff-top
@@ -30,7 +31,7 @@ ci-signoff-tile:
 	signoff run signoff/c3d_tile.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out build/signoff/c3d_tile.ci
 ci-signoff-top:
 	signoff run signoff/c3d_top.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out build/signoff/c3d_top.ci
-CI_SIGNOFF_TILES ?= ci-signoff-tile ci-signoff-tile-spare ci-signoff-tile-trial
+CI_SIGNOFF_TILES ?= ci-signoff-tile-spare ci-signoff-tile-trial
 # the released top bench, and the patched top and tile benches, at 8 lanes side by side; the sign-off's benches
 # cannot take the tile at 8 lanes, since its mutant check reads the RTL without a bench's defines
 LANES8_BENCHES := lanes8-top lanes8-eco-top lanes8-eco-tile
@@ -41,9 +42,9 @@ lanes8-top:
 	tb/run_bench.sh --lanes 8 --jobs 3
 lanes8-eco-top lanes8-eco-tile: lanes8-eco-%:
 	tb/run_bench.sh --lanes 8 --jobs 3 --source $(ECO_DIR) --bench $*
-# the released tile, the tile of release 1.2 and the trial side by side
+# the tile of release 1.2 and the trial side by side
 ci-signoff-tiles:
-	$(MAKE) --no-print-directory -j 3 $(CI_SIGNOFF_TILES) CI_SIGNOFF_CORES=5
+	$(MAKE) --no-print-directory -j 2 $(CI_SIGNOFF_TILES) CI_SIGNOFF_CORES=7
 # The simulations at 8 lanes and of the load rule run on cores 8 to 14, beside the layout steps on cores 0 to 7.
 CI_BENCHES += ci-lanes8
 .PHONY: ci-layout ci-benches

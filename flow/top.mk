@@ -125,6 +125,7 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/5_3_eco.odb flow/c3d_top/finish.tcl $(TOP_FLOW)
 	$(call check_unmatched,$(TOP_DIR)/final.log)
 	python3 scripts/vt_share.py $(TOP_DIR)/final.v | tee $(TOP_DIR)/final.vt.txt
 	cat $(TOP_DIR)/final.clock.rpt $(TOP_DIR)/final.exchange.rpt
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 
 # GDS of the top with the cells' and the tile's layouts merged in. KLayout reads the LEF files that its
 # technology file names, counted from the DEF's folder, so a run-time copy names them by full path.
