@@ -31,6 +31,38 @@ c3d_tile_eco,setup_slack_ns,0.031903
 c3d_tile_eco,synth_cells,16699
 c3d_tile_eco,timed_endpoints,17856
 c3d_tile_eco,wire_length_um,117541
+c3d_tile_spare,bench_frame_cycles,16074
+c3d_tile_spare,bench_lanes,16
+c3d_tile_spare,bench_power_from_ns,3370
+c3d_tile_spare,bench_power_to_ns,67049
+c3d_tile_spare,cell_area_um2,3271.91
+c3d_tile_spare,core_area_um2,11869.3
+c3d_tile_spare,die_area_um2,12106.1
+c3d_tile_spare,excepted_endpoints,0
+c3d_tile_spare,exceptions,2
+c3d_tile_spare,hold_slack_ns,0.00816
+c3d_tile_spare,period_ns,1
+c3d_tile_spare,power_mw,45.809
+c3d_tile_spare,setup_slack_ns,0.031903
+c3d_tile_spare,synth_cells,16699
+c3d_tile_spare,timed_endpoints,17856
+c3d_tile_spare,wire_length_um,117714
+c3d_tile_trial,bench_frame_cycles,16074
+c3d_tile_trial,bench_lanes,16
+c3d_tile_trial,bench_power_from_ns,3370
+c3d_tile_trial,bench_power_to_ns,67049
+c3d_tile_trial,cell_area_um2,3271.91
+c3d_tile_trial,core_area_um2,11869.3
+c3d_tile_trial,die_area_um2,12106.1
+c3d_tile_trial,excepted_endpoints,0
+c3d_tile_trial,exceptions,2
+c3d_tile_trial,hold_slack_ns,0.00816
+c3d_tile_trial,period_ns,1
+c3d_tile_trial,power_mw,45.8105
+c3d_tile_trial,setup_slack_ns,0.031903
+c3d_tile_trial,synth_cells,16854
+c3d_tile_trial,timed_endpoints,17858
+c3d_tile_trial,wire_length_um,117743
 c3d_top,bench_frame_cycles,16074
 c3d_top,bench_lanes,16
 c3d_top,bench_power_from_ns,3370
@@ -49,3 +81,21 @@ c3d_top,setup_slack_ns,0.118649
 c3d_top,synth_cells,6878
 c3d_top,timed_endpoints,16784
 c3d_top,wire_length_um,230095
+c3d_top_spare,bench_frame_cycles,16074
+c3d_top_spare,bench_lanes,16
+c3d_top_spare,bench_power_from_ns,3370
+c3d_top_spare,bench_power_to_ns,67049
+c3d_top_spare,cell_area_um2,2059.28
+c3d_top_spare,core_area_um2,128883
+c3d_top_spare,die_area_um2,131992
+c3d_top_spare,excepted_endpoints,120
+c3d_top_spare,exceptions,10
+c3d_top_spare,frame_cycles_at_16_lanes,16074
+c3d_top_spare,hold_slack_ns,0.009004
+c3d_top_spare,max_delays_ns,1
+c3d_top_spare,period_ns,1
+c3d_top_spare,power_mw,370.834
+c3d_top_spare,setup_slack_ns,0.118649
+c3d_top_spare,synth_cells,6878
+c3d_top_spare,timed_endpoints,16784
+c3d_top_spare,wire_length_um,230208
