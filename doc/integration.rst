@@ -157,8 +157,9 @@ have 30 ps of setup and 8 ps of hold uncertainty.
 
 The top's ``clk`` tree reaches each tile's clock pin earlier than the top's own registers by about the tile's own
 insertion delay, so that the tile's port registers switch with the top's. The figures below come from the top's
-clock report of the release 1.1 build (run record *Ring write queue ECO*, section Release 1.1 build) and from the
-views of the tile after the ECO in that build. The report of the handed-off layout is ``c3d_top_clock.rpt``.
+clock report of the release 1.2 build (run record *Spare cells, release 1.2*) and from the views of the tile with
+spares in that build, and are the same as release 1.1's. The report of the handed-off layout is
+``c3d_top_clock.rpt``.
 
 .. list-table:: ``clk`` insertion delay (ps)
    :header-rows: 1
@@ -320,12 +321,12 @@ macro, and the top counts each tile with the power of the tile's own run.
      - the M6 supply straps
      - 1.0% (7 mV)
      - 0.39% (2.7 mV, estimate)
-     - run record *Ring write queue ECO*, release 1.1 build
+     - run record *Spare cells, release 1.2*, release build
    * - top
      - the M9 supply straps
      - 2.0% (14 mV)
      - 1.68% (11.7 mV, estimate)
-     - run record *Ring write queue ECO*, release 1.1 build
+     - run record *Spare cells, release 1.2*, release build
 
 Tile
 ----

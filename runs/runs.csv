@@ -36,3 +36,10 @@ c3d_top_6_signoff,c3d_top,sign-off of the build of 63fc401 (PASS),118.6,0.0,9.0,
 c3d_top_6_flat,c3d_top,flat timing of the build of 63fc401 (PASS),31.9,0.0,8.1,,,,,eco_1_1.rst
 c3d_tile_eco_6_release,c3d_tile,release run of the tile after the ECO in the build of 63fc401 (PASS),31.9,0.0,8.2,0,0,6656,19734,eco_1_1.rst
 c3d_top_6_release,c3d_top,release run of the build of 63fc401 (PASS),118.6,0.0,9.0,0,0,2029,12674,eco_1_1.rst
+c3d_tile_spare_7_layout,c3d_tile,spare stage on the routed tile of release 1.1 (layout extraction),28.1,0.0,8.4,0,0,6695,20126,spares_1_2.rst
+c3d_top_spare_7_layout,c3d_top,spare stage on the routed top of release 1.1 (layout extraction),104.6,0.0,11.2,0,0,2059,12944,spares_1_2.rst
+c3d_tile_trial_7_layout,c3d_tile,trial fix on the spares of the tile (layout extraction),28.1,0.0,8.4,0,0,6695,20126,spares_1_2.rst
+c3d_tile_spare_7a_signoff,c3d_tile,sign-off of the tile with spares in the working tree (FAIL: goals nets_rerouted),31.9,0.0,8.2,0,0,6695,20126,spares_1_2.rst
+c3d_tile_spare_7_signoff,c3d_tile,sign-off of the tile with spares in the working tree (PASS),31.9,0.0,8.2,0,0,6695,20126,spares_1_2.rst
+c3d_top_spare_7_signoff,c3d_top,sign-off of the top with spares in the working tree (PASS),118.6,0.0,9.0,0,0,2059,12944,spares_1_2.rst
+c3d_tile_trial_7_signoff,c3d_tile,sign-off of the trial in the working tree (FAIL: record only),31.9,0.0,8.2,0,0,6695,20126,spares_1_2.rst
