@@ -43,3 +43,9 @@ c3d_tile_spare_7a_signoff,c3d_tile,sign-off of the tile with spares in the worki
 c3d_tile_spare_7_signoff,c3d_tile,sign-off of the tile with spares in the working tree (PASS),31.9,0.0,8.2,0,0,6695,20126,spares_1_2.rst
 c3d_top_spare_7_signoff,c3d_top,sign-off of the top with spares in the working tree (PASS),118.6,0.0,9.0,0,0,2059,12944,spares_1_2.rst
 c3d_tile_trial_7_signoff,c3d_tile,sign-off of the trial in the working tree (FAIL: record only),31.9,0.0,8.2,0,0,6695,20126,spares_1_2.rst
+c3d_tile_spare_8_signoff,c3d_tile,sign-off of the tile with spares in the build of 2bc23cf (PASS),31.9,0.0,8.2,0,0,6695,20126,spares_1_2.rst
+c3d_top_spare_8_signoff,c3d_top,sign-off of the top with spares in the build of 2bc23cf (PASS),118.6,0.0,9.0,0,0,2059,12944,spares_1_2.rst
+c3d_tile_trial_8_signoff,c3d_tile,sign-off of the trial in the build of 2bc23cf (PASS),31.9,0.0,8.2,0,0,6695,20126,spares_1_2.rst
+c3d_top_spare_8_flat,c3d_top,flat timing of the build of 2bc23cf (PASS),31.9,0.0,8.1,,,,,spares_1_2.rst
+c3d_tile_spare_8_release,c3d_tile,release run of the tile with spares in the build of 2bc23cf (PASS),31.9,0.0,8.2,0,0,6695,20126,spares_1_2.rst
+c3d_top_spare_8_release,c3d_top,release run of the top with spares in the build of 2bc23cf (PASS),118.6,0.0,9.0,0,0,2059,12944,spares_1_2.rst
