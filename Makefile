@@ -48,13 +48,16 @@ ci-signoff-tiles:
 # The simulations at 8 lanes and of the load rule run on cores 8 to 14, beside the layout steps on cores 0 to 7.
 CI_BENCHES += ci-lanes8
 .PHONY: ci-layout ci-benches
-ci: ci-model ci-signoff-tiles ci-signoff-top-spare
+# The sign-off's checks of the three configurations run side by side on every core, then the layout steps beside the
+# simulations.
+ci: ci-model
+	$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_SIGNOFF_TILES) ci-signoff-top-spare CI_SIGNOFF_CORES=5
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-layout ci-benches
 	@echo "ci: every step passed"
 ci-layout:
 	$(MAKE) --no-print-directory $(CI_TARGETS)
 ci-benches:
-	taskset -c 8-14 $(MAKE) --no-print-directory $(CI_BENCHES) CPUS=8-14 THREADS=7
+	taskset -c 8-14 $(MAKE) --no-print-directory -j 2 --output-sync=target $(CI_BENCHES) CPUS=8-14 THREADS=4
 
 # Both levels from a clean checkout to GDS in releases 1.1 and 1.2 and the trial fix on the spares, the sign-off of the
 # tile with spares, then of the top with spares beside that of the trial, with their figures recorded (the top's
