@@ -845,14 +845,17 @@ The inputs of every spare of an island are tied low by the island's tie-low cell
 Spares are placed FIXED, keep no scan connection and are named ``spare_ISLAND_KIND_N``, the tie cell
 ``spare_ISLAND_tie`` and its net ``spare_ISLAND_tie_net``. The spare flops' clock pins are tied low as well. On the
 clock tree they would add sinks and load to released leaf nets, so the clock tree, its skew and the hold of its
-flops would change. Tied off, a fix that uses a spare flop must route its clock pin to the nearest leaf net of the
-tree in metal, which adds one sink, and its own timing run shows what that costs.
+flops would change. Tied off, a fix that uses a spare flop must route its clock pin in metal to a leaf net of the
+tree, that of the register it works with where one is near, which adds one sink, and its own timing run shows what
+that costs.
 
 How a fix uses them
 ~~~~~~~~~~~~~~~~~~~
 
 The changed RTL is synthesized with only the kinds of the mix, and the cones of the registers and ports whose
-function changed are taken from that netlist, up to the registers and ports that both netlists share. Each cell of
+function changed are taken from that netlist, up to the registers and ports that both netlists share. Synthesis maps
+no register onto a scan flop, so the plain flop with the same output stands for the spare scan flop, which acts as
+that flop with its scan enable and scan input low. Each cell of
 a cone takes the nearest free spare of its kind to the pins that it connects to, cells that drive a register or a
 port first. A cone that needs a kind with no free spare within 20 um of those pins cannot be made in metal, and the
 fix stops there. The chosen spares leave the tie net, the cone's nets are connected, and the input that the cone
@@ -861,3 +864,19 @@ replaces leaves its old driver, whose cells stay in place and unloaded. Only the
 A fix in the tile may use M1 to M6 and the vias between them, the layers that the tile routes its signals on. M7 and
 the grid's stripes belong to the top. A fix in the top may use M1 to M7 in the spine and the channels, and M7 alone
 over the tiles. M8 and M9 carry only the top's grid and are never changed by a fix.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the spare cells above to the routed tile and top of release 1.1. The tile's stage places 28 islands
+in free sites of the routed tile, and the top's stage places 18 in the routed top, read on the views of the tile with
+spares. Neither level is laid out again: every cell, pin, clock tree and route of 1.1 stays, but for the wires that
+the router moved aside to reach the tie cells' pins. The function, the frame time, the scan chains and the timing are
+those of release 1.1. A trial fix on a scratch copy of the tile, which holds ``xg_error`` for a second cycle with
+three spares and new wires alone, shows that the spares serve, and is not part of the release.
+
+Release 1.2 is the build of commit 2bc23cf. One ``make -k signoff`` from a clean checkout of that commit built
+releases 1.1 and 1.2 of both levels and the trial, and passed the sign-off of the tile and top with spares and of the
+trial, flat timing and the project's own checks. The release runs and the hand-off passed on that build (run record
+*Spare cells, release 1.2*). Release 1.1, the build of commit 63fc401, and release 1.0, the build of commit b71fbb1,
+are still built by ``make -k signoff`` in a checkout of their commit.

@@ -2,7 +2,7 @@ Spare cells, release 1.2
 ========================
 
 Release 1.2 adds spare cells to the routed layouts of release 1.1, so that a later fix can be made in metal alone,
-and keeps every cell, wire and pin of 1.1 where it was. *Campbell-C3D plan*, section Spare cells, gives the mix, the
+and keeps every cell and pin of 1.1 where it was, and every wire but a few that the router moved aside. *Campbell-C3D plan*, section Spare cells, gives the mix, the
 amount and the grid. The tile and the top each get a scripted stage that starts from the routed database of 1.1,
 takes the fillers out, places each island's cells around its point with every other cell locked, ties their inputs,
 routes the tie nets incrementally and fills again. The top is not laid out again. Its stage reads the routed top of
@@ -12,8 +12,8 @@ Tile
 ----
 
 ``scripts/spares.py plan`` put a 22 um grid over the free sites of the routed 1.1 tile. Points on the macros moved to
-the nearest sites with room, and the holes that the grid left, in the rows between the weight macros and beside the
-partial-sum macros, got islands of their own. That gave 28 islands. From ``build/c3d_tile_spare/spares.rpt``::
+the nearest sites with room, and the holes that the grid left, such as the rows between the two weight macros, got
+islands of their own. That gave 28 islands. From ``build/c3d_tile_spare/spares.rpt``::
 
   spare and tie cells: 392 in 28 islands
 
