@@ -292,3 +292,11 @@ What failed on the way
   reads: earlier builds had made it as a side file of the top's database. The rule was added after commit 2bc23cf
   and changes no output of the build.
 
+CI
+--
+
+``.ci/run`` in a clean clone, with an empty home folder, passed in 31 minutes on commit 452751c, which has the rule, with
+the sign-off's checks of the tile's two configurations first and of the top's after them. Run side by side on
+every core, with the simulations two at a time beside the layout steps, it passed in 22 minutes in a clean clone of
+c26ae97, with nothing else on the machine.
+
