@@ -880,3 +880,133 @@ releases 1.1 and 1.2 of both levels and the trial, and passed the sign-off of th
 trial, flat timing and the project's own checks. The release runs and the hand-off passed on that build (run record
 *Spare cells, release 1.2*). Release 1.1, the build of commit 63fc401, and release 1.0, the build of commit b71fbb1,
 are still built by ``make -k signoff`` in a checkout of their commit.
+
+Power
+-----
+
+The engine sits in an always-on vision processor. A frame takes 16 us, so at the frame rates of always-on vision it
+is idle nearly all the time with ``clk`` running. Release 2.0 recovers the power that releases up to 1.2 spent on
+clock edges that did no work, in the workload and above all while idle.
+
+Where the power goes in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power check of release 1.2 on the workload run gives the following figures per tile. The SRAM macros'
+own power is what their Liberty views state, an energy of 1.345 pJ for each edge of each macro clock, whatever the
+macro does in that cycle. A single-port macro has one clock and a two-port macro two. On top of it stands the
+specification's estimate of 2.5 mW per macro, 15 mW per tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, workload run, one tile
+     - mW
+   * - clock pins of the six macros (two ring, two weight, two partial-sum)
+     - 22.31
+   * - standard cells: clock network
+     - 1.95
+   * - standard cells: flops
+     - 4.61
+   * - standard cells: logic
+     - 1.95
+   * - SRAM estimate
+     - 15.00
+   * - total
+     - 45.81
+
+The macros' clocks run on every cycle, while their accesses do not. In the workload run the ring macros are selected in
+32% of the cycles, the weight macros in 1.2%, and the partial-sum macros read and write in 87%. While idle none is
+accessed, yet all six still draw their 22.3 mW, and the tile's clock tree and every flop on an ungated branch still
+switch. Leakage is 0.79 mW per tile, of which 0.77 mW is the macros' views and 0.02 mW the cells, so the threshold
+voltage of the cells matters little at the typical corner.
+
+At the top, 366.47 of the 370.83 mW are the eight tiles. The top's own cells draw 4.36 mW: 1.12 mW in its clock tree,
+1.16 mW in the exchange registers, 0.55 mW in the other flops and 1.31 mW in logic. The exchange registers R2 to R4 are
+already gated while no frame runs.
+
+Levers
+~~~~~~
+
+Each lever is estimated from the release 1.2 figures above: the workload run (W) and an idle run in which ``clk`` runs
+with no frame, load or command (I).
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - estimate per tile
+     - estimate at the top
+     - cost
+     - taken
+   * - clock gate on each macro's clock, enabled by its access
+     - W: -10.4 mW (ring 3.7, weights 5.3, partial sums 1.4). I: -22.3 mW
+     - W: -83 mW. I: -178 mW
+     - eight ``ICGx1`` a tile. The enable path meets the gate's setup at a clock pin about one tree level earlier
+       than the macro's. No test change: the gate is open in shift
+     - yes
+   * - clock gate at the root of each tile's tree, closed while the tile has nothing to do
+     - W: under 0.1 mW, since the workload keeps every tile busy. I: the whole tree and every flop's clock pin, about
+       4 mW with leakage left out
+     - W: under 1 mW. I: about 32 mW
+     - one gate and a 7-bit counter. The gate adds one cell to the tile's insertion delay, which the top's tree
+       takes from the tile's views. Port inputs reach the gate's enable within the cycle
+     - yes
+   * - finer gating of flops with low enables
+     - W: under 0.2 mW. The ungated flops are the command pipeline and the MAC array's stages, whose enables are high
+       in every cycle of a frame. I: covered by the root gate
+     - W: under 2 mW
+     - more gates, each with its own enable path and scan test
+     - no
+   * - holding the exchange's broadcast bus while nothing new is sent
+     - W: a few hundred uW in the tile's input register, counted at the top
+     - W: about 0.1 mW. R2 to R4 are already gated between frames, and within a pass every cycle sends a new pixel
+     - an enable for R4 from the sequencer
+     - no
+   * - a clock tree built for power (buffer threshold voltage and size, levels, sink grouping)
+     - W: 0.2 to 0.4 mW of the 1.95 mW of the clock network. I: none once the root gate is closed
+     - W: about 3 mW with the top's own tree
+     - a longer insertion delay and more skew
+     - tried
+   * - recovery of size and threshold voltage on paths with slack after routing
+     - W: under 0.1 mW. The cells leak 0.02 mW, and the downsizing of cells off the critical paths saves little
+       switching power
+     - W: under 1 mW
+     - a longer ECO stage, and slack margins eaten
+     - tried
+
+Only the first two levers are needed for the targets. With them, the tile's workload power less its SRAM estimate is
+expected to fall from 30.8 to about 20.4 mW, 34% less, the top's from 370.8 to about 287 mW, and the idle power less
+the SRAM estimate and leakage, at both levels, by over 95%.
+
+Idle and access gating
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every macro's clock passes its own ``c3d_clock_gate``. A single-port macro's gate is enabled by the macro's select,
+and a two-port macro's read and write clocks each by that port's enable. The macros hold no reset state, so these
+enables leave the reset out. A macro's output holds between reads, as it did with a free-running clock, so the gates
+change nothing seen at the macro's pins in any cycle that accesses it.
+
+Every tile's clock passes a root gate, ``u_root_gate``, ahead of its tree. Only the tile's reset register and an
+idle counter run on the free clock. The gate is open:
+
+* while the core reset is asserted at the tile's ``rst_n`` input or in its reset register,
+* in every cycle in which ``seq_valid`` or ``ld_valid`` is high at the tile's ports,
+* for ``IDLE_CYCLES`` = 64 cycles after the last such cycle.
+
+Otherwise the tile sleeps. Its clock stops and its outputs (``xg_data``, ``xg_error``, ``ld_ready``) hold. The
+enable reads the two valid ports in the same cycle, so the first command or load beat after a sleep is captured at
+the same edge as with a free-running clock. Waking costs no cycle, and a frame's latency after any idle time equals
+that of the same frame sent while the engine is busy.
+
+The count covers everything that a tile does after its last command or beat: the command reaches its result stage
+19 cycles after capture at most (at ``LANES`` = 8), requantization and the word assembly add five, and each write
+queue empties within four cycles once no read is pending, about 30 cycles in all. The layer turnaround is at most 32
+cycles, so a tile never sleeps between the layers of a frame, and a layer never waits on ring writes of a sleeping
+tile. ``ld_ready`` is high whenever a tile sleeps, since its write queues are empty by then. The register ring lives
+at the top, on ``cfg_clk``, and reaches the tiles only through the sequencer's commands, so its accesses run while the
+tiles sleep and take effect at the next frame boundary as before.
+
+The root gate's enable takes the tile's reset input straight, so it adds no edge to the core reset's count under
+Resets. The gate's test enable is ``scan_en``, as for every gate, so the whole tile shifts with the root gate closed
+and every flop stays in its chain. The top's sequencer, exchange, streams and register ring keep their clocks: they
+draw 4.4 mW in the workload and less while idle, and their gates between frames stay as they are.
