@@ -14,6 +14,7 @@ include flow/tile.mk
 -include flow/checks.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/power.mk
 -include flow/load_rule.mk
 -include flow/spares.mk
 

@@ -2,7 +2,7 @@
 # The patches in eco/ apply to copies of the released RTL and benches under build/eco at every make call. Only copies
 # whose content changes are written again, so that the stages below follow the patches and not the copying.
 ECO_DIR := build/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/1_ring_queue_rtl.patch eco/2_ring_queue_bench.patch
 ECO_APPLY := $(shell python3 scripts/apply_patches.py --out $(ECO_DIR) --source rtl --source tb $(ECO_PATCHES) 2>&1)
 ifneq ($(.SHELLSTATUS),0)
 $(error $(ECO_APPLY))

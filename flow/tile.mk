@@ -1,12 +1,13 @@
 TILE := c3d_tile
 TILE_DIR := build/c3d_tile
-TILE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(TILE).json'))['files']))")
+TILE_DESIGN := $(TILE)
+TILE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(TILE_DESIGN).json'))['files']))")
 TILE_SDC := constraints/c3d_tile.sdc
 TILE_DEFINES ?=
 TILE_FLOW := flow/c3d_tile/setup.tcl $(wildcard flow/lib/*.tcl)
 
 # synthesis
-$(TILE_DIR)/1_synth/synth.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl designs/$(TILE).json
+$(TILE_DIR)/1_synth/synth.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl designs/$(TILE_DESIGN).json
 	mkdir -p $(TILE_DIR)
 	$(call synthesize,$(TILE),$(TILE_DIR)/1_synth,$(TILE_RTL),$(TILE_DEFINES),$(TILE_SDC))
 	python3 scripts/vt_share.py $@ | tee $(TILE_DIR)/1_synth/vt_share.txt

@@ -1,6 +1,7 @@
 TOP := c3d_top
 TOP_DIR := build/c3d_top
-TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(TOP).json'))['files']))")
+TOP_DESIGN := $(TOP)
+TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(TOP_DESIGN).json'))['files']))")
 TOP_SDC := constraints/c3d_top_func.sdc constraints/c3d_top_shift.sdc constraints/c3d_top.sdc
 TOP_FLOW := flow/c3d_top/setup.tcl $(wildcard flow/lib/*.tcl)
 
@@ -22,7 +23,7 @@ $(TOP_LATE_STEPS): private TYPICAL_LIBS += $(TOP_VIEWS)/c3d_tile_tt.lib
 $(TOP_LATE_STEPS): private FAST_LIBS += $(TOP_VIEWS)/c3d_tile_ff.lib
 
 # synthesis, with the tile as a black box: its view takes the place of its RTL
-$(TOP_DIR)/1_synth/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl designs/$(TOP).json $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
+$(TOP_DIR)/1_synth/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl designs/$(TOP_DESIGN).json $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 	mkdir -p $(TOP_DIR)
 	$(call synthesize,$(TOP),$(TOP_DIR)/1_synth,$(TOP_RTL),,constraints/c3d_top_func.sdc)
 	python3 scripts/vt_share.py $@ | tee $(TOP_DIR)/1_synth/vt_share.txt

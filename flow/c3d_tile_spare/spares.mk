@@ -1,18 +1,19 @@
 # spare cells in the routed tile of release 1.1
 TILE_SPARE_DIR := build/c3d_tile_spare
+TILE_SPARE_BASE := $(TILE_ECO_DIR)
 TILE_SPARE_MIX := flow/c3d_tile_spare/mix.txt
 
-$(TILE_SPARE_DIR)/islands.tcl: $(TILE_ECO_DIR)/final.def $(TILE_SPARE_MIX) scripts/spares.py
+$(TILE_SPARE_DIR)/islands.tcl: $(TILE_SPARE_BASE)/final.def $(TILE_SPARE_MIX) scripts/spares.py
 	mkdir -p $(TILE_SPARE_DIR)
 	python3 scripts/spares.py plan $< --lef $(CELL_LEFS) --mix $(TILE_SPARE_MIX) --pitch 22 --out $@ \
 	  | tee $(TILE_SPARE_DIR)/islands.txt
 
-$(TILE_SPARE_DIR)/final.odb: $(TILE_ECO_DIR)/final.odb $(TILE_SPARE_DIR)/islands.tcl flow/c3d_tile_spare/spares.tcl \
+$(TILE_SPARE_DIR)/final.odb: $(TILE_SPARE_BASE)/final.odb $(TILE_SPARE_DIR)/islands.tcl flow/c3d_tile_spare/spares.tcl \
     flow/lib/spares.tcl flow/c3d_tile_eco/edit.tcl scripts/eco_changes.py $(TILE_FLOW)
-	BUILD_DIR=$(TILE_SPARE_DIR) RELEASE_DIR=$(TILE_ECO_DIR) SPARE_MIX=$(TILE_SPARE_MIX) \
+	BUILD_DIR=$(TILE_SPARE_DIR) RELEASE_DIR=$(TILE_SPARE_BASE) SPARE_MIX=$(TILE_SPARE_MIX) \
 	  $(call layout,flow/c3d_tile_spare/spares.tcl,$(TILE_SPARE_DIR)/spares.log)
 	$(call check_unmatched,$(TILE_SPARE_DIR)/spares.log)
-	python3 scripts/eco_changes.py $(TILE_ECO_DIR)/final.def $(TILE_SPARE_DIR)/final.def \
+	python3 scripts/eco_changes.py $(TILE_SPARE_BASE)/final.def $(TILE_SPARE_DIR)/final.def \
 	  --list $(TILE_SPARE_DIR)/changes.txt >> $(TILE_SPARE_DIR)/spares.rpt
 	python3 scripts/spares.py check $(TILE_SPARE_DIR)/final.def --lef $(CELL_LEFS) --mix $(TILE_SPARE_MIX) --reach 20 \
 	  >> $(TILE_SPARE_DIR)/spares.rpt || (cat $(TILE_SPARE_DIR)/spares.rpt; exit 1)
@@ -20,7 +21,7 @@ $(TILE_SPARE_DIR)/final.odb: $(TILE_ECO_DIR)/final.odb $(TILE_SPARE_DIR)/islands
 $(TILE_SPARE_DIR)/final.def $(TILE_SPARE_DIR)/final.v: $(TILE_SPARE_DIR)/final.odb
 
 # scan chains and pins are the release's
-$(TILE_SPARE_DIR)/scan_chains.csv $(TILE_SPARE_DIR)/pins.csv: $(TILE_SPARE_DIR)/%: $(TILE_ECO_DIR)/%
+$(TILE_SPARE_DIR)/scan_chains.csv $(TILE_SPARE_DIR)/pins.csv: $(TILE_SPARE_DIR)/%: $(TILE_SPARE_BASE)/%
 	mkdir -p $(TILE_SPARE_DIR)
 	cp $< $@
 

@@ -6,7 +6,12 @@ TOP_SPARE_TILE_LIBS := $(foreach corner,ss tt ff,$(TILE_SPARE_VIEWS)/c3d_tile_$(
 TOP_SPARE_KEEPOUT := 121.5 0 166.5 35
 TOP_SPARE_POINTS := $(foreach y,60 120 180 240 300 360 420,131,$(y) 157,$(y)) 30,229 80,229 208,229 258,229
 
-$(TOP_SPARE_DIR)/islands.tcl: $(TOP_DIR)/final.def $(TOP_SPARE_MIX) scripts/spares.py $(TOP_SPARE_TILE_LEF)
+# the points are kept in a file that is written only when they change, so that the islands follow them
+TOP_SPARE_POINTS_FILE := $(TOP_SPARE_DIR)/points.txt
+$(shell mkdir -p $(TOP_SPARE_DIR) && (echo '$(TOP_SPARE_POINTS)' | cmp -s - $(TOP_SPARE_POINTS_FILE) \
+  || echo '$(TOP_SPARE_POINTS)' > $(TOP_SPARE_POINTS_FILE)))
+
+$(TOP_SPARE_DIR)/islands.tcl: $(TOP_DIR)/final.def $(TOP_SPARE_MIX) scripts/spares.py $(TOP_SPARE_TILE_LEF) $(TOP_SPARE_POINTS_FILE)
 	mkdir -p $(TOP_SPARE_DIR)
 	python3 scripts/spares.py plan $< --lef $(CELL_LEFS) $(TOP_SPARE_TILE_LEF) --mix $(TOP_SPARE_MIX) --keepout $(TOP_SPARE_KEEPOUT) \
 	  --points $(TOP_SPARE_POINTS) --out $@ | tee $(TOP_SPARE_DIR)/islands.txt
