@@ -169,9 +169,51 @@ throughput or a floorplan or test margin. Every fix is in the specification.
        is checked on every tile's load port in every run of the top's testbench at 16 and 8 lanes, where at most
        four beats came after a fall, the last at the fifth edge.
      - top testbench ``+test=workload`` (frame time); ``make check-load-rule`` and its self-test
+   * - 22
+     - A command or load beat arrives in the cycle in which a tile's root gate closes, 64 cycles after the last one,
+       or in the cycle in which it opens. With a registered enable the gate would open one edge late, and the
+       command or beat would be captured late or lost.
+     - serious
+     - The enable takes ``seq_valid`` and ``ld_valid`` from the ports in the same cycle, and they reload the count, so
+       the capturing edge passes in every case.
+     - idle testbench ``+test=wake`` (frames, weight packets and frames behind them at every offset across the
+       closing cycle), ``+test=idle`` (a frame after idle has the latency of a frame from busy)
+   * - 23
+     - A core reset, or power-up, finds a tile's root gate closed or its enable unknown, so that the gated flops
+       miss the synchronous reset and keep random values.
+     - serious
+     - The root gate's enable includes the tile's ``rst_n`` input and its reset register, so the gate is open in
+       every cycle of a reset from its first, and the count starts full when the reset ends. The macro gates need
+       no reset, since the macros hold no reset state.
+     - idle testbench ``+test=reset_idle``, also from a random start; the four-state simulations of the RTL and the
+       netlist; the sign-off's gate-level runs from random starts
+   * - 24
+     - Scan shift or ``test_mode`` with the root gate or a macro gate closed: the flops behind a closed root gate
+       would not shift.
+     - serious
+     - Every gate, the root and macro gates included, takes ``scan_en`` as its test enable, and the root gate's
+       counter and the reset register are scan flops on the free clock of the same domain.
+     - the scan shift simulation through every chain of both levels on the final netlists
+   * - 25
+     - The register ring reaches a sleeping tile: the engine enable or an error clear is written while every tile
+       sleeps.
+     - moderate
+     - The ring node and both handshakes are at the top, on clocks that are never gated by the tiles. Settings reach
+       the tiles only through the sequencer's commands, which wake them, and take effect at the next frame boundary.
+     - idle testbench ``+test=ring_idle``
+   * - 26
+     - A layer waits on ring writes while a tile sleeps: if a tile slept between its last requantization word and
+       that word's write into its ring macro, the next layer would read a stale word.
+     - serious
+     - The count of 64 cycles is longer than the 30 cycles from a tile's last command to its last write, and than
+       the layer turnaround of 32 cycles, so no tile sleeps inside a frame and every queue has emptied before a
+       tile sleeps.
+     - every frame of the top testbench on the 2.0 RTL and netlists (three layers each), idle testbench
+       ``+test=wake``
 
-Row 14 was found after the plan was fixed, by the four-state simulation of the synthesized top, and the fix
-changed the register ring node. Row 15 was found after the RTL freeze by the tile-level testbench and is fixed by the
+Row 14 was found after the plan was fixed, by the four-state simulation of the synthesized top, and the fix changed
+the register ring node. Row 15 was found after the RTL freeze by the tile-level testbench and is fixed by the
 functional ECO of release 1.1. Rows 16 to 21 were found by working cases through the proposed release 1.1 interface
-before its patch was written. The results of the runs named here are recorded in ``doc/verification.rst`` and in the
-records of the runs, and this table claims none of them.
+before its patch was written. Rows 22 to 26 are the hazards that the idle and access gates of release 2.0 bring, each
+worked through the specification's section Power. The results of the runs named here are recorded in
+``doc/verification.rst`` and in the records of the runs, and this table claims none of them.
