@@ -58,9 +58,18 @@ $(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/5_2_route.odb flow/c3d_tile/eco.tcl $(TILE_
 	$(call check_unmatched,$(TILE_DIR)/5_3_eco.log)
 	test ! -s $(TILE_DIR)/5_3_eco.drc || (grep -c '^violation' $(TILE_DIR)/5_3_eco.drc; exit 1)
 
+# threshold voltage recovery on cells with setup slack to spare, in the same footprints, where a release asks for it
+RECOVER_MARGIN ?= 40
+$(TILE_DIR)/5_4_recover.odb: $(TILE_DIR)/5_3_eco.odb flow/c3d_tile/recover.tcl flow/c3d_tile/recover_apply.tcl $(TILE_FLOW)
+	BUILD_DIR=$(TILE_DIR) RECOVER_MARGIN=$(RECOVER_MARGIN) $(call layout,flow/c3d_tile/recover.tcl,$(TILE_DIR)/5_4_recover_swaps.log)
+	BUILD_DIR=$(TILE_DIR) $(call layout,flow/c3d_tile/recover_apply.tcl,$(TILE_DIR)/5_4_recover.log)
+	$(call check_unmatched,$(TILE_DIR)/5_4_recover.log)
+	grep -h -E "FLW-004[0-2]" $(TILE_DIR)/5_4_recover_swaps.log $(TILE_DIR)/5_4_recover.log
+
 # fillers, then the database and DEF that the sign-off reads
-$(TILE_DIR)/final.odb: $(TILE_DIR)/5_3_eco.odb flow/c3d_tile/finish.tcl $(TILE_FLOW)
-	BUILD_DIR=$(TILE_DIR) $(call layout,flow/c3d_tile/finish.tcl,$(TILE_DIR)/final.log)
+TILE_FINISH_FROM := 5_3_eco
+$(TILE_DIR)/final.odb: $(TILE_DIR)/$(TILE_FINISH_FROM).odb flow/c3d_tile/finish.tcl $(TILE_FLOW)
+	BUILD_DIR=$(TILE_DIR) FINISH_FROM=$(TILE_FINISH_FROM) $(call layout,flow/c3d_tile/finish.tcl,$(TILE_DIR)/final.log)
 	$(call check_unmatched,$(TILE_DIR)/final.log)
 	python3 scripts/vt_share.py $(TILE_DIR)/final.v | tee $(TILE_DIR)/final.vt.txt
 $(TILE_DIR)/final.def: $(TILE_DIR)/final.odb

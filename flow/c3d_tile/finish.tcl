@@ -1,6 +1,6 @@
 source flow/c3d_tile/setup.tcl
 set ::clock_tree_built 1
-load_corners 5_3_eco $sdc_file
+load_corners $::env(FINISH_FROM) $sdc_file
 
 # fill
 # Every gap in the rows gets a filler of its neighbours' threshold voltage, without decaps, whose first metal could
