@@ -60,15 +60,25 @@ ci-layout:
 ci-benches:
 	taskset -c 8-14 $(MAKE) --no-print-directory -j 2 --output-sync=target $(CI_BENCHES) CPUS=8-14 THREADS=4
 
-# Both levels from a clean checkout to GDS in releases 1.1 and 1.2 and the trial fix on the spares, the sign-off of the
-# tile with spares, then of the top with spares beside that of the trial, with their figures recorded (the top's
-# levels check needs the tile's pass), and the project's own checks on the layouts of release 1.2. Each step runs in
-# a make of its own, after the one before, even where that failed, so that every failure is seen and the flat timing
-# finds the parasitics that both sign-off runs extracted.
-SIGNOFF_STEPS := release-1-1 signoff-tile-spare signoff-top-and-trial signoff-checks
-.PHONY: signoff signoff-checks release-1-1 signoff-top-and-trial
+# Release 2.0 from a clean checkout: the layouts of release 1.2, whose boundaries the new layouts must keep, both
+# levels of release 2.0 to GDS with their spares, the full sign-off of the tile beside its idle run, then that of the
+# top beside its idle run (the top's levels check needs the tile's pass), with their figures recorded, and the
+# project's own checks on the layouts of release 2.0. Each step runs in a make of its own, after the one before, even
+# where that failed, so that every failure is seen and the flat timing finds the parasitics that both sign-off runs
+# extracted.
+SIGNOFF_STEPS := layouts-1-2 release-2-0 signoff-2-0-tile-pair signoff-2-0-top-pair signoff-checks-2-0
+.PHONY: signoff layouts-1-2 signoff-1-2 signoff-checks release-1-1 signoff-top-and-trial
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record || status=1; done; \
+	  exit $$status
+layouts-1-2: $(TILE_SPARE_DIR)/final.def $(TOP_SPARE_DIR)/final.def
+
+# Release 1.2 as before: both levels to GDS in releases 1.1 and 1.2 and the trial fix on the spares, the sign-off of
+# the tile with spares, then of the top with spares beside that of the trial, and the project's own checks on the
+# layouts of release 1.2.
+SIGNOFF_1_2_STEPS := release-1-1 signoff-tile-spare signoff-top-and-trial signoff-checks
+signoff-1-2:
+	status=0; for step in $(SIGNOFF_1_2_STEPS); do $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record || status=1; done; \
 	  exit $$status
 release-1-1: $(TILE_ECO_DIR)/final.gds $(TOP_DIR)/final.gds
 # the trial's run takes the cores that the top's leaves free

@@ -35,3 +35,46 @@ power-tile-spare: power-tile
 power-top-spare: power-top power-tile-spare
 	$(POWER_MAKE) top-spare-layout top-spare-gds
 release-2-0: power-top-spare
+
+# sign-off of release 2.0
+# Each level's full run goes beside its idle run, which judges power alone on the idle run's quiet window; the top's
+# idle run counts each tile at the tile's idle run.
+IDLE_CORES ?= 4
+IDLE_PREFIX ?= taskset -c 8-14
+POWER_SIGNOFF = build/signoff
+.PHONY: signoff-tile-2-0 signoff-tile-2-0-idle signoff-top-2-0 signoff-top-2-0-idle signoff-2-0-tile-pair \
+  signoff-2-0-top-pair signoff-checks-2-0 handoff-2-0
+signoff-tile-2-0: power-tile-spare
+	signoff run signoff/c3d_tile_2_0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_tile_2_0.full
+signoff-tile-2-0-idle: power-tile-spare
+	$(IDLE_PREFIX) signoff run signoff/c3d_tile_2_0_idle.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(POWER_SIGNOFF)/c3d_tile_2_0_idle.power
+signoff-top-2-0: power-top-spare
+	$(PINNED) signoff run signoff/c3d_top_2_0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_top_2_0.full
+signoff-top-2-0-idle: power-top-spare
+	python3 scripts/idle_macro.py $(POWER_SIGNOFF)/c3d_tile_2_0_idle.power/report.json \
+	  --out $(POWER_SIGNOFF)/c3d_tile_2_0_idle.macro.toml
+	$(IDLE_PREFIX) signoff run signoff/c3d_top_2_0_idle.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(POWER_SIGNOFF)/c3d_top_2_0_idle.power
+signoff-2-0-tile-pair:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-tile-2-0 signoff-tile-2-0-idle
+signoff-2-0-top-pair:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-top-2-0 signoff-top-2-0-idle
+
+# the project's own checks and the hand-off on the layouts of release 2.0
+POWER_CHECKS_MAKE = $(POWER_MAKE) RELEASE_TILE_DIR=$(RELEASE_2_0_TILE_DIR) RELEASE_TOP_DIR=$(RELEASE_2_0_TOP_DIR) \
+  CHECKS_DIR=build/checks_2_0 FLAT_DIR=build/flat_timing_2_0
+signoff-checks-2-0:
+	$(POWER_CHECKS_MAKE) signoff-checks
+handoff-2-0:
+	$(POWER_CHECKS_MAKE) handoff
+
+# the power of release 1.2 on the workload and idle runs, taken again with the same sign-off for comparison
+.PHONY: power-1-2
+power-1-2: $(TILE_SPARE_DIR)/final.gds $(TOP_SPARE_DIR)/final.gds
+	signoff run signoff/c3d_tile_spare.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_tile_spare.power
+	signoff run signoff/c3d_tile_1_2_idle.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_tile_1_2_idle.power
+	signoff run signoff/c3d_top_spare.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_top_spare.power
+	python3 scripts/idle_macro.py $(POWER_SIGNOFF)/c3d_tile_1_2_idle.power/report.json \
+	  --out $(POWER_SIGNOFF)/c3d_tile_1_2_idle.macro.toml
+	signoff run signoff/c3d_top_1_2_idle.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_top_1_2_idle.power
