@@ -60,7 +60,8 @@ $(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/5_2_route.odb flow/c3d_tile/eco.tcl $(TILE_
 
 # threshold voltage recovery on cells with setup slack to spare, in the same footprints, where a release asks for it
 RECOVER_MARGIN ?= 40
-$(TILE_DIR)/5_4_recover.odb: $(TILE_DIR)/5_3_eco.odb flow/c3d_tile/recover.tcl flow/c3d_tile/recover_apply.tcl $(TILE_FLOW)
+$(TILE_DIR)/5_4_recover.odb: $(TILE_DIR)/5_3_eco.odb flow/c3d_tile/recover.tcl flow/c3d_tile/recover_apply.tcl \
+    $(TILE_FLOW)
 	BUILD_DIR=$(TILE_DIR) RECOVER_MARGIN=$(RECOVER_MARGIN) $(call layout,flow/c3d_tile/recover.tcl,$(TILE_DIR)/5_4_recover_swaps.log)
 	BUILD_DIR=$(TILE_DIR) $(call layout,flow/c3d_tile/recover_apply.tcl,$(TILE_DIR)/5_4_recover.log)
 	$(call check_unmatched,$(TILE_DIR)/5_4_recover.log)

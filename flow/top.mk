@@ -15,7 +15,8 @@ TOP_TILE_LIBS := $(TOP_VIEWS)/c3d_tile_ss.lib $(TOP_VIEWS)/c3d_tile_tt.lib $(TOP
 # The top's steps see the tile as a macro, by its LEF and its slow view. Their prerequisites keep the kit's lists.
 TOP_STEPS := $(TOP_DIR)/1_synth/synth.v $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_1_global.odb $(TOP_DIR)/3_place.odb \
   $(TOP_DIR)/3_place.png check-constraints-selftest
-TOP_LATE_STEPS := $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/final.odb \
+TOP_LATE_STEPS := $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_3_eco.odb \
+  $(TOP_DIR)/5_4_recover.odb $(TOP_DIR)/final.odb \
   $(TOP_DIR)/final.gds doc/images/c3d_top_routed.png
 $(TOP_STEPS) $(TOP_LATE_STEPS): private CELL_LEFS += $(TOP_TILE_LEF)
 $(TOP_STEPS) $(TOP_LATE_STEPS): private SLOW_LIBS += $(TOP_VIEWS)/c3d_tile_ss.lib
@@ -120,9 +121,19 @@ $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb flow/c3d_top/eco.tcl $(TOP_FLOW)
 	$(call check_unmatched,$(TOP_DIR)/5_3_eco.log)
 	test ! -s $(TOP_DIR)/5_3_eco.drc.rpt || (grep -c '^violation' $(TOP_DIR)/5_3_eco.drc.rpt; exit 1)
 
+# threshold voltage recovery on cells with setup slack to spare, where a release asks for it
+$(TOP_DIR)/5_4_recover.odb: $(TOP_DIR)/5_3_eco.odb flow/c3d_top/recover.tcl flow/c3d_top/recover_apply.tcl \
+    flow/lib/recover.tcl $(TOP_FLOW)
+	BUILD_DIR=$(TOP_DIR) RECOVER_MARGIN=$(RECOVER_MARGIN) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	  $(call layout,flow/c3d_top/recover.tcl,$(TOP_DIR)/5_4_recover_swaps.log)
+	BUILD_DIR=$(TOP_DIR) $(call layout,flow/c3d_top/recover_apply.tcl,$(TOP_DIR)/5_4_recover.log)
+	$(call check_unmatched,$(TOP_DIR)/5_4_recover.log)
+	grep -h -E "FLW-004[0-2]" $(TOP_DIR)/5_4_recover_swaps.log $(TOP_DIR)/5_4_recover.log
+
 # fill, the final database, DEF, netlist and extracted timing
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_3_eco.odb flow/c3d_top/finish.tcl $(TOP_FLOW)
-	BUILD_DIR=$(TOP_DIR) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules $(call layout,flow/c3d_top/finish.tcl,$(TOP_DIR)/final.log)
+TOP_FINISH_FROM := 5_3_eco
+$(TOP_DIR)/final.odb: $(TOP_DIR)/$(TOP_FINISH_FROM).odb flow/c3d_top/finish.tcl $(TOP_FLOW)
+	BUILD_DIR=$(TOP_DIR) FINISH_FROM=$(TOP_FINISH_FROM) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules $(call layout,flow/c3d_top/finish.tcl,$(TOP_DIR)/final.log)
 	$(call check_unmatched,$(TOP_DIR)/final.log)
 	python3 scripts/vt_share.py $(TOP_DIR)/final.v | tee $(TOP_DIR)/final.vt.txt
 	cat $(TOP_DIR)/final.clock.rpt $(TOP_DIR)/final.exchange.rpt

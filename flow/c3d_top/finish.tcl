@@ -1,5 +1,5 @@
 source flow/c3d_top/setup.tcl
-load_corners 5_3_eco $sdc_file
+load_corners $::env(FINISH_FROM) $sdc_file
 read_built_constraints $sdc_file
 set_dont_use $layout_dont_use
 
