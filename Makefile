@@ -2,7 +2,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # The top of release 1.1 is built on the tile after its functional ECO. Release 1.2 adds spare cells to both routed
-# levels, and the project's checks and the hand-off take those layouts.
+# levels. These variables name the layouts of release 1.2; release 2.0 is laid out and checked in makes of its own
+# (flow/power.mk).
 TILE_FINAL_DIR ?= build/c3d_tile_eco
 RELEASE_TILE_DIR ?= build/c3d_tile_spare
 RELEASE_TOP_DIR ?= build/c3d_top_spare
@@ -18,41 +19,40 @@ include flow/tile.mk
 -include flow/load_rule.mk
 -include flow/spares.mk
 
-# CI: model tests, the sign-off's quick groups with mutants and coverage of both levels of release 1.2 and of the
-# trial fix, each level's flow through global placement with its checks, the early sign-off of both levels, the spare
-# and reach checks with their self-tests, and the bench at 8 lanes. The configurations of release 1.1 read the same
-# RTL and benches as those of release 1.2, so CI runs only the latter; the released tile of release 1.0 is now only
-# the start of the ECO, and its own checks run with make ci-signoff-tile.
+# CI: model tests, the sign-off's quick groups with mutants and coverage of both levels of release 2.0, each level's
+# flow through global placement with its checks, the early sign-off of both levels, the spare and reach checks with
+# their self-tests, the clock gate check with its self-test, and the benches at 8 lanes. The configurations of
+# releases 1.1 and 1.2 and of the trial keep their own targets (ci-signoff-tile-spare, ci-signoff-top-spare,
+# ci-signoff-tile-trial).
 CI_SIGNOFF ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_CORES ?= 6
-.PHONY: ci ci-model ci-signoff-tile ci-signoff-tiles ci-signoff-top
+.PHONY: ci ci-model ci-signoff-tile ci-signoff-top
 ci-model:
 	python3 -m pytest -q model
 ci-signoff-tile:
 	signoff run signoff/c3d_tile.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out build/signoff/c3d_tile.ci
 ci-signoff-top:
 	signoff run signoff/c3d_top.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out build/signoff/c3d_top.ci
-CI_SIGNOFF_TILES ?= ci-signoff-tile-spare ci-signoff-tile-trial
-# the released top bench, and the patched top and tile benches, at 8 lanes side by side; the sign-off's benches
-# cannot take the tile at 8 lanes, since its mutant check reads the RTL without a bench's defines
-LANES8_BENCHES := lanes8-top lanes8-eco-top lanes8-eco-tile
-.PHONY: ci-lanes8 $(LANES8_BENCHES)
+CI_SIGNOFF_2_0 ?= ci-signoff-tile-2-0 ci-signoff-top-2-0
+# the top and tile benches on the RTL of release 2.0 at 8 lanes side by side; the sign-off's benches cannot take the
+# tile at 8 lanes, since its mutant check reads the RTL without a bench's defines. The same benches on the released
+# RTL and on that of release 1.1 keep their targets.
+LANES8_BENCHES := lanes8-power-top lanes8-power-tile
+.PHONY: ci-lanes8 lanes8-top lanes8-eco-top lanes8-eco-tile $(LANES8_BENCHES)
 ci-lanes8:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target $(LANES8_BENCHES)
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(LANES8_BENCHES)
 lanes8-top:
 	tb/run_bench.sh --lanes 8 --jobs 3
 lanes8-eco-top lanes8-eco-tile: lanes8-eco-%:
 	tb/run_bench.sh --lanes 8 --jobs 3 --source $(ECO_DIR) --bench $*
-# the tile of release 1.2 and the trial side by side
-ci-signoff-tiles:
-	$(MAKE) --no-print-directory -j 2 $(CI_SIGNOFF_TILES) CI_SIGNOFF_CORES=7
+lanes8-power-top lanes8-power-tile: lanes8-power-%:
+	tb/run_bench.sh --lanes 8 --jobs 3 --source $(POWER_DIR) --bench $* --config signoff/c3d_tile_2_0.toml
 # The simulations at 8 lanes and of the load rule run on cores 8 to 14, beside the layout steps on cores 0 to 7.
 CI_BENCHES += ci-lanes8
 .PHONY: ci-layout ci-benches
-# The sign-off's checks of the three configurations run side by side on every core, then the layout steps beside the
-# simulations.
+# The sign-off's checks of both levels run side by side on every core, then the layout steps beside the simulations.
 ci: ci-model
-	$(MAKE) --no-print-directory -j 3 --output-sync=target $(CI_SIGNOFF_TILES) ci-signoff-top-spare CI_SIGNOFF_CORES=5
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(CI_SIGNOFF_2_0) CI_SIGNOFF_CORES=7
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-layout ci-benches
 	@echo "ci: every step passed"
 ci-layout:

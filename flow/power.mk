@@ -21,7 +21,8 @@ POWER_TOP_SPARE_POINTS = $(TOP_SPARE_POINTS) 8,113 8,229 282,229 60,341 125,40 1
 POWER_MAKE = $(MAKE) --no-print-directory TILE_DESIGN=c3d_tile_2_0 TILE_DIR=$(POWER_TILE_DIR) \
   TILE_FINAL_DIR=$(POWER_TILE_DIR) TILE_SPARE_BASE=$(POWER_TILE_DIR) TILE_SPARE_DIR=$(RELEASE_2_0_TILE_DIR) \
   TOP_DESIGN=c3d_top_2_0 TOP_DIR=$(POWER_TOP_DIR) TOP_SPARE_DIR=$(RELEASE_2_0_TOP_DIR) \
-  TOP_SPARE_POINTS="$(POWER_TOP_SPARE_POINTS)" TILE_FINISH_FROM=5_4_recover TOP_FINISH_FROM=5_4_recover
+  TOP_SPARE_POINTS="$(POWER_TOP_SPARE_POINTS)" TILE_FINISH_FROM=5_4_recover TOP_FINISH_FROM=5_4_recover \
+  TILE_TREE_CLUSTER="48 50"
 
 .PHONY: power-tile power-tile-views power-top power-tile-spare power-top-spare release-2-0
 power-tile:
@@ -71,10 +72,25 @@ handoff-2-0:
 
 # the power of release 1.2 on the workload and idle runs, taken again with the same sign-off for comparison
 .PHONY: power-1-2
-power-1-2: $(TILE_SPARE_DIR)/final.gds $(TOP_SPARE_DIR)/final.gds
+power-1-2: build/c3d_tile_spare/final.gds build/c3d_top_spare/final.gds
 	signoff run signoff/c3d_tile_spare.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_tile_spare.power
 	signoff run signoff/c3d_tile_1_2_idle.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_tile_1_2_idle.power
 	signoff run signoff/c3d_top_spare.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_top_spare.power
 	python3 scripts/idle_macro.py $(POWER_SIGNOFF)/c3d_tile_1_2_idle.power/report.json \
 	  --out $(POWER_SIGNOFF)/c3d_tile_1_2_idle.macro.toml
 	signoff run signoff/c3d_top_1_2_idle.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_top_1_2_idle.power
+
+# CI: the function checks of release 2.0
+.PHONY: ci-signoff-tile-2-0 ci-signoff-top-2-0
+ci-signoff-tile-2-0:
+	signoff run signoff/c3d_tile_2_0.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out $(POWER_SIGNOFF)/c3d_tile_2_0.ci
+ci-signoff-top-2-0:
+	signoff run signoff/c3d_top_2_0.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out $(POWER_SIGNOFF)/c3d_top_2_0.ci
+
+# the idle bench on the RTL of release 2.0, at 16 and 8 lanes, with the sweep of arrival times merged over its runs
+.PHONY: idle-bench idle-bench-lanes8
+idle-bench:
+	tb/run_idle_bench.sh --rtl $(POWER_DIR)/rtl --jobs 3 --out build/idle_bench/power-lanes16-verilator
+idle-bench-lanes8:
+	tb/run_idle_bench.sh --rtl $(POWER_DIR)/rtl --lanes 8 --jobs 3 --out build/idle_bench/power-lanes8-verilator
+CI_BENCHES += idle-bench

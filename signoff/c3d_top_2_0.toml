@@ -112,6 +112,26 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode bypasses the reset synchronizers, and the tester drives both resets as static inputs"
 
+# the idle bench: a frame after a long idle time, frames, weight packets, register ring accesses and resets swept
+# across the cycle in which the tiles' root gates close, and a random start
+[[extra_bench]]
+top = "c3d_idle_tb"
+files = ["build/power/tb/c3d_tb_pkg.sv", "build/power/tb/c3d_idle_tb.sv"]
+plusargs = [
+  "+test=idle",
+  "+test=wake +seed=1",
+  "+test=wake +seed=2",
+  "+test=wake +seed=3",
+  "+test=wake +seed=4",
+  "+test=wake +seed=5",
+  "+test=wake +seed=6",
+  "+test=wake +seed=7",
+  "+test=ring_idle +seed=1",
+  "+test=ring_idle +seed=2",
+  "+test=reset_idle +seed=1",
+  "+test=reset_idle +seed=2 +verilator+rand+reset+2 +verilator+seed+5",
+]
+
 # power
 # Release 1.2 drew 370.83 mW on the workload, eight tiles' 45.81 mW and 4.36 mW of the top's own cells. The target is
 # 6% less in all.
