@@ -37,8 +37,9 @@ $(TILE_DIR)/3_place.odb: $(TILE_DIR)/3_1_global.odb flow/c3d_tile/place.tcl $(TI
 	python3 scripts/vt_share.py $(TILE_DIR)/3_place.v | tee $(TILE_DIR)/3_place.vt.txt
 
 # clock tree, then setup and hold repair at the slow and fast corners
+TILE_TREE_CLUSTER :=
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_place.odb flow/c3d_tile/clock.tcl $(TILE_FLOW)
-	BUILD_DIR=$(TILE_DIR) $(call layout,flow/c3d_tile/clock.tcl,$(TILE_DIR)/4_cts.log)
+	BUILD_DIR=$(TILE_DIR) TREE_SINK_CLUSTER="$(TILE_TREE_CLUSTER)" $(call layout,flow/c3d_tile/clock.tcl,$(TILE_DIR)/4_cts.log)
 	$(call check_unmatched,$(TILE_DIR)/4_cts.log)
 
 # global route and repair on its wires, judged before the detailed route

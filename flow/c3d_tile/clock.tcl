@@ -26,9 +26,16 @@ dict for {name pins} $memory_clock_pins {
 
 # tree
 # Buffers only, so that every register keeps the rising edge. The skew bound keeps the port registers near the
-# mean arrival, and the slew aim keeps the clock pins within the typical limit with room for the routed wires.
+# mean arrival, and the slew aim keeps the clock pins within the typical limit with room for the routed wires. A
+# release built for power groups more sinks under each leaf buffer (TREE_SINK_CLUSTER: sinks and span in um), which
+# takes fewer buffers for a few picoseconds more skew.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers -max_skew 20 -max_slew 50
+set cluster_options {}
+if {$::env(TREE_SINK_CLUSTER) ne ""} {
+  lassign $::env(TREE_SINK_CLUSTER) sinks span
+  set cluster_options [list -sink_clustering_size $sinks -sink_clustering_max_diameter $span]
+}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers -max_skew 20 -max_slew 50 {*}$cluster_options
 
 # memories on the tree
 # Each memory gets a buffer of its own beside its clock pins, fed from the input of the nearest leaf buffer of the
