@@ -94,3 +94,12 @@ idle-bench:
 idle-bench-lanes8:
 	tb/run_idle_bench.sh --rtl $(POWER_DIR)/rtl --lanes 8 --jobs 3 --out build/idle_bench/power-lanes8-verilator
 CI_BENCHES += idle-bench
+
+# the root and macro clock gates checked edge by edge against the specification's rule, and the check's failure on
+# each of its mutants
+.PHONY: gate-check gate-check-selftest
+gate-check:
+	tb/run_gate_check.sh --rtl $(POWER_DIR)/rtl
+gate-check-selftest:
+	tb/run_gate_check.sh --rtl $(POWER_DIR)/rtl --selftest
+CI_BENCHES += gate-check gate-check-selftest

@@ -74,11 +74,18 @@ plusargs = [
 # defines, so they would meet the tile at 16 lanes. make ci-lanes8 runs them on the patched RTL.
 
 # power
-# Release 1.2 drew 45.81 mW on the workload, 15 mW of it the SRAM estimate and 30.81 mW from the cells' and macros'
-# own power. The target is 10% less of the latter, 27.73 mW, with the estimate on top.
+# Release 1.2 drew 45.81 mW on the workload, 15 mW of it the SRAM estimate (power.macro_mw) and 30.81 mW from the
+# cells' and macros' own power. The target is 10% less of the latter, 27.73 mW.
 [[goal]]
-figure = "power_mw"
-max = 42.73
+figure = "power_less_sram_estimate_mw"
+value = "power_mw - 15.0"
+max = 27.73
+
+# The power less all macro power, the macros' own Liberty power included, is recorded beside it: 8.50 mW in
+# release 1.2.
+[[goal]]
+figure = "power_less_macros_mw"
+value = "power_mw - macro_power_mw"
 
 # Release 1.2 spent 3,143 nJ on the workload run. The frame time stays, so the energy must fall in step with the
 # power, to 3,143 x 42.73 / 45.81.
