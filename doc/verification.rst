@@ -452,6 +452,65 @@ and every tile run of the trial's sign-off configuration on the trial's RTL, whe
 ``tb/run_bench.sh`` comes from a sign-off configuration (``--config``), and a call whose ``--only`` names no run now
 fails.
 
+Idle bench
+----------
+
+Release 2.0 gates each tile's clock at its root while the tile has nothing to do, and each macro's clock by its
+access (*Campbell-C3D plan*, section Power). ``c3d_idle_tb`` (``tb/c3d_idle_tb.sv``) tests this from the top's ports
+alone, with the reference model of ``c3d_tb_pkg``. It is written from the specification, holds for the RTL of
+releases 1.2 and 2.0 alike, and is an extra bench of the top's sign-off configuration of release 2.0. Its runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``idle``
+     - Brings the engine up, loads weights and runs a checked frame, leaves both streams and the register ring quiet for
+       over 10 us (the window ``idle_from_ns`` to ``idle_to_ns`` that the idle configurations' power check reads),
+       then sends the same frame after the idle time and once more with its header taken in the cycle of the first
+       copy's last output beat. Both latencies are printed (``wake_frame_cycles``, ``busy_frame_cycles``) and must be
+       equal.
+   * - ``wake``, seeds 1 to 7
+     - Frames, weight packets and frames behind them at offsets around the end of a frame, pauses inside payloads,
+       and output drains held step by step with one beat of the next frame a step. Every output is checked.
+   * - ``ring_idle``, seeds 1 and 2
+     - Register ring accesses whose capture and update fall at exact offsets after a beat that reaches the tiles,
+       with error clear, disable and enable, and frames dropped while disabled or without weights. Every read is
+       checked against the model.
+   * - ``reset_idle``, seeds 1 and 2
+     - Core resets after a frame's end, after a load beat and after another core reset, and ring resets after a load
+       beat, then bring-up and a checked frame. The second seed starts from a random state.
+
+Each kind splits its sweep of offsets over its seeds, and ``make idle-bench`` merges them and fails where a full
+sweep misses an offset. Beats and drain commands after beats or drains, ring captures and updates after a beat, and
+core and ring resets after a beat or reset are swept at every offset from 0 or 1 to 120 or 121 cycles. Frames and
+weight packets after a real frame end are sampled only around the closing cycle, since a frame takes 16 us. A
+temporary probe outside the repository showed that the full sweeps place events at the tile's ports on the gate's
+last open cycle and its first closed cycle.
+
+Mutated copies of the RTL, kept outside the repository, showed each kind of run failing: a registered gate enable
+(waking costs a cycle) fails all twelve runs, a tile that holds ``ld_ready`` low for four cycles after waking fails
+``idle`` on the latency (16,078 against 16,074 cycles), a counter restarted only when it has run out fails ``wake``,
+an ingress that no longer flags a packet cut short fails ``ring_idle`` and ``reset_idle``, and a reset that does not
+open the gate fails ``reset_idle`` in the four-state simulator and every run in Verilator. A gate that opens a cycle
+early or closes a cycle late, or that only commands restart, changes nothing at the ports and passes.
+
+Clock gate check
+----------------
+
+What the ports cannot show, the gate check does. ``c3d_gate_check_tb`` (``tb/c3d_gate_check_tb.sv``, ``make
+gate-check``) drives the tile alone with a random mix of commands, load beats, gaps of 0 to 200 cycles, resets and
+``scan_en`` pulses for 20,000 cycles, and compares, at every edge, the edges of the tile's gated clock and of each of
+the eight macro clock pins with a reference of the specification's rule written from the ports. It also checks that
+the waking command or beat is captured and that ``xg_data``, ``xg_error`` and ``ld_ready`` hold while the tile
+sleeps. It passes only when each kind of event (sleeps, wakes by a command and by a beat, a command in the first cycle
+that would sleep, resets begun while asleep, scan pulses while asleep) was seen a stated number of times. ``make
+gate-check-selftest`` applies eight mutants to copies of the RTL and requires the check to fail on each: ``ld_valid``
+or the reset terms held at 1 in the enable, ``ld_valid`` inverted in the counter's reload, 63 idle cycles, the root
+gate's test enable tied off, the reset pin left out of the enable, and a single-port and a two-port macro gate held
+open. These are the mutants that the sign-off's draw finds surviving in the gate logic.
+
 Load-port source rule in the top
 --------------------------------
 

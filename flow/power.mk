@@ -48,14 +48,14 @@ POWER_SIGNOFF = build/signoff
 signoff-tile-2-0: power-tile-spare
 	signoff run signoff/c3d_tile_2_0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_tile_2_0.full
 signoff-tile-2-0-idle: power-tile-spare
-	$(IDLE_PREFIX) signoff run signoff/c3d_tile_2_0_idle.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) \
+	$(IDLE_PREFIX) signoff run signoff/c3d_tile_2_0_idle.toml --only power,goals -j $(IDLE_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(POWER_SIGNOFF)/c3d_tile_2_0_idle.power
 signoff-top-2-0: power-top-spare
 	$(PINNED) signoff run signoff/c3d_top_2_0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_top_2_0.full
 signoff-top-2-0-idle: power-top-spare
 	python3 scripts/idle_macro.py $(POWER_SIGNOFF)/c3d_tile_2_0_idle.power/report.json \
 	  --out $(POWER_SIGNOFF)/c3d_tile_2_0_idle.macro.toml
-	$(IDLE_PREFIX) signoff run signoff/c3d_top_2_0_idle.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) \
+	$(IDLE_PREFIX) signoff run signoff/c3d_top_2_0_idle.toml --only power,goals -j $(IDLE_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(POWER_SIGNOFF)/c3d_top_2_0_idle.power
 signoff-2-0-tile-pair:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-tile-2-0 signoff-tile-2-0-idle

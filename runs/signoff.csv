@@ -15,6 +15,7 @@ c3d_tile,setup_slack_ns,0.03191
 c3d_tile,synth_cells,16746
 c3d_tile,timed_endpoints,17856
 c3d_tile,wire_length_um,115733
+c3d_tile_1_2_idle,power_mw,42.3213
 c3d_tile_eco,bench_frame_cycles,16074
 c3d_tile_eco,bench_lanes,16
 c3d_tile_eco,bench_power_from_ns,3370
@@ -81,6 +82,7 @@ c3d_top,setup_slack_ns,0.118649
 c3d_top,synth_cells,6878
 c3d_top,timed_endpoints,16784
 c3d_top,wire_length_um,230095
+c3d_top_1_2_idle,power_mw,339.716
 c3d_top_spare,bench_frame_cycles,16074
 c3d_top_spare,bench_lanes,16
 c3d_top_spare,bench_power_from_ns,3370

@@ -1,4 +1,4 @@
-# the idle power of the tile of release 2.0, from the idle run's quiet window; only its power check is run
+# the idle power of the tile of release 2.0, from the idle run's quiet window; only its power and goal checks are run
 include = "signoff/c3d_tile.limits.toml"
 design = "designs/c3d_tile_2_0_idle.json"
 
@@ -53,3 +53,10 @@ reason = "the tile has no reset synchronizer to bypass, so test_mode has no load
 workload = "+test=idle"
 from_ns = "idle_from_ns"
 to_ns = "idle_to_ns"
+
+# Release 1.2 drew 42.32 mW in the same window of the same run: 15 mW of SRAM estimate, 0.79 mW of leakage and
+# 26.53 mW of switching and internal power. The target is at least 75% less of the latter, 6.63 mW.
+[[goal]]
+figure = "idle_power_less_estimate_and_leakage_mw"
+value = "power_mw - 15.0 - leakage_power_mw"
+max = 6.63

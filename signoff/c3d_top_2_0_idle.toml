@@ -1,4 +1,4 @@
-# the idle power of the top of release 2.0, from the idle run's quiet window; only its power check is run
+# the idle power of the top of release 2.0, from the idle run's quiet window; only its power and goal checks are run
 # Each tile counts with the power of its own idle run, which make writes from that run's report into the second
 # included file, since the sign-off counts a hardened block's run by itself only where that run passed in full.
 include = ["signoff/c3d_top.limits.toml", "build/signoff/c3d_tile_2_0_idle.macro.toml"]
@@ -85,3 +85,11 @@ load_ff = 4
 workload = "+test=idle"
 from_ns = "idle_from_ns"
 to_ns = "idle_to_ns"
+
+# Release 1.2 drew 339.72 mW in the same window of the same run: 120 mW of SRAM estimate for the 48 macros, and
+# 219.70 mW besides the top's own leakage. The target is at least 75% less, 54.93 mW. The tiles' leakage (6.35 mW in
+# release 1.2) counts inside their power at both ends, which makes the goal stricter than the target.
+[[goal]]
+figure = "idle_power_less_estimate_and_leakage_mw"
+value = "power_mw - 120.0 - leakage_power_mw"
+max = 54.93
