@@ -103,3 +103,16 @@ gate-check:
 gate-check-selftest:
 	tb/run_gate_check.sh --rtl $(POWER_DIR)/rtl --selftest
 CI_BENCHES += gate-check gate-check-selftest
+
+# pictures of both routed levels of release 2.0, with their spares, for the documents
+doc/images/c3d_tile_2_0.png: $(RELEASE_2_0_TILE_DIR)/final.odb flow/lib/picture.tcl flow/c3d_top/palette.py
+	DEF=$(RELEASE_2_0_TILE_DIR)/final.def PICTURE=$(RELEASE_2_0_TILE_DIR)/final.png \
+	  $(call picture,flow/lib/picture.tcl,$(RELEASE_2_0_TILE_DIR)/picture.log)
+	klayout -zz -rd source=$(RELEASE_2_0_TILE_DIR)/final.png -rd target=$@ -r flow/c3d_top/palette.py
+doc/images/c3d_top_2_0.png: private CELL_LEFS += $(RELEASE_2_0_TILE_DIR)/views/c3d_tile.lef
+doc/images/c3d_top_2_0.png: $(RELEASE_2_0_TOP_DIR)/final.odb flow/lib/picture.tcl flow/c3d_top/palette.py
+	DEF=$(RELEASE_2_0_TOP_DIR)/final.def PICTURE=$(RELEASE_2_0_TOP_DIR)/final.png \
+	  $(call picture,flow/lib/picture.tcl,$(RELEASE_2_0_TOP_DIR)/picture.log)
+	klayout -zz -rd source=$(RELEASE_2_0_TOP_DIR)/final.png -rd target=$@ -r flow/c3d_top/palette.py
+.PHONY: pictures-2-0
+pictures-2-0: doc/images/c3d_tile_2_0.png doc/images/c3d_top_2_0.png
