@@ -39,7 +39,8 @@ release-2-0: power-top-spare
 
 # sign-off of release 2.0
 # Each level's full run goes beside its idle run, which judges power alone on the idle run's quiet window; the top's
-# idle run counts each tile at the tile's idle run.
+# idle run counts each tile at the tile's idle run. The sign-off's goal check would also judge the included limits'
+# goals, which a power run does not measure, so scripts/check_goals.py judges the idle goals.
 IDLE_CORES ?= 4
 IDLE_PREFIX ?= taskset -c 8-14
 POWER_SIGNOFF = build/signoff
@@ -48,15 +49,17 @@ POWER_SIGNOFF = build/signoff
 signoff-tile-2-0: power-tile-spare
 	signoff run signoff/c3d_tile_2_0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_tile_2_0.full
 signoff-tile-2-0-idle: power-tile-spare
-	$(IDLE_PREFIX) signoff run signoff/c3d_tile_2_0_idle.toml --only power,goals -j $(IDLE_CORES) $(SIGNOFF_FLAGS) \
+	$(IDLE_PREFIX) signoff run signoff/c3d_tile_2_0_idle.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(POWER_SIGNOFF)/c3d_tile_2_0_idle.power
+	python3 scripts/check_goals.py signoff/c3d_tile_2_0_idle.toml $(POWER_SIGNOFF)/c3d_tile_2_0_idle.power/report.json
 signoff-top-2-0: power-top-spare
 	$(PINNED) signoff run signoff/c3d_top_2_0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_top_2_0.full
 signoff-top-2-0-idle: power-top-spare
 	python3 scripts/idle_macro.py $(POWER_SIGNOFF)/c3d_tile_2_0_idle.power/report.json \
 	  --out $(POWER_SIGNOFF)/c3d_tile_2_0_idle.macro.toml
-	$(IDLE_PREFIX) signoff run signoff/c3d_top_2_0_idle.toml --only power,goals -j $(IDLE_CORES) $(SIGNOFF_FLAGS) \
+	$(IDLE_PREFIX) signoff run signoff/c3d_top_2_0_idle.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(POWER_SIGNOFF)/c3d_top_2_0_idle.power
+	python3 scripts/check_goals.py signoff/c3d_top_2_0_idle.toml $(POWER_SIGNOFF)/c3d_top_2_0_idle.power/report.json
 signoff-2-0-tile-pair:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-tile-2-0 signoff-tile-2-0-idle
 signoff-2-0-top-pair:
@@ -116,3 +119,10 @@ doc/images/c3d_top_2_0.png: $(RELEASE_2_0_TOP_DIR)/final.odb flow/lib/picture.tc
 	klayout -zz -rd source=$(RELEASE_2_0_TOP_DIR)/final.png -rd target=$@ -r flow/c3d_top/palette.py
 .PHONY: pictures-2-0
 pictures-2-0: doc/images/c3d_tile_2_0.png doc/images/c3d_top_2_0.png
+
+# The idle goal check must fail on the idle run of release 1.2.
+.PHONY: idle-goals-selftest
+idle-goals-selftest:
+	! python3 scripts/check_goals.py signoff/c3d_tile_2_0_idle.toml $(POWER_SIGNOFF)/c3d_tile_1_2_idle.power/report.json \
+	  > $(POWER_SIGNOFF)/idle_goals_bad.log
+	grep '^GOAL FAIL idle_power_less_estimate_and_leakage_mw = 26' $(POWER_SIGNOFF)/idle_goals_bad.log

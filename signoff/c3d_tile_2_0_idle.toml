@@ -1,4 +1,4 @@
-# the idle power of the tile of release 2.0, from the idle run's quiet window; only its power and goal checks are run
+# the idle power of the tile of release 2.0, from the idle run's quiet window; only its power check is run, and scripts/check_goals.py judges its goal
 include = "signoff/c3d_tile.limits.toml"
 design = "designs/c3d_tile_2_0_idle.json"
 
