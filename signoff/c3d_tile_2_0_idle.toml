@@ -1,4 +1,5 @@
-# the idle power of the tile of release 2.0, from the idle run's quiet window; only its power check is run, and scripts/check_goals.py judges its goal
+# the idle power of the tile of release 2.0, from the idle run's quiet window; only its power check is run, and
+# scripts/check_goals.py judges its goal
 include = "signoff/c3d_tile.limits.toml"
 design = "designs/c3d_tile_2_0_idle.json"
 

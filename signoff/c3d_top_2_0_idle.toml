@@ -1,4 +1,5 @@
-# the idle power of the top of release 2.0, from the idle run's quiet window; only its power check is run, and scripts/check_goals.py judges its goal
+# the idle power of the top of release 2.0, from the idle run's quiet window; only its power check is run, and
+# scripts/check_goals.py judges its goal
 # Each tile counts with the power of its own idle run, which make writes from that run's report into the second
 # included file, since the sign-off counts a hardened block's run by itself only where that run passed in full.
 include = ["signoff/c3d_top.limits.toml", "build/signoff/c3d_tile_2_0_idle.macro.toml"]
