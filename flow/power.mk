@@ -22,7 +22,7 @@ POWER_MAKE = $(MAKE) --no-print-directory TILE_DESIGN=c3d_tile_2_0 TILE_DIR=$(PO
   TILE_FINAL_DIR=$(POWER_TILE_DIR) TILE_SPARE_BASE=$(POWER_TILE_DIR) TILE_SPARE_DIR=$(RELEASE_2_0_TILE_DIR) \
   TOP_DESIGN=c3d_top_2_0 TOP_DIR=$(POWER_TOP_DIR) TOP_SPARE_DIR=$(RELEASE_2_0_TOP_DIR) \
   TOP_SPARE_POINTS="$(POWER_TOP_SPARE_POINTS)" TILE_FINISH_FROM=5_4_recover TOP_FINISH_FROM=5_4_recover \
-  TILE_TREE_CLUSTER="48 50"
+  TILE_TREE_CLUSTER="48 50" TOP_SCAN_ENTRY_BUFFERS=3
 
 .PHONY: power-tile power-tile-views power-top power-tile-spare power-top-spare release-2-0
 power-tile:
@@ -45,7 +45,7 @@ IDLE_CORES ?= 4
 IDLE_PREFIX ?= taskset -c 8-14
 POWER_SIGNOFF = build/signoff
 .PHONY: signoff-tile-2-0 signoff-tile-2-0-idle signoff-top-2-0 signoff-top-2-0-idle signoff-2-0-tile-pair \
-  signoff-2-0-top-pair signoff-checks-2-0 handoff-2-0
+  signoff-2-0-top-pair signoff-checks-2-0 handoff-2-0 handoff-doc-2-0
 signoff-tile-2-0: power-tile-spare
 	signoff run signoff/c3d_tile_2_0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF)/c3d_tile_2_0.full
 signoff-tile-2-0-idle: power-tile-spare
@@ -72,6 +72,8 @@ signoff-checks-2-0:
 	$(POWER_CHECKS_MAKE) signoff-checks
 handoff-2-0:
 	$(POWER_CHECKS_MAKE) handoff
+handoff-doc-2-0:
+	$(POWER_CHECKS_MAKE) handoff-doc
 
 # the power of release 1.2 on the workload and idle runs, taken again with the same sign-off for comparison
 .PHONY: power-1-2

@@ -40,8 +40,9 @@ $(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/2_floorplan.odb flow/c3d_top/global_place.
 	$(call check_unmatched,$(TOP_DIR)/3_1_global.log)
 
 # repair, detailed placement and the exchange hops
+TOP_SCAN_ENTRY_BUFFERS := 1
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_1_global.odb flow/c3d_top/place.tcl $(TOP_FLOW)
-	BUILD_DIR=$(TOP_DIR) $(call layout,flow/c3d_top/place.tcl,$(TOP_DIR)/3_place.log)
+	BUILD_DIR=$(TOP_DIR) SCAN_ENTRY_BUFFERS=$(TOP_SCAN_ENTRY_BUFFERS) $(call layout,flow/c3d_top/place.tcl,$(TOP_DIR)/3_place.log)
 	$(call check_unmatched,$(TOP_DIR)/3_place.log)
 	python3 scripts/vt_share.py $(TOP_DIR)/3_place.v | tee $(TOP_DIR)/3_place.vt.txt
 	cat $(TOP_DIR)/3_place.exchange.rpt

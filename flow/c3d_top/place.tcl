@@ -25,13 +25,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # chain entries
 # Chains 0 to 3 enter tile 0 straight from their ports, as the RTL connects them. A port's earliest change, at the
 # mean clock arrival less the early derate, would reach the tile's first cells a few picoseconds before the tile's
-# input budget allows, and no hold check sees that budget. Each of these inputs therefore gets one more buffer,
-# kept through the later repairs.
+# input budget allows, and no hold check sees that budget. Each of these inputs therefore gets SCAN_ENTRY_BUFFERS
+# more buffers in a row, kept through the later repairs: one on the tiles of release 1.x, three on those of release
+# 2.0, whose root gate sets their registers' clock about 28 ps later at FF.
 for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
-  set pin [get_pins "g_tile\\\[0\\\].u_tile/scan_in\\\[$chain\\\]"]
-  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name scan_entry_$chain \
-    -net_name scan_entry_$chain]
-  [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  for {set stage 1} {$stage <= $::env(SCAN_ENTRY_BUFFERS)} {incr stage} {
+    set name [expr {$stage == 1 ? "scan_entry_$chain" : "scan_entry_${chain}_$stage"}]
+    set pin [get_pins "g_tile\\\[0\\\].u_tile/scan_in\\\[$chain\\\]"]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name $name -net_name $name]
+    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  }
 }
 
 # timing repair
