@@ -16,6 +16,25 @@ c3d_tile,synth_cells,16746
 c3d_tile,timed_endpoints,17856
 c3d_tile,wire_length_um,115733
 c3d_tile_1_2_idle,power_mw,42.3213
+c3d_tile_2_0,bench_frame_cycles,16074
+c3d_tile_2_0,bench_lanes,16
+c3d_tile_2_0,bench_power_from_ns,3370
+c3d_tile_2_0,bench_power_to_ns,67049
+c3d_tile_2_0,cell_area_um2,3270.53
+c3d_tile_2_0,core_area_um2,11869.3
+c3d_tile_2_0,die_area_um2,12106.1
+c3d_tile_2_0,excepted_endpoints,0
+c3d_tile_2_0,exceptions,2
+c3d_tile_2_0,hold_slack_ns,0.010397
+c3d_tile_2_0,period_ns,1
+c3d_tile_2_0,power_less_macros_mw,8.16567
+c3d_tile_2_0,power_less_sram_estimate_mw,20.1282
+c3d_tile_2_0,power_mw,35.1282
+c3d_tile_2_0,setup_slack_ns,0.033684
+c3d_tile_2_0,synth_cells,17059
+c3d_tile_2_0,timed_endpoints,17902
+c3d_tile_2_0,wire_length_um,121531
+c3d_tile_2_0_idle,power_mw,15.8258
 c3d_tile_eco,bench_frame_cycles,16074
 c3d_tile_eco,bench_lanes,16
 c3d_tile_eco,bench_power_from_ns,3370
@@ -83,6 +102,25 @@ c3d_top,synth_cells,6878
 c3d_top,timed_endpoints,16784
 c3d_top,wire_length_um,230095
 c3d_top_1_2_idle,power_mw,339.716
+c3d_top_2_0,bench_frame_cycles,16074
+c3d_top_2_0,bench_lanes,16
+c3d_top_2_0,bench_power_from_ns,3370
+c3d_top_2_0,bench_power_to_ns,67049
+c3d_top_2_0,cell_area_um2,2058.04
+c3d_top_2_0,core_area_um2,128883
+c3d_top_2_0,die_area_um2,131992
+c3d_top_2_0,excepted_endpoints,120
+c3d_top_2_0,exceptions,10
+c3d_top_2_0,frame_cycles_at_16_lanes,16074
+c3d_top_2_0,hold_slack_ns,0.012336
+c3d_top_2_0,max_delays_ns,1
+c3d_top_2_0,period_ns,1
+c3d_top_2_0,power_mw,285.273
+c3d_top_2_0,setup_slack_ns,0.047444
+c3d_top_2_0,synth_cells,6799
+c3d_top_2_0,timed_endpoints,16784
+c3d_top_2_0,wire_length_um,229151
+c3d_top_2_0_idle,power_mw,127.645
 c3d_top_spare,bench_frame_cycles,16074
 c3d_top_spare,bench_lanes,16
 c3d_top_spare,bench_power_from_ns,3370
