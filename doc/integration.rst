@@ -14,9 +14,10 @@ generator and inputs.
 Views
 -----
 
-``make handoff`` builds every view from the final databases of both levels of release 1.2 (``final.odb``,
-``final.def`` and ``final.gds`` under ``build/c3d_tile_spare`` and ``build/c3d_top_spare``, and the tile's views under
-``build/c3d_tile_spare/views``) into ``build/handoff``. Make names these folders ``RELEASE_TILE_DIR`` and
+``make handoff-2-0`` builds every view from the final databases of both levels of release 2.0 (``final.odb``,
+``final.def`` and ``final.gds`` under ``build/c3d_tile_2_0`` and ``build/c3d_top_2_0``, and the tile's views under
+``build/c3d_tile_2_0/views``) into ``build/handoff``. ``make handoff`` builds those of release 1.2 from
+``build/c3d_tile_spare`` and ``build/c3d_top_spare``. Make names these folders ``RELEASE_TILE_DIR`` and
 ``RELEASE_TOP_DIR``. None of the views is kept in the repository.
 
 .. list-table::
@@ -157,9 +158,8 @@ have 30 ps of setup and 8 ps of hold uncertainty.
 
 The top's ``clk`` tree reaches each tile's clock pin earlier than the top's own registers by about the tile's own
 insertion delay, so that the tile's port registers switch with the top's. The figures below come from the top's
-clock report of the release 1.2 build (run record *Spare cells, release 1.2*) and from the views of the tile with
-spares in that build, and are the same as release 1.1's. The report of the handed-off layout is
-``c3d_top_clock.rpt``.
+clock report of the release 2.0 build (run record *Power recovery, release 2.0*) and from the views of the tile in
+that build. The report of the handed-off layout is ``c3d_top_clock.rpt``.
 
 .. list-table:: ``clk`` insertion delay (ps)
    :header-rows: 1
@@ -172,31 +172,30 @@ spares in that build, and are the same as release 1.1's. The report of the hande
      - tile view, mean at its registers
      - tile view, clock tree path
    * - SS
-     - 388.5
-     - 374.8 to 399.6
-     - 225.2 to 241.3
-     - 147.2 to 163.3
-     - 149.4
-     - 135.7 to 174.3
+     - 414.4
+     - 404.2 to 425.4
+     - 232.1 to 253.4
+     - 161.0 to 182.3
+     - 165.3
+     - 152.1 to 178.4
    * - TT
-     - 283.0
-     - 269.9 to 291.5
-     - 168.7 to 182.8
-     - 100.2 to 114.3
-     - 112.4
-     - 100.5 to 130.0
+     - 302.4
+     - 294.6 to 309.4
+     - 171.7 to 192.8
+     - 109.5 to 130.7
+     - 124.4
+     - 115.0 to 133.3
    * - FF
-     - 222.2
-     - 208.3 to 231.7
-     - 135.3 to 149.5
-     - 72.6 to 86.9
-     - 91.6
-     - 80.6 to 104.9
+     - 238.5
+     - 230.4 to 246.4
+     - 136.9 to 156.9
+     - 81.5 to 101.5
+     - 101.6
+     - 93.7 to 109.3
 
-The tile view's clock tree path is its ``min_clock_tree_path`` and ``max_clock_tree_path`` at the smallest input
-slew. The ``cfg_clk`` tree is separate and short, with a mean arrival of 163 ps at its registers at SS in the same
-build. A chip clock tree that drives ``clk`` must meet the top's ``clk`` pin with the top's own insertion delay in
-mind, and the top's timing views carry it as their clock tree path.
+The tile view's clock tree path is its ``min_clock_tree_path`` and ``max_clock_tree_path`` at the smallest input slew.
+The ``cfg_clk`` tree is separate and short. A chip clock tree that drives ``clk`` must meet the top's ``clk`` pin with
+the top's own insertion delay in mind, and the top's timing views carry it as their clock tree path.
 
 Resets
 ------
@@ -309,6 +308,15 @@ its M9 straps. A chip grid that delivers the supply at discrete bumps adds its o
 has not been measured. Power is taken at the typical corner on the testbench's workload, with 2.5 mW for every SRAM
 macro, and the top counts each tile with the power of the tile's own run.
 
+From release 2.0 each tile stops its own clock at the root of its tree while it has no command and no load beat, and
+each SRAM macro's clock runs only in the cycles that access it. Nothing of this is seen at the top's ports, and a
+frame's latency after any idle time equals that of a frame from busy. The engine's power therefore depends strongly
+on its duty. On the workload run, frames back to back, a tile draws 35.13 mW and the top 285.27 mW; in the idle run's
+quiet window, with ``clk`` and ``cfg_clk`` running, a tile draws 15.83 mW and the top 127.65 mW. Of these, 15 mW a
+tile and 120 mW in all are the SRAM estimate, which is drawn whatever the duty, and 0.78 mW a tile is leakage, most
+of it in the macros' views. A chip power budget that takes the macros' real idle power in place of the estimate
+should take the idle figure less the estimate, 0.83 mW a tile and 7.65 mW for the engine.
+
 .. list-table::
    :header-rows: 1
 
@@ -320,13 +328,13 @@ macro, and the top counts each tile with the power of the tile's own run.
    * - tile
      - the M6 supply straps
      - 1.0% (7 mV)
-     - 0.39% (2.7 mV, estimate)
-     - run record *Spare cells, release 1.2*, release build
+     - 0.35% (2.5 mV, estimate)
+     - run record *Power recovery, release 2.0*, release build
    * - top
      - the M9 supply straps
      - 2.0% (14 mV)
-     - 1.68% (11.7 mV, estimate)
-     - run record *Spare cells, release 1.2*, release build
+     - 1.29% (9.0 mV, estimate)
+     - run record *Power recovery, release 2.0*, release build
 
 Tile
 ----
@@ -386,11 +394,14 @@ Building
 
    * - command
      - result
-   * - ``make handoff``
-     - every view above in ``build/handoff``, then the check; it remakes any level whose final database is out of
-       date
-   * - ``make handoff-doc``
-     - the generated tables of this document under ``doc/tables``, from the views that they are read from
+   * - ``make handoff-2-0``
+     - every view above in ``build/handoff`` from the layouts of release 2.0, then the check; it remakes any level
+       whose final database is out of date (``make handoff`` does the same for release 1.2)
+   * - ``make handoff-doc-2-0``
+     - the generated tables of this document under ``doc/tables``, from the views of release 2.0
+   * - ``make power-tile-spare``
+     - the abstract and timing views of the tile of release 2.0 in ``build/c3d_tile_2_0/views``, on which the top of
+       release 2.0 is read
    * - ``make tile-spare-views``
      - the abstract and timing views of the tile with spares in ``build/c3d_tile_spare/views``, on which the top of
        release 1.2 is read

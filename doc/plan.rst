@@ -836,7 +836,13 @@ The top's own logic lies in the spine and in the middle channel, where the strea
 densest around the exchange registers at the die center. Fourteen islands stand in the spine, in two columns at x =
 131 and 157 um and seven rows from y = 60 to 420 um, the lowest 25 um above the PLL keep-out. Four more stand in the
 middle channel, two on each side of the spine, at x = 30, 80, 208 and 258 um. That gives 18 islands, 252 spares and
-18 tie cells. No island lies in the keep-out or in the two outer channels, which hold no logic.
+18 tie cells. No island lies in the keep-out.
+
+In release 1.2 the buffers that the layout put at the die-edge ends of the channels, beside the stream pins and in
+the lower west channel, lay up to 115 um from a spare, and those beside the clock input south of the spine up to
+59 um. From release 2.0 the top has six more islands: at the die-edge ends of the middle channel (x = 8 and 282 um,
+y = 229 um), at the west ends of the lower and upper west channels (8, 113 and 60, 341), and on both sides of the
+keep-out above its corners (125, 40 and 163, 40). That gives 24 islands, 336 spares and 24 tie cells.
 
 Connection
 ~~~~~~~~~~
@@ -1010,3 +1016,20 @@ The root gate's enable takes the tile's reset input straight, so it adds no edge
 Resets. The gate's test enable is ``scan_en``, as for every gate, so the whole tile shifts with the root gate closed
 and every flop stays in its chain. The top's sequencer, exchange, streams and register ring keep their clocks: they
 draw 4.4 mW in the workload and less while idle, and their gates between frames stay as they are.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is the RTL of release 1.1 with the macro access gates and the tiles' root gates above, applied as the
+patch ``eco/power/1_idle_gates_rtl.patch``. Both levels are laid out anew from it on the floorplans, pins and scripts
+of release 1.0: the tile keeps the ports, pins, pin order and outline of release 1.2 and the top its outline and
+pins. Two layout settings serve power. The tile's clock tree groups up to 48 sinks within 50 um under each leaf
+buffer, which takes 175 buffers in place of 250. After routing, cells of both levels that keep 40 ps of setup slack
+take the next higher threshold voltage in the same footprint, which leaves the wires as they are. The spare cells
+are placed again as above, with the six further islands of the top.
+
+Release 2.0 is the build of commit 83283ed. One ``make -k signoff`` from a clean checkout of that commit built the
+layouts of release 1.2, whose boundaries the new ones must keep, and both levels of release 2.0, and passed the
+sign-off of both levels, their idle runs with their goals, flat timing and the project's own checks. The figures
+before and after stand in the run record *Power recovery, release 2.0*. Release 1.2 is still built and signed off on
+main by ``make -k signoff-1-2``, and from its commit 2bc23cf by ``make -k signoff``.

@@ -788,3 +788,15 @@ by hand stay outside the repository.
 Two mutants that survived an earlier draw, the core taking its first control transfer as landed at once and the ring
 reset bypassing its synchronizer, are caught since by the checks of ``in_ready`` during a ring reset and of the
 captures before the ring node leaves reset.
+
+Release 2.0
+~~~~~~~~~~~
+
+The sign-off runs of release 2.0 (build of commit 83283ed) drew the tile's mutants through the top's bench and the
+tile bench, and the top's through the top's bench and the idle bench. The tile caught 29 of 30 and 16 of 20 in
+control logic, with 100% of its 274 lines and 83 branches; the top 28 of 30 and 15 of 20, with 100% of its 649 lines and 245 of 247 branches. Three of the tile's five survivors are in
+the root gate's enable: ``ld_valid`` inverted in the counter's reload, and ``ld_valid`` or the reset terms held at 1
+in ``tile_awake``. Each keeps the gate open longer or for good and changes nothing but power, so no bench at the
+ports can catch it; ``make gate-check`` fails on each (section Clock gate check). The other two, ``!rst_n`` held in
+the enables of the parameters' and the operand gates, are the survivors of release 1.2 given above. The top's draw
+left seven survivors. Four are in the gates: the test enable of a weight macro's access gate held at 1, ``!rst_n`` inverted in ``tile_awake``, the tile's ``rst_n`` inverted there, and the tile's reset register held at 1. Applied by hand to copies of the RTL outside the repository, each fails ``make gate-check``, the last on an unknown macro clock enable, since the tile's units are then never reset, which no bench at the top's ports shows. The other three, ``error_clear`` inverted in the clear of ``overflow_error`` and the two terms of the ring's queue entries, are survivors of earlier draws given above.
