@@ -49,3 +49,8 @@ c3d_tile_trial_8_signoff,c3d_tile,sign-off of the trial in the build of 2bc23cf 
 c3d_top_spare_8_flat,c3d_top,flat timing of the build of 2bc23cf (PASS),31.9,0.0,8.1,,,,,spares_1_2.rst
 c3d_tile_spare_8_release,c3d_tile,release run of the tile with spares in the build of 2bc23cf (PASS),31.9,0.0,8.2,0,0,6695,20126,spares_1_2.rst
 c3d_top_spare_8_release,c3d_top,release run of the top with spares in the build of 2bc23cf (PASS),118.6,0.0,9.0,0,0,2059,12944,spares_1_2.rst
+c3d_tile_2_0_9_signoff,c3d_tile,sign-off of the tile of release 2.0 in the build of 83283ed (PASS),33.7,0.0,10.4,0,0,6694,20117,power_2_0.rst
+c3d_top_2_0_9_signoff,c3d_top,sign-off of the top of release 2.0 in the build of 83283ed (PASS),47.4,0.0,12.3,0,0,2058,12887,power_2_0.rst
+c3d_top_2_0_9_flat,c3d_top,flat timing of the build of 83283ed (PASS),33.7,0.0,10.4,,,,,power_2_0.rst
+c3d_tile_2_0_9_release,c3d_tile,release run of the tile of release 2.0 in the build of 83283ed (PASS),33.7,0.0,10.4,0,0,6694,20117,power_2_0.rst
+c3d_top_2_0_9_release,c3d_top,release run of the top of release 2.0 in the build of 83283ed (PASS),47.4,0.0,12.3,0,0,2058,12887,power_2_0.rst
