@@ -16,6 +16,7 @@ include flow/tile.mk
 -include flow/handoff.mk
 -include flow/eco.mk
 -include flow/power.mk
+-include flow/speed.mk
 -include flow/load_rule.mk
 -include flow/spares.mk
 

@@ -3,8 +3,20 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
 
-# clk
+# speed grade
+# The functional period and the share of it that the top's paths take outside the tile's ports: 1,000 ps and 550 ps
+# in the 1.0 GHz grade (the defaults), 833 ps and 450 ps in the 1.2 GHz grade, whose sign-off configurations and
+# flow set both.
 set clock_period 1000
+if {[info exists ::env(C3D_PERIOD_PS)]} {
+  set clock_period $::env(C3D_PERIOD_PS)
+}
+set budget 550
+if {[info exists ::env(C3D_PORT_BUDGET_PS)]} {
+  set budget $::env(C3D_PORT_BUDGET_PS)
+}
+
+# clk
 if {$mode eq "shift"} {
   set clock_period 10000
 }
@@ -45,23 +57,29 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # command
-set_input_delay {*}$outside -max 550 [get_ports {seq_*}]
+set_input_delay {*}$outside -max $budget [get_ports {seq_*}]
 set_input_delay {*}$outside -min 0 [get_ports {seq_*}]
 
 # exchange
-set_input_delay {*}$outside -max 550 [get_ports {xb_data[*]}]
+set_input_delay {*}$outside -max $budget [get_ports {xb_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {xb_data[*]}]
-set_output_delay {*}$outside -max 550 [get_ports {xg_*}]
+set_output_delay {*}$outside -max $budget [get_ports {xg_*}]
 set_output_delay {*}$outside -min 0 [get_ports {xg_*}]
 
 # load path
-set_input_delay {*}$outside -max 550 [get_ports {ld_valid ld_weight ld_sel ld_addr[*] ld_lane[*] ld_data[*]}]
+set_input_delay {*}$outside -max $budget [get_ports {ld_valid ld_weight ld_sel ld_addr[*] ld_lane[*] ld_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {ld_valid ld_weight ld_sel ld_addr[*] ld_lane[*] ld_data[*]}]
-set_output_delay {*}$outside -max 550 [get_ports ld_ready]
+set_output_delay {*}$outside -max $budget [get_ports ld_ready]
 set_output_delay {*}$outside -min 0 [get_ports ld_ready]
 
-# reset and test
-set_input_delay {*}$outside -max 550 [get_ports {rst_n test_mode scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n test_mode scan_en scan_in[*]}]
+# reset and test controls
+set_input_delay {*}$outside -max $budget [get_ports {rst_n test_mode scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n test_mode scan_en}]
+
+# scan data
+# The chains keep 550 ps outside in every grade: chains 0 to 3 reach tile 0 from the top's ports through the buffers
+# that hold them at FF.
+set_input_delay {*}$outside -max 550 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 550 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

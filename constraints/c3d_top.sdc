@@ -62,8 +62,9 @@ set_output_delay {*}$ring_clock -min 0 [get_ports scan_out[4]]
 set core_first_stages [get_cells -hierarchical {*u_control_receive*meta_q* *u_status_send*meta_q*}]
 set ring_first_stages [get_cells -hierarchical {*u_status_receive*meta_q* *u_control_send*meta_q*}]
 # The handshake data words are held stable for at least two destination cycles before the request is seen, so
-# each path into a first synchronizer stage only needs a bound, one core period, and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to $core_first_stages
+# each path into a first synchronizer stage only needs a bound, one functional core period ($core_period, set by
+# the file that sources this one), and no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks cfg_clk] -to $core_first_stages
 set_false_path -hold -from [get_clocks cfg_clk] -to $core_first_stages
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $ring_first_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $ring_first_stages
 set_false_path -hold -from [get_clocks clk] -to $ring_first_stages

@@ -1,5 +1,13 @@
+# speed grade
+# The core period: 1,000 ps in the 1.0 GHz grade (the default), 833 ps in the 1.2 GHz grade, whose sign-off
+# configurations and flow set it.
+set core_period 1000
+if {[info exists ::env(C3D_PERIOD_PS)]} {
+  set core_period $::env(C3D_PERIOD_PS)
+}
+
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 
 # test controls
@@ -15,7 +23,7 @@ source [file join [file dirname [info script]] c3d_top.sdc]
 # the second stage takes up any late change.
 set core_reset_stages [get_cells -hierarchical {*u_core_reset_sync*meta_q* *u_core_reset_ring_sync*meta_q*}]
 set ring_reset_stages [get_cells -hierarchical {*u_cfg_reset_sync*meta_q* *u_ring_reset_core_sync*meta_q*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stages
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_stages
-set_max_delay 1000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to $ring_reset_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_ports cfg_rst_n] -to $ring_reset_stages
 set_false_path -hold -from [get_ports cfg_rst_n] -to $ring_reset_stages

@@ -1,3 +1,9 @@
+# The crossings' bound is one functional core period of the speed grade (c3d_top_func.sdc).
+set core_period 1000
+if {[info exists ::env(C3D_PERIOD_PS)]} {
+  set core_period $::env(C3D_PERIOD_PS)
+}
+
 # clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]

@@ -192,10 +192,7 @@ flat-timing: $(foreach check,$(FLAT_CHECKS),$(FLAT_DIR)/$(check).pass)
 
 # The flat timing must fail on the functional constraints with the clock tightened to 700 ps.
 flat-timing-selftest: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST)
-	mkdir -p $(FLAT_DIR)/tight
-	sed 's/-period 1000 /-period 700 /' constraints/c3d_top_func.sdc > $(FLAT_DIR)/tight/c3d_top_func.sdc
-	cp constraints/c3d_top.sdc $(FLAT_DIR)/tight/
-	! $(MAKE) --no-print-directory $(FLAT_DIR)/tight_slow.pass FLAT_SDC=$(FLAT_DIR)/tight/c3d_top_func.sdc
+	! C3D_PERIOD_PS=700 $(MAKE) --no-print-directory $(FLAT_DIR)/tight_slow.pass FLAT_SDC=constraints/c3d_top_func.sdc
 	grep -F "FLAT TIMING FAIL (tight, slow)" $(FLAT_DIR)/tight_slow.rpt
 
 # The full sign-off of the top, which needs the tile's own full run on the same GDS and RTL.

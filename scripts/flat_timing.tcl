@@ -1,7 +1,13 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set report $::env(FLAT_REPORT)
+# Each functional tile port has the grade's budget outside the tile (550 ps at 1.0 GHz, 450 ps at 1.2 GHz), and the
+# test ports keep 550 ps in every grade, as the tile's constraints give them.
 set budget 550.0
+if {[info exists ::env(C3D_PORT_BUDGET_PS)]} {
+  set budget [expr {double($::env(C3D_PORT_BUDGET_PS))}]
+}
+set test_budget 550.0
 set setup_uncertainty 30.0
 set hold_uncertainty 8.0
 
@@ -120,7 +126,7 @@ proc arrival {pin side} {
 }
 
 # port budgets
-# Each tile port has 550 ps outside the tile and at least 0 ps, counted from the mean clock arrival at the tile's
+# Each tile port has its budget outside the tile and at least 0 ps, counted from the mean clock arrival at the tile's
 # registers. An input's outside time is its arrival at the first cells behind the pin; an output's is what its
 # path leaves after the tile's driver, at the pin's setup slack and, for the least, at its hold slack.
 set handle [open $report a]
@@ -162,9 +168,10 @@ foreach tile $tiles {
       continue
     }
     incr judged
+    set limit [expr {[string match {scan_in*} $name] || [string match {scan_out*} $name] ? $test_budget : $budget}]
     set line [format "%-22s %-16s %9.1f %9.1f %9.1f" $tile $name $reference $worst_max $worst_min]
-    if {$::env(FLAT_SETUP) && $worst_max > $budget} {
-      lappend failures "$tile/$name: [format %.1f $worst_max] ps outside the tile, over $budget ps"
+    if {$::env(FLAT_SETUP) && $worst_max > $limit} {
+      lappend failures "$tile/$name: [format %.1f $worst_max] ps outside the tile, over $limit ps"
       append line "  OVER"
     }
     if {$worst_min < 0} {
