@@ -61,16 +61,23 @@ ci-layout:
 ci-benches:
 	taskset -c 8-14 $(MAKE) --no-print-directory -j 2 --output-sync=target $(CI_BENCHES) CPUS=8-14 THREADS=4
 
-# Release 2.0 from a clean checkout: the layouts of release 1.2, whose boundaries the new layouts must keep, both
-# levels of release 2.0 to GDS with their spares, the full sign-off of the tile beside its idle run, then that of the
+# Release 3.0 from a clean checkout: both levels of release 2.0, whose boundaries the new layouts must keep, both
+# levels of release 3.0 to GDS with their spares, the full sign-off of the tile beside its idle run, then that of the
 # top beside its idle run (the top's levels check needs the tile's pass), with their figures recorded, and the
-# project's own checks on the layouts of release 2.0. Each step runs in a make of its own, after the one before, even
+# project's own checks on the layouts of release 3.0. Each step runs in a make of its own, after the one before, even
 # where that failed, so that every failure is seen and the flat timing finds the parasitics that both sign-off runs
 # extracted.
-SIGNOFF_STEPS := layouts-1-2 release-2-0 signoff-2-0-tile-pair signoff-2-0-top-pair signoff-checks-2-0
-.PHONY: signoff layouts-1-2 signoff-1-2 signoff-checks release-1-1 signoff-top-and-trial
+SIGNOFF_STEPS := release-2-0 release-3-0 signoff-3-0-tile-pair signoff-3-0-top-pair signoff-checks-3-0
+.PHONY: signoff signoff-2-0 layouts-1-2 signoff-1-2 signoff-checks release-1-1 signoff-top-and-trial
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record || status=1; done; \
+	  exit $$status
+
+# Release 2.0 as its own build made it: the layouts of release 1.2, whose boundaries its layouts keep, both levels of
+# release 2.0 with their spares, their sign-off beside their idle runs, and the project's own checks on them.
+SIGNOFF_2_0_STEPS := layouts-1-2 release-2-0 signoff-2-0-tile-pair signoff-2-0-top-pair signoff-checks-2-0
+signoff-2-0:
+	status=0; for step in $(SIGNOFF_2_0_STEPS); do $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record || status=1; done; \
 	  exit $$status
 layouts-1-2: $(TILE_SPARE_DIR)/final.def $(TOP_SPARE_DIR)/final.def
 

@@ -210,10 +210,59 @@ throughput or a floorplan or test margin. Every fix is in the specification.
        tile sleeps.
      - every frame of the top testbench on the 2.0 RTL and netlists (three layers each), idle testbench
        ``+test=wake``
+   * - 27
+     - A stage added for the 1.2 GHz grade misaligns a command with its operand, its partial sum or its
+       requantization, so that a tap is added into the wrong pixel or channel.
+     - serious
+     - No stage is added: the RTL of release 2.0 meets 833 ps when synthesized and laid out for it. Were a stage
+       added, the command pipeline in ``c3d_tile_ctrl`` would carry one more stage in step.
+     - the top testbench's frames against the reference model at 16 and 8 lanes, clocked at 833 ps, on the 3.0 RTL
+       and netlists; the tile testbench's runs
+   * - 28
+     - The exchange's six stages from the ring read to the operand register become unequal between tiles, for
+       example where a tile nearer the center would meet the period with one stage less.
+     - serious
+     - The exchange registers R0 to R6 are the RTL's and stay in every tile and beside every tile row; the layout
+       only sizes and buffers the hops between them.
+     - the top testbench's frames against the model (every tile's operand meets every other tile's pixel); flat
+       timing of every hop at 833 ps
+   * - 29
+     - The root gate's wake-up races the capturing edge at the new period: the enable from ``seq_valid`` or
+       ``ld_valid`` arrives after the gate has sampled it, and the first command or load beat after idle is lost.
+     - serious
+     - The enable path is timed as a clock gating check at SS with the port's budget of 450 ps outside the tile, and
+       the gate's clock pin is one cell from the tile's clock pin.
+     - the sign-off's gating check at SS; the idle testbench's sweeps across the closing cycle clocked at 833 ps
+       (``+test=wake``), at 16 and 8 lanes
+   * - 30
+     - Hold at FF fails after the lower threshold voltages and the new trees: faster launching cells and a
+       different skew between the top's registers and each tile's.
+     - serious
+     - Hold is repaired at both corners after the tree, at global route and after routing, with 5 ps in hand in the
+       tile for the flat analysis.
+     - the sign-off's hold checks at FF in both modes at both levels; flat timing at FF in ``func`` and ``shift``
+       with every tile port's minimum
+   * - 31
+     - A reset release or a register ring handshake crossing lands in an unknown cycle at the new period, since the
+       bound of one core period shrinks to 833 ps.
+     - moderate
+     - The bounds on every path into a first synchronizer stage follow the period (``set_max_delay`` of one core
+       period), and the second stage takes up any late change, as before.
+     - the sign-off's crossing and setup checks with the 3.0 constraints; the top testbench's reset runs
+       (``+test=core_reset``, ``cfg_reset``, ``both_resets``) and the idle testbench's ``+test=reset_idle`` and
+       ``ring_idle`` at 833 ps
+   * - 32
+     - Scan shift breaks through the new chains: the re-laid-out tiles and top stitch their chains anew by
+       location, and new hold buffers sit on the shift paths.
+     - serious
+     - Chains are stitched and counted by the same flow, and the shift mode is timed at 10 ns with hold at FF.
+     - the scan shift simulation through every chain of both levels on the final netlists of release 3.0; flat
+       timing in ``shift``
 
 Row 14 was found after the plan was fixed, by the four-state simulation of the synthesized top, and the fix changed
 the register ring node. Row 15 was found after the RTL freeze by the tile-level testbench and is fixed by the
 functional ECO of release 1.1. Rows 16 to 21 were found by working cases through the proposed release 1.1 interface
 before its patch was written. Rows 22 to 26 are the hazards that the idle and access gates of release 2.0 bring, each
-worked through the specification's section Power. The results of the runs named here are recorded in
+worked through the specification's section Power. Rows 27 to 32 are the hazards of the 1.2 GHz grade, worked
+through the specification's section Speed grade before its layouts. The results of the runs named here are recorded in
 ``doc/verification.rst`` and in the records of the runs, and this table claims none of them.

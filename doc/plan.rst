@@ -1033,3 +1033,135 @@ layouts of release 1.2, whose boundaries the new ones must keep, and both levels
 sign-off of both levels, their idle runs with their goals, flat timing and the project's own checks. The figures
 before and after stand in the run record *Power recovery, release 2.0*. Release 1.2 is still built and signed off on
 main by ``make -k signoff-1-2``, and from its commit 2bc23cf by ``make -k signoff``.
+
+Speed grade
+-----------
+
+Release 3.0 is a 1.2 GHz grade of the engine: an 833 ps ``clk`` in ``func``, at the same corner and margins as the
+1.0 GHz grade (SS, 0.63 V, 100 C with 5% OCV for setup, FF for hold, 30 ps and 8 ps of uncertainty), the same scan
+shift at 100 MHz and ``cfg_clk`` at 100 MHz. Release 2.0 stays the 1.0 GHz grade. The stream budgets (450 ps west,
+400 ps east) and the register ring's 4 ns stay in absolute time, so the die keeps 833 - 450 - 30 = 353 ps inside for
+``in_`` and 403 ps for ``out_``. The tap schedule keeps six register stages from the ring read to the operand register.
+
+Release 2.0 at 833 ps
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's routed databases, timed at 833 ps with the constraints of release 3.0 (sign-off runs ``--only timing``
+of the 3.0 configurations on the 2.0 databases, ``make speed-before-tile speed-before-top``), miss setup at SS by
+133 ps in the tile and 120 ps at the top. Hold at FF stays as in release 2.0 (+10.4 ps and +12.3 ps), since the
+hold paths do not see the period. Failing setup endpoints by class, at SS in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - worst slack
+     - failing endpoints
+   * - tile
+     - MAC array products, adder levels and sum rows
+     - -127 ps
+     - 281 of 1,876
+   * - tile
+     - partial-sum read-modify-write from the macros, and writes into them
+     - -133 ps
+     - 31
+   * - tile
+     - requantizer
+     - -125 ps
+     - 170 of 244
+   * - tile
+     - control (command taps, ring reads) and the macro clock gates' enables
+     - -117 ps
+     - 47
+   * - tile
+     - port inputs to the root gate's enable
+     - -21 ps
+     - 1
+   * - top
+     - output stream (the header counter, ``out_ready`` into the frame and credit counts, ``out_data``)
+     - -120 ps
+     - 42
+   * - top
+     - core reset fan-out into the egress and its clock gate
+     - -96 ps
+     - 49
+   * - top
+     - input stream into the beat register and its clock gate
+     - -61 ps
+     - 25
+   * - top
+     - ``scan_out`` ports in ``func``
+     - -99 ps
+     - 2
+
+The exchange hops R1 to R5, the sequencer, the tile ports and the ring crossing keep slack: their hops were planned
+with over 500 ps to spare at 1.0 GHz. Every failing path of the tile misses by about 1,000 - 833 = 167 ps less the
+33 ps that release 2.0 kept: its stages were mapped for a 1,000 ps clock, with 5% SLVT cells at synthesis, and each
+fills that cycle. No failing path holds more logic than an 833 ps cycle allows: synthesis of the same RTL for an
+833 ps clock estimates every path met with 14 ps to spare in the tile and 8 ps at the top, with the wires, the tree
+and the port buffers counted.
+
+Fixes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - fix
+     - estimated gain
+     - cost
+   * - every failing class of both levels
+     - synthesis for the 833 ps clock, which maps the stages with more LVT and SLVT cells and larger drives, and
+       repair in the layout at the new period
+     - the 133 ps and 120 ps missed, by the synthesis estimate
+     - no latency or test change. About 1% more cell area at synthesis. More leakage from the lower threshold
+       voltages; switching power per frame unchanged. Faster cells shorten hold paths, repaired as before
+   * - a stage that a cycle cannot hold
+     - retiming into, or a stage after, the MAC array or the requantizer
+     - not needed: no such path at 833 ps
+     - one cycle of latency in the tile, which the command pipeline in ``c3d_tile_ctrl`` would carry with one more
+       stage, and the frame with about one more cycle per pass. Not taken
+   * - root gate wake-up in the cycle of a port input
+     - kept: the gate's clock pin is one cell from the tile's clock pin, so the enable has the period less the port
+       budget, the uncertainty, the tile's insertion delay of about 200 ps and the gate's setup: about 130 ps for the
+       OR of the four wake terms and the counter test
+     - 21 ps, by synthesis and repair of the enable cone
+     - none. Were it to fail, the top would send a wake one cycle ahead of the command, which the frame absorbs
+   * - tile port budgets
+     - 450 ps outside and 383 ps inside for the command, exchange, load and reset ports (release 2.0's flat timing
+       took at most 343 ps outside); the scan data ports keep 550 ps for the hold buffers on chains 0 to 3
+     - the top's side keeps over 100 ps
+     - the tile's port registers keep 67 ps less inside
+   * - threshold voltage
+     - SLVT where synthesis and repair need it, at most 35% of each level's cells; recovery after routing as in
+       release 2.0
+     - part of the first fix
+     - leakage, which the recovery stage keeps down
+   * - sizing
+     - repair_timing at placement, after the tree and at global route, as in release 2.0
+     - part of the first fix
+     - area
+   * - clock latency and skew
+     - the tile's tree as in release 2.0 (skew bound 20 ps, about 200 ps of insertion delay); the top's tree reaches
+       each tile's clock pin earlier than its own registers by the tile's insertion delay, from the tile's views.
+       Useful skew is not used
+     - none needed
+     - none
+   * - macro and pin placement
+     - kept: the failing paths are within units, not between the macros and the pins
+     - none needed
+     - none
+   * - VT recovery margin
+     - kept at 40 ps: the uncertainty and the derates that it guards are absolute, not a share of the period
+     - none
+     - less leakage recovered than a smaller margin would give
+   * - the top's output and input streams, the reset fan-out and ``scan_out``
+     - the first fix: the header counter and the credit logic map with faster carries, the reset fan-out gets its
+       buffer tree at the new period
+     - 120 ps
+     - none
+
+The frame keeps its 16,074 cycles at 16 lanes, 13.4 us at 1.2 GHz, since no stage is added. The risks that the new
+grade brings and their tests are rows 27 to 32 of the design review.

@@ -54,3 +54,42 @@ release-3-0: speed-top-spare
 .PHONY: speed-step
 speed-step:
 	$(SPEED_MAKE) $(STEP)
+
+# sign-off of release 3.0, each level's full run beside its idle run at 1.2 GHz, as for release 2.0
+.PHONY: signoff-tile-3-0 signoff-tile-3-0-idle signoff-top-3-0 signoff-top-3-0-idle signoff-3-0-tile-pair \
+  signoff-3-0-top-pair signoff-checks-3-0 handoff-3-0 handoff-doc-3-0
+signoff-tile-3-0: speed-tile-spare
+	signoff run signoff/c3d_tile_3_0.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SPEED_SIGNOFF)/c3d_tile_3_0.full
+signoff-tile-3-0-idle: speed-tile-spare
+	$(IDLE_PREFIX) signoff run signoff/c3d_tile_3_0_idle.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(SPEED_SIGNOFF)/c3d_tile_3_0_idle.power
+	python3 scripts/check_goals.py signoff/c3d_tile_3_0_idle.toml $(SPEED_SIGNOFF)/c3d_tile_3_0_idle.power/report.json
+signoff-top-3-0: speed-top-spare
+	$(PINNED) signoff run signoff/c3d_top_3_0.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SPEED_SIGNOFF)/c3d_top_3_0.full
+signoff-top-3-0-idle: speed-top-spare
+	python3 scripts/idle_macro.py $(SPEED_SIGNOFF)/c3d_tile_3_0_idle.power/report.json \
+	  --out $(SPEED_SIGNOFF)/c3d_tile_3_0_idle.macro.toml
+	$(IDLE_PREFIX) signoff run signoff/c3d_top_3_0_idle.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) \
+	  --out $(SPEED_SIGNOFF)/c3d_top_3_0_idle.power
+	python3 scripts/check_goals.py signoff/c3d_top_3_0_idle.toml $(SPEED_SIGNOFF)/c3d_top_3_0_idle.power/report.json
+signoff-3-0-tile-pair:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-tile-3-0 signoff-tile-3-0-idle
+signoff-3-0-top-pair:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-top-3-0 signoff-top-3-0-idle
+
+# the project's own checks and the hand-off on the layouts of release 3.0
+SPEED_CHECKS_MAKE = $(SPEED_MAKE) RELEASE_TILE_DIR=$(RELEASE_3_0_TILE_DIR) RELEASE_TOP_DIR=$(RELEASE_3_0_TOP_DIR) \
+  CHECKS_DIR=build/checks_3_0 FLAT_DIR=build/flat_timing_3_0 HANDOFF=build/handoff_3_0 HANDOFF_WORK=build/handoff_work_3_0
+signoff-checks-3-0:
+	$(SPEED_CHECKS_MAKE) signoff-checks
+handoff-3-0:
+	$(SPEED_CHECKS_MAKE) handoff
+handoff-doc-3-0:
+	$(SPEED_CHECKS_MAKE) handoff-doc
+
+# CI: the function checks of release 3.0
+.PHONY: ci-signoff-tile-3-0 ci-signoff-top-3-0
+ci-signoff-tile-3-0:
+	signoff run signoff/c3d_tile_3_0.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out $(SPEED_SIGNOFF)/c3d_tile_3_0.ci
+ci-signoff-top-3-0:
+	signoff run signoff/c3d_top_3_0.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out $(SPEED_SIGNOFF)/c3d_top_3_0.ci
