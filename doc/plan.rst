@@ -1102,6 +1102,15 @@ fills that cycle. No failing path holds more logic than an 833 ps cycle allows: 
 833 ps clock estimates every path met with 14 ps to spare in the tile and 8 ps at the top, with the wires, the tree
 and the port buffers counted.
 
+The top had kept +118.6 ps at 1.0 GHz in release 1.2 and kept +47.4 ps in release 2.0. The cause is release 2.0's
+threshold voltage recovery, not its layout: with every recovery swap undone in release 2.0's sign-off database, on
+the same parasitics, the top's worst slack reads +124.9 ps. The recovery raised 297 SLVT cells to LVT and 1,221 LVT
+cells to RVT wherever 40 ps of slack stayed. On the new worst path, the egress header counter's carry chain
+(``header_number_q[1]`` to ``header_number_q[31]``), 18 of its 19 cells and the launching flop were raised, which
+took 269 ps: the path fell from +316.1 ps to +47.4 ps. Many of the top's paths now sit near the 40 ps floor. The
+tile's worst slack was +31.9 ps in release 1.2 and +33.7 ps in release 2.0; its misses at 833 ps come from the
+shorter period.
+
 Fixes
 ~~~~~
 
@@ -1124,9 +1133,10 @@ Fixes
      - one cycle of latency in the tile, which the command pipeline in ``c3d_tile_ctrl`` would carry with one more
        stage, and the frame with about one more cycle per pass. Not taken
    * - root gate wake-up in the cycle of a port input
-     - kept: the gate's clock pin is one cell from the tile's clock pin, so the enable has the period less the port
-       budget, the uncertainty, the tile's insertion delay of about 200 ps and the gate's setup: about 130 ps for the
-       OR of the four wake terms and the counter test
+     - kept: the gate's clock pin is one cell from the tile's clock pin (41 ps at SS), while the port budget counts
+       from the registers' mean arrival (207 ps), so the enable has 833 - 450 - 30 less those 166 ps and the gate's
+       39 ps setup: about 148 ps for the OR of the four wake terms and the counter test, which took 170 ps in
+       release 2.0
      - 21 ps, by synthesis and repair of the enable cone
      - none. Were it to fail, the top would send a wake one cycle ahead of the command, which the frame absorbs
    * - tile port budgets
