@@ -56,7 +56,6 @@ module c3d_idle_tb;
   localparam int RESET_OUTPUT_CYCLES = 4;
   localparam int READY_AFTER_RESET_CYCLES = 300;
   localparam int FRAME_BUDGET = 17500 * 16 / LANES;
-  localparam real CLK_PERIOD_NS = 1.0;
   localparam real CFG_PERIOD_NS = 10.0;
   localparam real CFG_PHASE_NS = 3.3;
 
@@ -67,8 +66,8 @@ module c3d_idle_tb;
   localparam int RING_PARTS = 2;
   localparam int RESET_PARTS = 2;
 
-  // idle window
-  localparam int IDLE_LEAD_NS = 200;
+  // idle window, its lead in clk cycles after the last output beat and its length in ns
+  localparam int IDLE_LEAD_CYCLES = 200;
   localparam int IDLE_LENGTH_NS = 10000;
 
   // The status copy may be two round trips of 108 ns old and the core's status follows the pins by a few cycles, so
@@ -98,6 +97,8 @@ module c3d_idle_tb;
 
   // run settings
   string test_name;
+  real clk_period_ns;
+  longint unsigned clk_edges;
   int unsigned seed;
   int max_errors;
   bit verbose;
@@ -735,7 +736,7 @@ module c3d_idle_tb;
   endtask
 
   function automatic longint unsigned cycle_at(realtime moment);
-    return longint'($floor(moment / CLK_PERIOD_NS + 0.5));
+    return longint'($floor(moment / clk_period_ns + 0.5));
   endfunction
 
   function automatic realtime cfg_falling_after(realtime moment);
@@ -780,7 +781,7 @@ module c3d_idle_tb;
     longint unsigned first_touch;
     longint unsigned second_touch;
     wait_control();
-    earliest = $realtime + (capture_offset + 8) * CLK_PERIOD_NS;
+    earliest = $realtime + (capture_offset + 8) * clk_period_ns;
     if (earliest < control_changed_at + CONTROL_SETTLE_NS + STATUS_AGE_NS) begin
       earliest = control_changed_at + CONTROL_SETTLE_NS + STATUS_AGE_NS;
     end
@@ -903,7 +904,7 @@ module c3d_idle_tb;
     send_plain(beats);
     wait_drained();
 
-    idle_from = longint'($ceil(last_out_time)) + longint'(IDLE_LEAD_NS);
+    idle_from = longint'($ceil(last_out_time + IDLE_LEAD_CYCLES * clk_period_ns));
     idle_to = idle_from + longint'(IDLE_LENGTH_NS);
     while ($realtime < idle_to) begin
       @(negedge clk);
@@ -1194,6 +1195,7 @@ module c3d_idle_tb;
     capture_time = 0;
     capture_cycle = 0;
     update_cycle = 0;
+    clk_edges = 0;
     for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
       sweep_used[kind] = 0;
       swept_outside[kind] = 0;
@@ -1212,18 +1214,24 @@ module c3d_idle_tb;
     if (seed == 0) begin
       seed = 1;
     end
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 1.0;
+    end
     if (!$value$plusargs("max_errors=%d", max_errors)) begin
       max_errors = 1;
     end
     verbose = $test$plusargs("verbose");
     stimulus = new(seed);
     model = new();
-    $display("run %s, seed %0d, LANES %0d, clk %0.3f ns, cfg_clk %0.3f ns", test_name, seed, LANES, CLK_PERIOD_NS,
+    $display("run %s, seed %0d, LANES %0d, clk %0.3f ns, cfg_clk %0.3f ns", test_name, seed, LANES, clk_period_ns,
              CFG_PERIOD_NS);
 
+    // Each edge is placed at its own multiple of the half period. A half period that is no whole number of time steps
+    // (0.4165 ns) would otherwise be rounded at every edge, and the clock would drift away from cycle_at.
     fork
       forever begin
-        #(CLK_PERIOD_NS * 0.5 * 1ns);
+        clk_edges++;
+        #(clk_edges * clk_period_ns * 0.5 * 1ns - $realtime);
         clk = ~clk;
       end
       begin

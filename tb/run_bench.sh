@@ -21,11 +21,16 @@ while [ $# -gt 0 ]; do
     --source) source=$2; shift 2 ;;
     --bench) bench=$2; shift 2 ;;
     --config) config=$2; shift 2 ;;
+    --period) period_ns=$2; shift 2 ;;
     *) echo "usage: tb/run_bench.sh [--lanes 16|8] [--simulator verilator|other] [--only TEST] [--jobs N] [--no-build]" \
-         "[--source DIR] [--bench top|tile] [--config SIGNOFF_TOML]" >&2
+         "[--source DIR] [--bench top|tile] [--config SIGNOFF_TOML] [--period NS]" >&2
        exit 2 ;;
   esac
 done
+if ! awk -v ns="$period_ns" 'BEGIN { exit !(ns ~ /^([0-9]+\.?[0-9]*|\.[0-9]+)$/ && ns + 0 > 0) }'; then
+  echo "bad period $period_ns" >&2
+  exit 2
+fi
 
 folder=build/tb/$bench-lanes$lanes-$simulator
 [ "$source" = . ] || folder=build/tb/$(basename "$source")-$bench-lanes$lanes-$simulator

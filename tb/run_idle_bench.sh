@@ -3,7 +3,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 usage="usage: tb/run_idle_bench.sh [--lanes 16|8] [--simulator verilator|other] [--only TEST] [--jobs N] [--rtl DIR]
-       [--out DIR] [--no-build]"
+       [--out DIR] [--no-build] [--period NS]"
 lanes=16
 simulator=verilator
 only=""
@@ -11,6 +11,7 @@ jobs=4
 rtl=""
 folder=""
 build=1
+period_ns=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --lanes) lanes=$2; shift 2 ;;
@@ -20,9 +21,20 @@ while [ $# -gt 0 ]; do
     --rtl) rtl=$2; shift 2 ;;
     --out) folder=$2; shift 2 ;;
     --no-build) build=0; shift ;;
+    --period) period_ns=$2; shift 2 ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
 done
+
+# the clk period goes to every run where it is given, and the bench takes 1 ns otherwise
+period=()
+if [ -n "$period_ns" ]; then
+  if ! awk -v ns="$period_ns" 'BEGIN { exit !(ns ~ /^([0-9]+\.?[0-9]*|\.[0-9]+)$/ && ns + 0 > 0) }'; then
+    echo "bad period $period_ns" >&2
+    exit 2
+  fi
+  period=("+period_ns=$period_ns")
+fi
 
 # The runs of the bench. Each run kind splits its sweeps over its seeds: wake over seeds 1 to 7, ring_idle and
 # reset_idle over seeds 1 and 2.
@@ -91,12 +103,12 @@ run_one() {
   start=$(date +%s%N)
   # shellcheck disable=SC2086
   if [ "$simulator" = verilator ]; then
-    "$folder/obj/bench" $plusargs > "$log" 2>&1 || true
+    "$folder/obj/bench" $plusargs "${period[@]}" > "$log" 2>&1 || true
   else
     # The simulator named in tools/README.rst, through its wrapper. It starts threads of its own beside the one asked
     # for, so all runs share the cores of CPUS, four unless set.
     THREADS=1 CPUS="${CPUS:-0-3}" tools/simulate.sh c3d_idle_tb "$folder/files.f" +define+C3D_LANES="$lanes" \
-      $plusargs > "$log" 2>&1 || true
+      $plusargs "${period[@]}" > "$log" 2>&1 || true
   fi
   ms=$(( ($(date +%s%N) - start) / 1000000 ))
   echo "$ms" > "$log.ms"
