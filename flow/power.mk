@@ -98,7 +98,6 @@ idle-bench:
 	tb/run_idle_bench.sh --rtl $(POWER_DIR)/rtl --jobs 3 --out build/idle_bench/power-lanes16-verilator
 idle-bench-lanes8:
 	tb/run_idle_bench.sh --rtl $(POWER_DIR)/rtl --lanes 8 --jobs 3 --out build/idle_bench/power-lanes8-verilator
-CI_BENCHES += idle-bench
 
 # the root and macro clock gates checked edge by edge against the specification's rule, and the check's failure on
 # each of its mutants
@@ -107,7 +106,6 @@ gate-check:
 	tb/run_gate_check.sh --rtl $(POWER_DIR)/rtl
 gate-check-selftest:
 	tb/run_gate_check.sh --rtl $(POWER_DIR)/rtl --selftest
-CI_BENCHES += gate-check gate-check-selftest
 
 # pictures of both routed levels of release 2.0, with their spares, for the documents
 doc/images/c3d_tile_2_0.png: $(RELEASE_2_0_TILE_DIR)/final.odb flow/lib/picture.tcl flow/c3d_top/palette.py

@@ -10,6 +10,7 @@ endif
 
 # the 1.2 GHz grade's period and the tile's port budget, read by the constraints in the flow as in the sign-off
 SPEED_PERIOD_PS := 833
+SPEED_PERIOD_NS := 0.833
 SPEED_PORT_BUDGET_PS := 450
 SPEED_SIGNOFF = build/signoff
 
@@ -93,3 +94,16 @@ ci-signoff-tile-3-0:
 	signoff run signoff/c3d_tile_3_0.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out $(SPEED_SIGNOFF)/c3d_tile_3_0.ci
 ci-signoff-top-3-0:
 	signoff run signoff/c3d_top_3_0.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out $(SPEED_SIGNOFF)/c3d_top_3_0.ci
+
+# the idle bench on the RTL of release 3.0 clocked at 833 ps, at 16 and 8 lanes, and the clock gate check on it
+.PHONY: idle-bench-3-0 idle-bench-3-0-lanes8 gate-check-3-0 gate-check-3-0-selftest
+idle-bench-3-0:
+	tb/run_idle_bench.sh --rtl $(SPEED_DIR)/rtl --period $(SPEED_PERIOD_NS) --jobs 3 --out build/idle_bench/speed-lanes16-verilator
+idle-bench-3-0-lanes8:
+	tb/run_idle_bench.sh --rtl $(SPEED_DIR)/rtl --period $(SPEED_PERIOD_NS) --lanes 8 --jobs 3 \
+	  --out build/idle_bench/speed-lanes8-verilator
+gate-check-3-0:
+	tb/run_gate_check.sh --rtl $(SPEED_DIR)/rtl
+gate-check-3-0-selftest:
+	tb/run_gate_check.sh --rtl $(SPEED_DIR)/rtl --selftest
+CI_BENCHES += idle-bench-3-0 gate-check-3-0 gate-check-3-0-selftest
