@@ -496,6 +496,15 @@ an ingress that no longer flags a packet cut short fails ``ring_idle`` and ``res
 open the gate fails ``reset_idle`` in the four-state simulator and every run in Verilator. A gate that opens a cycle
 early or closes a cycle late, or that only commands restart, changes nothing at the ports and passes.
 
+The bench takes its ``clk`` period by ``+period_ns`` (1.0 ns when absent), as the top bench does, and places each
+edge on an exact multiple of the half period. Its checks count cycles and stay as they are; the lead of the idle
+window after the last output beat is 200 cycles, and the window stays 10 us long. At 1.0 ns all twelve runs at 16 and
+at 8 lanes printed the same figures as before the plusarg. At 833 ps on the RTL of release 3.0 (``make
+idle-bench-3-0``, ``make idle-bench-3-0-lanes8``) all twelve runs passed at 16 and at 8 lanes with every full sweep
+covered, the window from 16,707 to 26,707 ns at 16 lanes, and a frame after idle took 16,074 cycles, as one from busy.
+The locked top and tile benches round their half period to the picosecond, so at ``+period_ns=0.833`` their clock
+runs at 834 ps, 0.1% slow.
+
 Clock gate check
 ----------------
 

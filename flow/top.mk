@@ -100,14 +100,16 @@ check-constraints-selftest: $(TOP_DIR)/3_1_global.odb flow/c3d_top/check_constra
 	$(call expect,tests/cases/constraints_bad/expected.txt,$(CONSTRAINTS_BAD).log)
 
 # clock trees, setup and hold repair at every corner, detailed placement
+# the hold reserve of the tiles' inputs, in ps beyond the clock's uncertainty, where a grade asks for one
+TOP_TILE_INPUT_RESERVE :=
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/c3d_top/clock.tcl $(TOP_FLOW) $(TOP_TILE_LIBS)
-	BUILD_DIR=$(TOP_DIR) $(call layout,flow/c3d_top/clock.tcl,$(TOP_DIR)/4_cts.log)
+	BUILD_DIR=$(TOP_DIR) TILE_INPUT_RESERVE=$(TOP_TILE_INPUT_RESERVE) $(call layout,flow/c3d_top/clock.tcl,$(TOP_DIR)/4_cts.log)
 	$(call check_unmatched,$(TOP_DIR)/4_cts.log)
 	cat $(TOP_DIR)/4_cts.clock.rpt
 
 # global route and repair on its wires; it fails on overflow, or where setup is far from met
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/c3d_top/global_route.tcl $(TOP_FLOW)
-	BUILD_DIR=$(TOP_DIR) $(call layout,flow/c3d_top/global_route.tcl,$(TOP_DIR)/5_1_grt.log)
+	BUILD_DIR=$(TOP_DIR) TILE_INPUT_RESERVE=$(TOP_TILE_INPUT_RESERVE) $(call layout,flow/c3d_top/global_route.tcl,$(TOP_DIR)/5_1_grt.log)
 	$(call check_unmatched,$(TOP_DIR)/5_1_grt.log)
 
 # detailed route
@@ -118,7 +120,8 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb flow/c3d_top/route.tcl $(TOP_FLOW
 
 # repair on the extracted wires of the routed top, passed through unchanged where nothing fails
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb flow/c3d_top/eco.tcl $(TOP_FLOW)
-	BUILD_DIR=$(TOP_DIR) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules $(call layout,flow/c3d_top/eco.tcl,$(TOP_DIR)/5_3_eco.log)
+	BUILD_DIR=$(TOP_DIR) TILE_INPUT_RESERVE=$(TOP_TILE_INPUT_RESERVE) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	  $(call layout,flow/c3d_top/eco.tcl,$(TOP_DIR)/5_3_eco.log)
 	$(call check_unmatched,$(TOP_DIR)/5_3_eco.log)
 	test ! -s $(TOP_DIR)/5_3_eco.drc.rpt || (grep -c '^violation' $(TOP_DIR)/5_3_eco.drc.rpt; exit 1)
 

@@ -48,6 +48,11 @@ set corners {slow typical fast}
 set hold_margin 5
 set tile_output_reserve 60
 set tile_input_delay 450
+# hold reserve at the tiles' inputs in ps, where a grade asks for one (TILE_INPUT_RESERVE; none when empty)
+set tile_input_reserve ""
+if {[info exists ::env(TILE_INPUT_RESERVE)]} {
+  set tile_input_reserve $::env(TILE_INPUT_RESERVE)
+}
 
 # The steps behind the clock tree read every corner, the tile's views included, so that setup and hold are
 # repaired at SS and FF together.
@@ -135,10 +140,24 @@ proc repair_both {} {
   set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 [get_ports cfg_rst_n]
   set outputs [tile_outputs]
   set_min_delay $::tile_output_reserve -through $outputs
+  # Tile input pins. The tile's budgets give each input at least 0 ps outside the tile, counted from the mean
+  # clock arrival at the tile's registers. The tile's views time each input's hold against the tile's clock pin
+  # with the credit of the tree's common path, which flat timing's budget does not take: at FF an input's time
+  # outside the tile came about 35 to 41 ps below its hold slack at the top. A grade may therefore hold the tile
+  # inputs with more hold uncertainty at the tiles' clock pins (TILE_INPUT_RESERVE, ps beyond the clock's).
+  if {$::tile_input_reserve ne ""} {
+    set tile_clocks [lmap pin [get_pins -of_objects [get_cells -filter "ref_name == $::tile_master" *]] {
+      expr {[get_property $pin name] eq "clk" ? $pin : [continue]}
+    }]
+    set_clock_uncertainty -hold [expr {8 + $::tile_input_reserve}] $tile_clocks
+  }
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $::hold_margin
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   unset_path_exceptions -hold -through $outputs
+  if {$::tile_input_reserve ne ""} {
+    unset_clock_uncertainty -hold $tile_clocks
+  }
   unset_input_delay -min -clock clk [get_ports rst_n]
   unset_input_delay -min -clock cfg_clk [get_ports cfg_rst_n]
   foreach {port stages} $resets {
