@@ -1167,6 +1167,12 @@ Fixes
      - kept at 40 ps: the uncertainty and the derates that it guards are absolute, not a share of the period
      - none
      - less leakage recovered than a smaller margin would give
+   * - the tiles' input minimum at FF, found by flat timing of the first build of release 3.0
+     - 45 ps more hold uncertainty at the tiles' clock pins in the top's hold repair (``TOP_TILE_INPUT_RESERVE``):
+       the top's view of a tile input credits the common path of the tree, which the budget's 0 ps minimum from
+       the tile registers' mean arrival does not
+     - tile 6's ``ld_valid`` and ``seq_valid`` from 0.9 and 0.1 ps under the minimum to over 6 ps above it
+     - a few hundred hold buffers at the top; none in release 2.0, whose top is built as before
    * - the top's output and input streams, the reset fan-out and ``scan_out``
      - the first fix: the header counter and the credit logic map with faster carries, the reset fan-out gets its
        buffer tree at the new period

@@ -809,3 +809,15 @@ in ``tile_awake``. Each keeps the gate open longer or for good and changes nothi
 ports can catch it; ``make gate-check`` fails on each (section Clock gate check). The other two, ``!rst_n`` held in
 the enables of the parameters' and the operand gates, are the survivors of release 1.2 given above. The top's draw
 left seven survivors. Four are in the gates: the test enable of a weight macro's access gate held at 1, ``!rst_n`` inverted in ``tile_awake``, the tile's ``rst_n`` inverted there, and the tile's reset register held at 1. Applied by hand to copies of the RTL outside the repository, each fails ``make gate-check``, the last on an unknown macro clock enable, since the tile's units are then never reset, which no bench at the top's ports shows. The other three, ``error_clear`` inverted in the clear of ``overflow_error`` and the two terms of the ring's queue entries, are survivors of earlier draws given above.
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 has the RTL of release 2.0 (the patched copies under ``build/speed/rtl`` and ``build/power/rtl`` are
+the same, file for file), and its sign-off configurations run the same benches clocked at 833 ps. The sign-off runs
+of its build drew the same mutants as release 2.0's and left the same survivors: the tile caught 29 of 30 and 16 of 20
+in control logic, with 100% of its 274 lines and 83 branches, and the top 28 of 30 and 15 of 20, with 100% of its 649
+lines and 245 of 247 branches. The answers given above for release 2.0's survivors hold for them, since the RTL, the
+mutants and the gate check are the same; the gate check was run on the 3.0 copy (``make gate-check-3-0`` and its
+self-test, in CI). The top and tile benches at 8 lanes clocked at 833 ps (``make ci-lanes8``) passed 11 and 9 runs,
+the frame at 8 lanes taking 31,751 cycles, within 35,000.

@@ -14,13 +14,14 @@ SPEED_PERIOD_NS := 0.833
 SPEED_PORT_BUDGET_PS := 450
 SPEED_SIGNOFF = build/signoff
 
-# Release 2.0's routed databases timed at 1.2 GHz with the constraints of release 3.0, before any change.
+# Release 2.0's routed databases timed at 1.2 GHz with the constraints of release 3.0, before any change. They miss
+# setup, so the runs' verdicts are printed and not taken as the target's.
 .PHONY: speed-before-tile speed-before-top speed-before-flat
 speed-before-tile:
-	signoff run signoff/c3d_tile_3_0.toml --only timing -j $(SIGNOFF_CORES) -D layout=$(RELEASE_2_0_TILE_DIR) \
+	-signoff run signoff/c3d_tile_3_0.toml --only timing -j $(SIGNOFF_CORES) -D layout=$(RELEASE_2_0_TILE_DIR) \
 	  --out $(SPEED_SIGNOFF)/c3d_tile_3_0.before
 speed-before-top:
-	signoff run signoff/c3d_top_3_0.toml --only timing -j $(SIGNOFF_CORES) -D layout=$(RELEASE_2_0_TOP_DIR) \
+	-signoff run signoff/c3d_top_3_0.toml --only timing -j $(SIGNOFF_CORES) -D layout=$(RELEASE_2_0_TOP_DIR) \
 	  -D tile=$(RELEASE_2_0_TILE_DIR) -D tile_report=$(POWER_SIGNOFF)/c3d_tile_2_0.full/report.json \
 	  --out $(SPEED_SIGNOFF)/c3d_top_3_0.before
 
