@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import os
 import re
 import sys
 from pathlib import Path
@@ -76,9 +77,30 @@ def read_budgets(sdc_file, names):
     """Clock ports and the outside delays {pin: {max, min}} of every set_input_delay and set_output_delay."""
     clocks = set()
     budgets = {}
+    # Numbers set by name, and the ones that an environment variable overrides, as the SDC itself does:
+    # set NAME NUMBER, then if {[info exists ::env(VARIABLE)]} { set NAME $::env(VARIABLE) }.
+    values = {}
+    guard = None
     text = Path(sdc_file).read_text()
     for line in text.splitlines():
         line = line.split("#", 1)[0].strip()
+        condition = re.match(r"if \{\[info exists ::env\((\w+)\)\]\} \{$", line)
+        if condition:
+            guard = condition.group(1)
+            continue
+        if guard and line == "}":
+            guard = None
+            continue
+        setting = re.match(r"set (\w+) ([-0-9.]+)$", line)
+        if setting and not guard:
+            values[setting.group(1)] = float(setting.group(2))
+            continue
+        override = re.match(r"set (\w+) \$::env\((\w+)\)$", line)
+        if override and guard == override.group(2):
+            if guard in os.environ:
+                values[override.group(1)] = float(os.environ[guard])
+            continue
+        line = re.sub(r"\$(\w+)", lambda m: str(values[m.group(1)]) if m.group(1) in values else m.group(0), line)
         clock = re.match(r"create_clock\b.*\[get_ports\s+(\{[^}]*\}|\S+?)\]", line)
         if clock:
             clocks.update(port_names(clock.group(1)))
