@@ -2,7 +2,9 @@ Campbell-C3D integration
 ========================
 
 Campbell-C3D is handed over as one hardened block, the top ``c3d_top``, which holds its own logic in a vertical
-spine and eight placed copies of the compute tile ``c3d_tile``. Both levels are built on ASAP7 at 1.0 GHz. The top
+spine and eight placed copies of the compute tile ``c3d_tile``. Both levels are built on ASAP7 in two speed grades
+from the same RTL: 1.2 GHz (release 3.0) and 1.0 GHz (release 2.0). The notes below describe release 3.0 where the
+grades differ, and give release 2.0's figures beside it. The top
 is used as a macro, and the tile's views serve flat timing and any rework of the top. The ports, packets, registers
 and ordering rules are given in *Campbell-C3D interface*, and the sizes and budgets are derived in *Campbell-C3D
 plan*.
@@ -14,6 +16,8 @@ generator and inputs.
 Views
 -----
 
+``make handoff-3-0`` builds every view of release 3.0 in the same way from ``build/c3d_tile_3_0`` and
+``build/c3d_top_3_0`` into ``build/handoff_3_0``, with the grade's period and budgets in its environment.
 ``make handoff-2-0`` builds every view from the final databases of both levels of release 2.0 (``final.odb``,
 ``final.def`` and ``final.gds`` under ``build/c3d_tile_2_0`` and ``build/c3d_top_2_0``, and the tile's views under
 ``build/c3d_tile_2_0/views``) into ``build/handoff``. ``make handoff`` builds those of release 1.2 from
@@ -144,7 +148,7 @@ Clocks
      - ``shift``
      - drives
    * - ``clk``
-     - 1.0 GHz
+     - 1.2 GHz in release 3.0, 1.0 GHz in release 2.0
      - 100 MHz
      - the tiles, the sequencer, the exchange and both streams
    * - ``cfg_clk``
@@ -192,6 +196,12 @@ that build. The report of the handed-off layout is ``c3d_top_clock.rpt``.
      - 81.5 to 101.5
      - 101.6
      - 93.7 to 109.3
+
+In release 3.0, from the top's clock report of its hand-off and the tile's views in the same build, at SS: the top's
+registers at 391.8 ps mean (382.1 to 404.2), the tile clock pins at 219.1 to 236.8 ps, 165.2 to 172.7 ps ahead of the
+top's mean for tiles 0 to 5 and 154.9 to 155.1 ps for tiles 6 and 7, and the tile view's mean at its registers 175.0
+ps; at FF 220.9 ps, 124.4 to 148.3 ps, 72.6 to 96.6 ps ahead and 107.4 ps. The top's hold repair covers the later
+tiles 6 and 7 with hold cells on their inputs (run record *Speed grade 1.2 GHz, release 3.0*).
 
 The tile view's clock tree path is its ``min_clock_tree_path`` and ``max_clock_tree_path`` at the smallest input slew.
 The ``cfg_clk`` tree is separate and short. A chip clock tree that drives ``clk`` must meet the top's ``clk`` pin with
@@ -344,8 +354,10 @@ up, from 40 um above the tile's lower edge at a pitch of 0.288 um, on M4 and M6 
 meet a supply strap takes M4 instead. Every input except ``clk`` is captured by a register at the tile's edge, and
 every output leaves from one.
 
-Each port has 550 ps of the 1,000 ps period outside the tile at most and 0 ps at least, counted from the mean clock
-arrival at the tile's registers, which leaves 450 ps inside the tile. Tile 0's ``scan_in`` pins are driven from the
+In release 3.0 each functional port has 450 ps of the 833 ps period outside the tile at most and 0 ps at least,
+counted from the mean clock arrival at the tile's registers, which leaves 383 ps inside the tile, and the scan data
+ports keep 550 ps outside. In release 2.0 each port has 550 ps of the 1,000 ps period outside the tile at most and 0
+ps at least, which leaves 450 ps inside. Tile 0's ``scan_in`` pins are driven from the
 top's ``scan_in`` ports through the port buffer, one more buffer and the hold cells that the tile's input asks
 for, so those ports have 300 ps of input delay and the path to tile 0 the
 rest. The budgets are checked in flat timing with

@@ -1181,3 +1181,17 @@ Fixes
 
 The frame keeps its 16,074 cycles at 16 lanes, 13.4 us at 1.2 GHz, since no stage is added. The risks that the new
 grade brings and their tests are rows 27 to 32 of the design review.
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is the 1.2 GHz grade and release 2.0 the 1.0 GHz grade, from the same RTL. Release 3.0 takes no patch
+beyond those of release 2.0. Both levels are synthesized and laid out anew for 833 ps on the floorplans, pins and
+scripts of release 2.0: the constraints take the grade's period and the tile's port budget from the sign-off
+configurations' mode variables and from the flow's environment, the tile keeps the ports, pins, pin order and outline
+of release 2.0 and the top its outline and pins, and the top's hold repair gives the tiles' inputs the reserve
+above. Release 3.0 is the build of commit f26c8bc. One ``make -k signoff`` from a clean checkout of that commit built
+both levels of release 2.0, whose boundaries the new layouts keep, and both levels of release 3.0, and passed the
+sign-off of both levels at 1.2 GHz, their idle runs at 833 ps with their goals, flat timing and the project's own
+checks. The figures stand in the run record *Speed grade 1.2 GHz, release 3.0*. Release 2.0 is still built and signed
+off on main by ``make -k signoff-2-0``.

@@ -54,3 +54,14 @@ c3d_top_2_0_9_signoff,c3d_top,sign-off of the top of release 2.0 in the build of
 c3d_top_2_0_9_flat,c3d_top,flat timing of the build of 83283ed (PASS),33.7,0.0,10.4,,,,,power_2_0.rst
 c3d_tile_2_0_9_release,c3d_tile,release run of the tile of release 2.0 in the build of 83283ed (PASS),33.7,0.0,10.4,0,0,6694,20117,power_2_0.rst
 c3d_top_2_0_9_release,c3d_top,release run of the top of release 2.0 in the build of 83283ed (PASS),47.4,0.0,12.3,0,0,2058,12887,power_2_0.rst
+c3d_tile_3_0_0_before,c3d_tile,release 2.0's tile timed at 833 ps with the 3.0 constraints (fails),-133.3,-36990.0,10.4,,,,20117,speed_3_0.rst
+c3d_top_3_0_0_before,c3d_top,release 2.0's top timed at 833 ps with the 3.0 constraints (fails),-119.6,,12.3,,,,12887,speed_3_0.rst
+c3d_top_3_0_0_flat_before,c3d_top,flat timing of release 2.0 at 833 ps with the 3.0 budgets (fails setup; every port budget held),-133.3,-299339.3,10.4,,,,,speed_3_0.rst
+c3d_tile_3_0_1_grt,c3d_tile,tile at 833 ps with every port at 450 ps outside: global route,22.3,0.0,10.1,5,,,,speed_3_0.rst
+c3d_tile_3_0_2_grt,c3d_tile,tile at 833 ps with the scan controls at 550 ps: global route (test enables miss),-25.3,,9.2,,,,,speed_3_0.rst
+c3d_tile_3_0_3_signoff,c3d_tile,sign-off of the tile of release 3.0 in the build of f26c8bc (PASS),22.3,0.0,8.8,0,0,6778,21068,speed_3_0.rst
+c3d_top_3_0_3_first,c3d_top,sign-off of the first top of release 3.0 in the build of 9980496 (PASS),37.8,0.0,10.1,0,0,2023,12537,speed_3_0.rst
+c3d_top_3_0_3_flat_first,c3d_top,flat timing of the build of 9980496 (FAIL: tile 6 input minimum at FF),21.7,0.0,8.8,,,,,speed_3_0.rst
+c3d_top_3_0_4_signoff,c3d_top,sign-off of the top of release 3.0 in the build of f26c8bc (PASS),28.7,0.0,10.8,0,0,2065,13065,speed_3_0.rst
+c3d_top_3_0_4_flat,c3d_top,flat timing of the build of f26c8bc (PASS),19.8,0.0,8.8,,,,,speed_3_0.rst
+c3d_tile_3_0_4_release,c3d_tile,release run of the tile of release 3.0 in the build of f26c8bc (PASS),22.3,0.0,8.8,0,0,6778,21068,speed_3_0.rst

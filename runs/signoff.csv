@@ -35,6 +35,24 @@ c3d_tile_2_0,synth_cells,17059
 c3d_tile_2_0,timed_endpoints,17902
 c3d_tile_2_0,wire_length_um,121531
 c3d_tile_2_0_idle,power_mw,15.8258
+c3d_tile_3_0,bench_frame_cycles,16074
+c3d_tile_3_0,bench_lanes,16
+c3d_tile_3_0,bench_power_from_ns,3151
+c3d_tile_3_0,bench_power_to_ns,56259
+c3d_tile_3_0,cell_area_um2,3354.62
+c3d_tile_3_0,core_area_um2,11869.3
+c3d_tile_3_0,die_area_um2,12106.1
+c3d_tile_3_0,excepted_endpoints,0
+c3d_tile_3_0,exceptions,2
+c3d_tile_3_0,hold_slack_ns,0.008844
+c3d_tile_3_0,period_ns,0.833
+c3d_tile_3_0,power_less_sram_estimate_mw,24.0453
+c3d_tile_3_0,power_mw,39.0453
+c3d_tile_3_0,setup_slack_ns,0.022283
+c3d_tile_3_0,synth_cells,17454
+c3d_tile_3_0,timed_endpoints,17902
+c3d_tile_3_0,wire_length_um,122168
+c3d_tile_3_0_idle,power_mw,15.8466
 c3d_tile_eco,bench_frame_cycles,16074
 c3d_tile_eco,bench_lanes,16
 c3d_tile_eco,bench_power_from_ns,3370
@@ -121,6 +139,25 @@ c3d_top_2_0,synth_cells,6799
 c3d_top_2_0,timed_endpoints,16784
 c3d_top_2_0,wire_length_um,229151
 c3d_top_2_0_idle,power_mw,127.645
+c3d_top_3_0,bench_frame_cycles,16074
+c3d_top_3_0,bench_lanes,16
+c3d_top_3_0,bench_power_from_ns,3151
+c3d_top_3_0,bench_power_to_ns,56259
+c3d_top_3_0,cell_area_um2,2064.73
+c3d_top_3_0,core_area_um2,128883
+c3d_top_3_0,die_area_um2,131992
+c3d_top_3_0,excepted_endpoints,120
+c3d_top_3_0,exceptions,10
+c3d_top_3_0,frame_cycles_at_16_lanes,16074
+c3d_top_3_0,hold_slack_ns,0.010805
+c3d_top_3_0,max_delays_ns,0.833
+c3d_top_3_0,period_ns,0.833
+c3d_top_3_0,power_mw,317.471
+c3d_top_3_0,setup_slack_ns,0.028659
+c3d_top_3_0,synth_cells,6808
+c3d_top_3_0,timed_endpoints,16784
+c3d_top_3_0,wire_length_um,232707
+c3d_top_3_0_idle,power_mw,127.97
 c3d_top_spare,bench_frame_cycles,16074
 c3d_top_spare,bench_lanes,16
 c3d_top_spare,bench_power_from_ns,3370
