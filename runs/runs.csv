@@ -65,3 +65,4 @@ c3d_top_3_0_3_flat_first,c3d_top,flat timing of the build of 9980496 (FAIL: tile
 c3d_top_3_0_4_signoff,c3d_top,sign-off of the top of release 3.0 in the build of f26c8bc (PASS),28.7,0.0,10.8,0,0,2065,13065,speed_3_0.rst
 c3d_top_3_0_4_flat,c3d_top,flat timing of the build of f26c8bc (PASS),19.8,0.0,8.8,,,,,speed_3_0.rst
 c3d_tile_3_0_4_release,c3d_tile,release run of the tile of release 3.0 in the build of f26c8bc (PASS),22.3,0.0,8.8,0,0,6778,21068,speed_3_0.rst
+c3d_top_3_0_4_release,c3d_top,release run of the top of release 3.0 in the build of f26c8bc (PASS),28.7,0.0,10.8,0,0,2065,13065,speed_3_0.rst

@@ -12,8 +12,10 @@ hold reserve at the tiles' inputs.
 Release 3.0 is the build of commit f26c8bc: one ``make -k signoff`` in a clean checkout, which built both levels of
 release 2.0 (their DEFs have the checksums of the 2.0 build, ``8e8a4978`` for the tile and ``6fc0f0f7`` for the top),
 both levels of release 3.0 with their spares, and passed the sign-off of both levels, their idle runs with their
-goals, flat timing and the project's own checks in 71 minutes on eight cores. The release runs and ``make
-handoff-3-0`` passed on that build. Every figure below comes from those runs unless a row names another.
+goals, flat timing and the project's own checks in 71 minutes on eight cores. The release runs passed on that
+build, the tile's with 30 checks in 21 minutes and the top's with 31 in 41, and ``make handoff-3-0`` wrote its 33
+files and 752 spare and tie cells in ``spares.csv`` (with the pin table's reading of the grade's budget, commit
+4d54a9e). Every figure below comes from those runs unless a row names another.
 
 Release 2.0 at 833 ps
 ---------------------
@@ -186,7 +188,7 @@ Release 3.0 beside release 2.0
    * - sign-off
      - PASS, 29 checks; release run PASS, 30
      - PASS, 29; release PASS, 30
-     - PASS, 30 checks; release run {TOP_RELEASE}
+     - PASS, 30 checks; release run PASS, 31 checks
      - PASS, 30; release PASS, 31
    * - ``period_ns`` (goal at most 0.8334)
      - 0.833
@@ -269,6 +271,10 @@ Release 3.0 beside release 2.0
      - 28 islands, 392 cells
      - 24 islands, 360 cells, every top cell within 39.4 um of each kind
      - 24 islands, 57.2 um
+
+``make signoff-checks-3-0`` in the same build also passed the scan shift through every chain (the tile's four chains
+of 1,073 flops, the top's five of 9,391, 9,392, 9,391, 9,392 and 119 flops with the tiles inside), both four-state
+checks (RTL and final netlist), the floorplan check and the top pin check.
 
 The energy per frame fell by 6.5% while the power rose, because the frame is shorter: the sign-off counts the 15 mW
 of SRAM estimate a tile (120 mW at the top) and the leakage as constant power, so both spend less energy in a shorter
