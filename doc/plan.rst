@@ -1172,7 +1172,8 @@ Fixes
        the top's view of a tile input credits the common path of the tree, which the budget's 0 ps minimum from
        the tile registers' mean arrival does not
      - tile 6's ``ld_valid`` and ``seq_valid`` from 0.9 and 0.1 ps under the minimum to over 6 ps above it
-     - a few hundred hold buffers at the top; none in release 2.0, whose top is built as before
+     - hold buffers at the top: 331 at the tree and 760 at global route, against 172 and 381 without the reserve;
+       none in release 2.0, whose top is built as before
    * - the top's output and input streams, the reset fan-out and ``scan_out``
      - the first fix: the header counter and the credit logic map with faster carries, the reset fan-out gets its
        buffer tree at the new period

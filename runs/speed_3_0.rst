@@ -171,7 +171,7 @@ Fixes, estimated and measured
        inserted 2,827 hold buffers
    * - 45 ps more hold uncertainty at the tiles' clock pins in the top's hold repair
      - the top's hold slack at a tile input stood 35 to 41 ps above its time outside the tile
-     - 331 hold buffers at the tree and 760 at global route, least time outside a tile 6.6 ps in
+     - 331 hold buffers at the tree and 760 at global route (172 and 381 in the first top), least time outside a tile 6.6 ps in
        ``func`` and 25.1 ps in ``shift``, the top's setup +28.7 (+37.8 without the reserve) ps
 
 Release 3.0 beside release 2.0
