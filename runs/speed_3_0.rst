@@ -272,7 +272,7 @@ Release 3.0 beside release 2.0
      - 24 islands, 360 cells, every top cell within 39.4 um of each kind
      - 24 islands, 57.2 um
 
-``make signoff-checks-3-0`` in the same build also passed the scan shift through every chain (the tile's four chains
+``make signoff-checks-3-0`` in the same build also passed (excerpts in ``runs/speed_3_0_signoff.txt``) the scan shift through every chain (the tile's four chains
 of 1,073 flops, the top's five of 9,391, 9,392, 9,391, 9,392 and 119 flops with the tiles inside), both four-state
 checks (RTL and final netlist), the floorplan check and the top pin check.
 
