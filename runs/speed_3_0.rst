@@ -276,6 +276,10 @@ Release 3.0 beside release 2.0
 of 1,073 flops, the top's five of 9,391, 9,392, 9,391, 9,392 and 119 flops with the tiles inside), both four-state
 checks (RTL and final netlist), the floorplan check and the top pin check.
 
+At 8 lanes the tile's RTL still builds: ``make speed-tile-lanes8`` synthesized it for 833 ps to 12,618 cells (7.1%
+SLVT), every path met by the synthesis estimate with 13 ps to spare, and the top and tile benches at 8 lanes passed
+clocked at 833 ps, the frame taking 31,751 cycles (within 35,000). No layout was made at 8 lanes.
+
 The energy per frame fell by 6.5% while the power rose, because the frame is shorter: the sign-off counts the 15 mW
 of SRAM estimate a tile (120 mW at the top) and the leakage as constant power, so both spend less energy in a shorter
 frame. Less the SRAM estimate, the tile spent 1,381 nJ in release 2.0 and 1,388 nJ in release 3.0 (power times the
