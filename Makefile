@@ -17,6 +17,7 @@ include flow/tile.mk
 -include flow/eco.mk
 -include flow/power.mk
 -include flow/speed.mk
+-include flow/lanes8.mk
 -include flow/load_rule.mk
 -include flow/spares.mk
 

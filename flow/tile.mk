@@ -18,10 +18,11 @@ build/c3d_tile_lanes8/1_synth/synth.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl
 	$(call synthesize,$(TILE),build/c3d_tile_lanes8/1_synth,$(TILE_RTL),C3D_LANES=8,$(TILE_SDC))
 	python3 scripts/vt_share.py $@ | tee build/c3d_tile_lanes8/1_synth/vt_share.txt
 
-# floorplan, power grid, pins and scan flops
-$(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/1_synth/synth.v flow/c3d_tile/floorplan.tcl flow/c3d_tile/pdn.tcl \
+# floorplan, power grid, pins and scan flops; a derivative brings its own outline
+TILE_FLOORPLAN ?= flow/c3d_tile/floorplan.tcl
+$(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/1_synth/synth.v $(TILE_FLOORPLAN) flow/c3d_tile/pdn.tcl \
     flow/c3d_tile/pin_order.txt $(TILE_FLOW)
-	BUILD_DIR=$(TILE_DIR) $(call layout,flow/c3d_tile/floorplan.tcl,$(TILE_DIR)/2_floorplan.log)
+	BUILD_DIR=$(TILE_DIR) $(call layout,$(TILE_FLOORPLAN),$(TILE_DIR)/2_floorplan.log)
 	$(call check_unmatched,$(TILE_DIR)/2_floorplan.log)
 
 # global placement and scan chains

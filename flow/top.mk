@@ -3,7 +3,7 @@ TOP_DIR := build/c3d_top
 TOP_DESIGN := $(TOP)
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(TOP_DESIGN).json'))['files']))")
 TOP_SDC := constraints/c3d_top_func.sdc constraints/c3d_top_shift.sdc constraints/c3d_top.sdc
-TOP_FLOW := flow/c3d_top/setup.tcl $(wildcard flow/lib/*.tcl)
+TOP_FLOW := flow/c3d_top/setup.tcl flow/c3d_top/tile_clock.tcl $(wildcard flow/lib/*.tcl)
 
 # tile views
 # The top is built on the routed tile's own views, the same that its sign-off reads, so that its tree meets each
@@ -29,9 +29,13 @@ $(TOP_DIR)/1_synth/synth.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl designs/$(TOP_
 	$(call synthesize,$(TOP),$(TOP_DIR)/1_synth,$(TOP_RTL),,constraints/c3d_top_func.sdc)
 	python3 scripts/vt_share.py $@ | tee $(TOP_DIR)/1_synth/vt_share.txt
 
+# the top's pin places, those of release 1.0 unless a derivative brings its own
+TOP_PIN_PLACES ?= flow/c3d_top/pin_places.csv
+
 # floorplan: die from the tile outline, tiles, keep-out, taps, power grid, pins and scan flops
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth/synth.v flow/c3d_top/floorplan.tcl flow/c3d_top/pdn.tcl $(TOP_FLOW)
-	BUILD_DIR=$(TOP_DIR) $(call layout,flow/c3d_top/floorplan.tcl,$(TOP_DIR)/2_floorplan.log)
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth/synth.v flow/c3d_top/floorplan.tcl flow/c3d_top/pdn.tcl $(TOP_FLOW) \
+    $(TOP_PIN_PLACES)
+	BUILD_DIR=$(TOP_DIR) PIN_PLACES=$(TOP_PIN_PLACES) $(call layout,flow/c3d_top/floorplan.tcl,$(TOP_DIR)/2_floorplan.log)
 	$(call check_unmatched,$(TOP_DIR)/2_floorplan.log)
 
 # exchange fences, global placement and scan chains
@@ -53,14 +57,14 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/lib/picture.tcl
 	cp $@ doc/images/c3d_top_placed.png
 
 # floorplan targets of both levels
+TILE_OUTLINE_CHECK ?=
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --tile $(TILE_DIR)/3_place.def --lef $(CELL_LEFS) $(TOP_TILE_LEF) \
-  --top-settings flow/c3d_top/setup.tcl --tile-settings flow/c3d_tile/floorplan.tcl \
-  --tile-pin-order flow/c3d_tile/pin_order.txt
+  --top-settings flow/c3d_top/setup.tcl --tile-settings $(TILE_FLOORPLAN) \
+  --tile-pin-order flow/c3d_tile/pin_order.txt $(TILE_OUTLINE_CHECK)
 check-floorplan: $(TOP_DIR)/3_place.odb $(TILE_DIR)/3_place.odb
 	$(CHECK_FLOORPLAN) --top $(TOP_DIR)/3_place.def
 
 # the top's pins against the places of release 1.0, on the floorplan and on the routed top
-TOP_PIN_PLACES := flow/c3d_top/pin_places.csv
 check_top_pins = python3 scripts/pin_places.py $(1) --out $(2) --source $(1) && \
   diff <(grep -v '^\#' $(TOP_PIN_PLACES)) <(grep -v '^\#' $(2)) && echo "top pins: all as released, in $(1)"
 .PHONY: check-top-pins check-top-pins-floorplan check-top-pins-selftest
@@ -102,8 +106,11 @@ check-constraints-selftest: $(TOP_DIR)/3_1_global.odb flow/c3d_top/check_constra
 # clock trees, setup and hold repair at every corner, detailed placement
 # the hold reserve of the tiles' inputs, in ps beyond the clock's uncertainty, where a grade asks for one
 TOP_TILE_INPUT_RESERVE :=
+# the tiles' clock pins on a symmetric tree of their own, where a release asks for it (symmetric)
+TOP_TILE_CLOCK_TREE :=
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/c3d_top/clock.tcl $(TOP_FLOW) $(TOP_TILE_LIBS)
-	BUILD_DIR=$(TOP_DIR) TILE_INPUT_RESERVE=$(TOP_TILE_INPUT_RESERVE) $(call layout,flow/c3d_top/clock.tcl,$(TOP_DIR)/4_cts.log)
+	BUILD_DIR=$(TOP_DIR) TILE_INPUT_RESERVE=$(TOP_TILE_INPUT_RESERVE) TILE_CLOCK_TREE=$(TOP_TILE_CLOCK_TREE) \
+	  $(call layout,flow/c3d_top/clock.tcl,$(TOP_DIR)/4_cts.log)
 	$(call check_unmatched,$(TOP_DIR)/4_cts.log)
 	cat $(TOP_DIR)/4_cts.clock.rpt
 

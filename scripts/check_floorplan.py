@@ -139,8 +139,9 @@ def check(args):
 
     # settings
     core = (float(tile_settings.get("core_width", "nan")), float(tile_settings.get("core_height", "nan")))
-    if core != TILE_CORE:
-        faults.append(f"tile settings: core {core[0]} x {core[1]} um, {TILE_CORE[0]} x {TILE_CORE[1]} frozen")
+    frozen_core = tuple(args.tile_core)
+    if core != frozen_core:
+        faults.append(f"tile settings: core {core[0]} x {core[1]} um, {frozen_core[0]} x {frozen_core[1]} frozen")
     if float(top_settings.get("channel_width", "inf")) > CHANNEL_MAX:
         faults.append(f"top settings: channel_width {top_settings.get('channel_width')} over {CHANNEL_MAX} um")
     if tuple(map(float, top_settings.get("keepout_size", "0 0").split())) != KEEPOUT:
@@ -164,8 +165,8 @@ def check(args):
     # tile pins: one side edge, in the band, on M4 and M6
     tile_die = tile["die"]
     tile_size = (round(tile_die[2] - tile_die[0], 3), round(tile_die[3] - tile_die[1], 3))
-    if tile_size != TILE_DIE:
-        faults.append(f"tile outline: {tile_size[0]} x {tile_size[1]} um, {TILE_DIE[0]} x {TILE_DIE[1]} frozen")
+    if tile_size != tuple(args.tile_outline):
+        faults.append(f"tile outline: {tile_size[0]} x {tile_size[1]} um, {args.tile_outline[0]} x {args.tile_outline[1]} frozen")
     signal_pins = [p for p in tile["pins"] if p["use"] not in ("POWER", "GROUND")]
     edges = {"east" if abs(p["box"][2] - tile_die[2]) < 1e-3 else "west" if abs(p["box"][0] - tile_die[0]) < 1e-3
              else "other" for p in signal_pins}
@@ -290,6 +291,8 @@ def main():
     parser.add_argument("--top-settings", required=True)
     parser.add_argument("--tile-settings", required=True)
     parser.add_argument("--tile-pin-order", required=True, help="the tile's port order, from the band's start up")
+    parser.add_argument("--tile-core", type=float, nargs=2, default=TILE_CORE, help="the tile's frozen core, um")
+    parser.add_argument("--tile-outline", type=float, nargs=2, default=TILE_DIE, help="the tile's frozen outline, um")
     faults = check(parser.parse_args())
     for fault in faults:
         print(f"FAIL {fault}")

@@ -20,9 +20,17 @@ estimate_parasitics -placement
 # clock trees
 # One call builds both trees. The tile views carry their insertion delay as max_clock_tree_path, so the tree
 # reaches each tile's clock pin that much ahead of the top's registers.
-clock_tree_synthesis
+if {$tile_clock_tree} {
+  build_tile_clock_tree
+  clock_tree_synthesis -no_gate_clones
+} else {
+  clock_tree_synthesis
+}
 read_built_constraints $sdc_file
 estimate_parasitics -placement
+if {$tile_clock_tree} {
+  set_tile_clock_lead
+}
 set handle [open $build_dir/4_cts.clock.rpt w]
 report_clock_arrivals $handle
 close $handle

@@ -137,8 +137,12 @@ source flow/c3d_top/pdn.tcl
 # pins
 # Every port keeps its place of release 1.0, so that the chip's routes to the top stay where they are. The file
 # gives each pin's edge, layer, centre along the edge and size, and each shape is drawn as given.
+set pin_places_file flow/c3d_top/pin_places.csv
+if {[info exists ::env(PIN_PLACES)]} {
+  set pin_places_file $::env(PIN_PLACES)
+}
 set pin_places {}
-set handle [open flow/c3d_top/pin_places.csv]
+set handle [open $pin_places_file]
 foreach line [split [read $handle] \n] {
   if {$line eq "" || [string match "#*" $line] || [string match "port,*" $line]} {
     continue
@@ -155,7 +159,7 @@ foreach bterm [$block getBTerms] {
   }
   set name [$bterm getName]
   if {![dict exists $pin_places $name]} {
-    error "floorplan: port $name has no place in flow/c3d_top/pin_places.csv"
+    error "floorplan: port $name has no place in $pin_places_file"
   }
   lassign [dict get $pin_places $name] edge layer place width height
   if {[llength [$bterm getBPins]]} {
@@ -175,7 +179,7 @@ foreach bterm [$block getBTerms] {
   dict unset pin_places $name
 }
 if {[dict size $pin_places]} {
-  error "floorplan: flow/c3d_top/pin_places.csv names ports that the top lacks: [dict keys $pin_places]"
+  error "floorplan: $pin_places_file names ports that the top lacks: [dict keys $pin_places]"
 }
 
 # scan

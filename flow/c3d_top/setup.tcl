@@ -6,6 +6,7 @@ source flow/lib/stage.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
+source flow/c3d_top/tile_clock.tcl
 
 # The reset pins have no input delay in the functional constraints, since they are asynchronous. The constraint
 # checks take exactly the reset inputs that the sign-off's crossing list names as such.
@@ -53,6 +54,15 @@ set tile_input_reserve ""
 if {[info exists ::env(TILE_INPUT_RESERVE)]} {
   set tile_input_reserve $::env(TILE_INPUT_RESERVE)
 }
+# the tiles' own symmetric clock tree, where a release asks for it (TILE_CLOCK_TREE = symmetric)
+set tile_clock_tree [expr {[info exists ::env(TILE_CLOCK_TREE)] && $::env(TILE_CLOCK_TREE) eq "symmetric"}]
+set tile_clock_buffer BUFx16f_ASAP7_75t_R
+set tile_clock_root_sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
+  BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# Where a release bounds the reset pins' paths to less than a period (C3D_RESET_BOUND_PS), the hold repair for
+# shift leaves each reset's path into the other clock's first synchronizer stage alone, as the shift constraints
+# do.
+set reset_paths_bounded [info exists ::env(C3D_RESET_BOUND_PS)]
 
 # The steps behind the clock tree read every corner, the tile's views included, so that setup and hold are
 # repaired at SS and FF together.
@@ -133,6 +143,9 @@ proc repair_both {} {
   repair_timing -setup -skip_pin_swap
   set resets {rst_n {*u_core_reset_sync*meta_q* *u_core_reset_ring_sync*meta_q*}
     cfg_rst_n {*u_cfg_reset_sync*meta_q* *u_ring_reset_core_sync*meta_q*}}
+  if {$::reset_paths_bounded} {
+    set resets {rst_n {*u_core_reset_sync*meta_q*} cfg_rst_n {*u_cfg_reset_sync*meta_q*}}
+  }
   foreach {port stages} $resets {
     unset_path_exceptions -hold -from [get_ports $port] -to [get_cells -hierarchical $stages]
   }

@@ -8,7 +8,16 @@ set_propagated_clock [all_clocks]
 
 # The chip's path to each reset pin gets what the top's own path from that pin to its first synchronizer stages
 # leaves of the top's bound at SS: the slack of the worst stage plus the arrival at the pin, which the port driver
-# of the top's constraints takes and the chip's own driver replaces.
+# of the top's constraints takes and the chip's own driver replaces. Where the top's bound is less than a period
+# (C3D_RESET_BOUND_PS), the chip also gets the rest of the period.
+set period 1000
+if {[info exists ::env(C3D_PERIOD_PS)]} {
+  set period $::env(C3D_PERIOD_PS)
+}
+set beyond_bound 0
+if {[info exists ::env(C3D_RESET_BOUND_PS)]} {
+  set beyond_bound [expr {$period - $::env(C3D_RESET_BOUND_PS)}]
+}
 set budgets {}
 set lines {}
 foreach port {rst_n cfg_rst_n} {
@@ -31,7 +40,7 @@ foreach port {rst_n cfg_rst_n} {
     }
     set arrival [get_property [lindex $points end] arrival]
     set slack [get_property $path slack]
-    set left [expr {$slack + $at_pin}]
+    set left [expr {$slack + $at_pin + $beyond_bound}]
     lappend lines [format "# %-9s -> %-50s %7.1f ps inside the top, %7.1f ps left" $port $endpoint \
       [expr {$arrival - $at_pin}] $left]
     if {$budget eq "" || $left < $budget} {
@@ -39,6 +48,9 @@ foreach port {rst_n cfg_rst_n} {
     }
   }
   dict set budgets $port [expr {int(floor($budget))}]
+  if {$beyond_bound > 0 && $budget < $period / 2.0} {
+    error "resets: $port leaves the chip [format %.1f $budget] ps, under half the period"
+  }
 }
 
 set handle [open $::env(HANDOFF_OUT) w]
