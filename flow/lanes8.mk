@@ -14,7 +14,7 @@ LANES8_RESET_BOUND_PS := 500
 # The top's spares stand as in release 2.0, moved with the spine's centre line (8.2 um west) and the channels:
 # along both sides of the spine, in the middle channels, at the die-edge ends of three channels and on both sides
 # of the keep-out beside the clock input.
-LANES8_TOP_SPARE_KEEPOUT := 112.869 0 157.869 35
+LANES8_TOP_SPARE_KEEPOUT := 112.905 0 157.905 35
 LANES8_TOP_SPARE_POINTS := $(foreach y,60 120 180 240 300 360 420,123,$(y) 149,$(y)) 30,217 80,217 190,217 240,217 \
   8,107 8,217 262,217 56,327 117,40 155,40
 
