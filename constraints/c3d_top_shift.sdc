@@ -22,13 +22,9 @@ set_input_delay {*}$ring_clock -max 4000 [get_ports cfg_rst_n]
 set_input_delay {*}$ring_clock -min 0 [get_ports cfg_rst_n]
 
 # Each reset also reaches the first synchronizer stage of the other clock, a plain flop outside the chains. In the
-# 8-lane derivative (C3D_RESET_BOUND_PS) that path keeps its functional bound and no hold check, as in func, so
-# that no hold cells for the other clock's later tree land on the path that func uses.
+# 8-lane derivative (C3D_RESET_BOUND_PS) that path has no hold check, as in func, so that no hold cells for the
+# other clock's later tree land on the path that func uses. Its setup check against the other clock stays.
 if {[info exists ::env(C3D_RESET_BOUND_PS)]} {
-  set core_listen_stage [get_cells -hierarchical *u_core_reset_ring_sync*meta_q*]
-  set ring_listen_stage [get_cells -hierarchical *u_ring_reset_core_sync*meta_q*]
-  set_max_delay $::env(C3D_RESET_BOUND_PS) -ignore_clock_latency -from [get_ports rst_n] -to $core_listen_stage
-  set_false_path -hold -from [get_ports rst_n] -to $core_listen_stage
-  set_max_delay $::env(C3D_RESET_BOUND_PS) -ignore_clock_latency -from [get_ports cfg_rst_n] -to $ring_listen_stage
-  set_false_path -hold -from [get_ports cfg_rst_n] -to $ring_listen_stage
+  set_false_path -hold -from [get_ports rst_n] -to [get_cells -hierarchical *u_core_reset_ring_sync*meta_q*]
+  set_false_path -hold -from [get_ports cfg_rst_n] -to [get_cells -hierarchical *u_ring_reset_core_sync*meta_q*]
 }
