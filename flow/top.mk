@@ -108,15 +108,19 @@ check-constraints-selftest: $(TOP_DIR)/3_1_global.odb flow/c3d_top/check_constra
 TOP_TILE_INPUT_RESERVE :=
 # the tiles' clock pins on a symmetric tree of their own, where a release asks for it (symmetric)
 TOP_TILE_CLOCK_TREE :=
+# the hold reserve of the tiles' outputs in ps, where a release sets one other than the setup's 60 ps
+TOP_TILE_OUTPUT_RESERVE :=
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/c3d_top/clock.tcl $(TOP_FLOW) $(TOP_TILE_LIBS)
-	BUILD_DIR=$(TOP_DIR) TILE_INPUT_RESERVE=$(TOP_TILE_INPUT_RESERVE) TILE_CLOCK_TREE=$(TOP_TILE_CLOCK_TREE) \
+	BUILD_DIR=$(TOP_DIR) TILE_INPUT_RESERVE=$(TOP_TILE_INPUT_RESERVE) TILE_OUTPUT_RESERVE=$(TOP_TILE_OUTPUT_RESERVE) \
+	  TILE_CLOCK_TREE=$(TOP_TILE_CLOCK_TREE) \
 	  $(call layout,flow/c3d_top/clock.tcl,$(TOP_DIR)/4_cts.log)
 	$(call check_unmatched,$(TOP_DIR)/4_cts.log)
 	cat $(TOP_DIR)/4_cts.clock.rpt
 
 # global route and repair on its wires; it fails on overflow, or where setup is far from met
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/c3d_top/global_route.tcl $(TOP_FLOW)
-	BUILD_DIR=$(TOP_DIR) TILE_INPUT_RESERVE=$(TOP_TILE_INPUT_RESERVE) $(call layout,flow/c3d_top/global_route.tcl,$(TOP_DIR)/5_1_grt.log)
+	BUILD_DIR=$(TOP_DIR) TILE_INPUT_RESERVE=$(TOP_TILE_INPUT_RESERVE) TILE_OUTPUT_RESERVE=$(TOP_TILE_OUTPUT_RESERVE) \
+	  $(call layout,flow/c3d_top/global_route.tcl,$(TOP_DIR)/5_1_grt.log)
 	$(call check_unmatched,$(TOP_DIR)/5_1_grt.log)
 
 # detailed route
@@ -127,7 +131,8 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb flow/c3d_top/route.tcl $(TOP_FLOW
 
 # repair on the extracted wires of the routed top, passed through unchanged where nothing fails
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb flow/c3d_top/eco.tcl $(TOP_FLOW)
-	BUILD_DIR=$(TOP_DIR) TILE_INPUT_RESERVE=$(TOP_TILE_INPUT_RESERVE) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	BUILD_DIR=$(TOP_DIR) TILE_INPUT_RESERVE=$(TOP_TILE_INPUT_RESERVE) TILE_OUTPUT_RESERVE=$(TOP_TILE_OUTPUT_RESERVE) \
+	  RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
 	  $(call layout,flow/c3d_top/eco.tcl,$(TOP_DIR)/5_3_eco.log)
 	$(call check_unmatched,$(TOP_DIR)/5_3_eco.log)
 	test ! -s $(TOP_DIR)/5_3_eco.drc.rpt || (grep -c '^violation' $(TOP_DIR)/5_3_eco.drc.rpt; exit 1)

@@ -48,6 +48,10 @@ set scan_chains 5
 set corners {slow typical fast}
 set hold_margin 5
 set tile_output_reserve 60
+# a release whose tree is balanced at the tiles may hold their outputs to less (TILE_OUTPUT_RESERVE, ps)
+if {[info exists ::env(TILE_OUTPUT_RESERVE)] && $::env(TILE_OUTPUT_RESERVE) ne ""} {
+  set tile_output_reserve $::env(TILE_OUTPUT_RESERVE)
+}
 set tile_input_delay 450
 # hold reserve at the tiles' inputs in ps, where a grade asks for one (TILE_INPUT_RESERVE; none when empty)
 set tile_input_reserve ""
