@@ -21,11 +21,11 @@ include flow/tile.mk
 -include flow/load_rule.mk
 -include flow/spares.mk
 
-# CI: model tests, the sign-off's quick groups with mutants and coverage of both levels of release 3.0, each level's
-# flow through global placement with its checks, the early sign-off of both levels, the spare and reach checks with
-# their self-tests, the clock gate check with its self-test, and the benches at 8 lanes. The configurations of
-# releases 1.1 and 1.2 and of the trial keep their own targets (ci-signoff-tile-spare, ci-signoff-top-spare,
-# ci-signoff-tile-trial).
+# CI: model tests, the sign-off's quick groups with mutants and coverage of both levels of release 4.0 at 8 lanes,
+# the benches of both levels of release 3.0 at 16 lanes through the sign-off, each level's flow through global
+# placement with its checks, the early sign-off of both levels, the spare and reach checks with their self-tests, the
+# clock gate check with its self-test at 16 and 8 lanes, and the load rule. The configurations of earlier releases
+# keep their own targets (ci-signoff-tile-3-0, ci-signoff-tile-2-0, ci-signoff-tile-spare and so on).
 CI_SIGNOFF ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_CORES ?= 6
 .PHONY: ci ci-model ci-signoff-tile ci-signoff-top
@@ -35,10 +35,10 @@ ci-signoff-tile:
 	signoff run signoff/c3d_tile.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out build/signoff/c3d_tile.ci
 ci-signoff-top:
 	signoff run signoff/c3d_top.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out build/signoff/c3d_top.ci
-CI_SIGNOFF_3_0 ?= ci-signoff-tile-3-0 ci-signoff-top-3-0
+CI_SIGNOFF_MAIN ?= ci-signoff-tile-4-0 ci-signoff-top-4-0
 # the top and tile benches on the RTL of release 3.0 at 8 lanes side by side, clocked at 833 ps; the sign-off's
-# benches cannot take the tile at 8 lanes, since its mutant check reads the RTL without a bench's defines. The same
-# benches on the released RTL and on those of releases 1.1 and 2.0 keep their targets.
+# benches of release 4.0 run the same RTL at 8 lanes at 1.0 GHz. The same benches on the released RTL and on those
+# of releases 1.1 and 2.0 keep their targets.
 LANES8_BENCHES := lanes8-speed-top lanes8-speed-tile
 .PHONY: ci-lanes8 lanes8-top lanes8-eco-top lanes8-eco-tile lanes8-power-top lanes8-power-tile $(LANES8_BENCHES)
 ci-lanes8:
@@ -52,12 +52,11 @@ lanes8-power-top lanes8-power-tile: lanes8-power-%:
 lanes8-speed-top lanes8-speed-tile: lanes8-speed-%:
 	tb/run_bench.sh --lanes 8 --jobs 3 --source $(SPEED_DIR) --bench $* --config signoff/c3d_tile_3_0.toml \
 	  --period $(SPEED_PERIOD_NS)
-# The simulations at 8 lanes and of the load rule run on cores 8 to 14, beside the layout steps on cores 0 to 7.
-CI_BENCHES += ci-lanes8
+# The simulations of the benches and the load rule run on cores 8 to 14, beside the layout steps on cores 0 to 7.
 .PHONY: ci-layout ci-benches
 # The sign-off's checks of both levels run side by side on every core, then the layout steps beside the simulations.
 ci: ci-model
-	$(MAKE) --no-print-directory -j 2 --output-sync=target $(CI_SIGNOFF_3_0) CI_SIGNOFF_CORES=7
+	$(MAKE) --no-print-directory -j 2 --output-sync=target $(CI_SIGNOFF_MAIN) CI_SIGNOFF_CORES=7
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-layout ci-benches
 	@echo "ci: every step passed"
 ci-layout:

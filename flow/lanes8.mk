@@ -118,6 +118,8 @@ ci-signoff-tile-4-0:
 ci-signoff-top-4-0:
 	signoff run signoff/c3d_top_l8.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out $(LANES8_SIGNOFF)/c3d_top_4_0.ci
 
+CI_BENCHES += gate-check-4-0 gate-check-4-0-selftest
+
 # the idle bench on the RTL of release 4.0, and the clock gate check on it, at 8 lanes
 .PHONY: idle-bench-4-0 gate-check-4-0 gate-check-4-0-selftest
 idle-bench-4-0:

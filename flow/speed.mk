@@ -145,7 +145,13 @@ gate-check-3-0:
 	tb/run_gate_check.sh --rtl $(SPEED_DIR)/rtl
 gate-check-3-0-selftest:
 	tb/run_gate_check.sh --rtl $(SPEED_DIR)/rtl --selftest
-CI_BENCHES += idle-bench-3-0 gate-check-3-0 gate-check-3-0-selftest
+CI_BENCHES += idle-bench-3-0 gate-check-3-0 gate-check-3-0-selftest ci-bench-3-0
+
+# CI: the benches of both levels of release 3.0 at 16 lanes, run by the sign-off at 833 ps
+.PHONY: ci-bench-3-0
+ci-bench-3-0:
+	signoff run signoff/c3d_tile_3_0.toml -j 3 --only lock,design,bench --out $(SPEED_SIGNOFF)/c3d_tile_3_0.bench
+	signoff run signoff/c3d_top_3_0.toml -j 3 --only lock,design,bench --out $(SPEED_SIGNOFF)/c3d_top_3_0.bench
 
 # pictures of both routed levels of release 3.0, with their spares, for the documents
 doc/images/c3d_tile_3_0.png: $(RELEASE_3_0_TILE_DIR)/final.odb flow/lib/picture.tcl flow/c3d_top/palette.py
