@@ -258,11 +258,73 @@ throughput or a floorplan or test margin. Every fix is in the specification.
      - Chains are stitched and counted by the same flow, and the shift mode is timed at 10 ns with hold at FF.
      - the scan shift simulation through every chain of both levels on the final netlists of release 3.0; flat
        timing in ``shift``
+   * - 33
+     - At 8 lanes a pixel takes two cycles, and the second half's dot product is added to the first half's in one more
+       register. A misaligned half, or a partial-sum read-modify-write that reads before the first half's write has
+       landed, adds the wrong channels into a pixel.
+     - serious
+     - The half sum and the read-modify-write run once per pixel, every second cycle, as the specification's Loop
+       order gives them (row 2). No RTL changes for the derivative but the package's ``LANES``.
+     - the sign-off's top testbench at 8 lanes, every frame of every run against the reference model over all three
+       layers; the tile testbench at 8 lanes; mutants and coverage of both levels at 8 lanes
+   * - 34
+     - The exchange's six stages from the ring read to the operand register miss the period in the new die, or a tile
+       nearer the centre would meet it with one stage less.
+     - serious
+     - The exchange registers R0 to R6 are the RTL's and stand beside every tile row in the new die as in the 16-lane
+       part; the hops are shorter (the longest R3 to R4 hop 211 um in place of 227 um).
+     - flat timing of every hop at SS; the exchange report of each top stage; the top testbench's frames
+   * - 35
+     - The partial-sum read-modify-write, which runs every second cycle, stretches across the smaller tile if the
+       partial-sum macros move away from the MAC array and the adder.
+     - moderate
+     - The partial-sum macros keep their place between the MAC array and the requantizer, facing each other across a
+       14 um channel that holds the adder (plan section Tile floorplan of the derivative).
+     - the tile's path classes after routing (``runs/lanes8_4_0_classes.rst``, class ``partial sum``)
+   * - 36
+     - A layer's last ring writes land after the next layer's first read at 8 lanes, since the pipeline of a pixel is
+       two cycles longer, and a stall there costs throughput.
+     - serious
+     - ``LAYER_GAP`` doubles to 64 cycles at 8 lanes while the last write's pipeline grows by at most two cycles
+       (specification section Cycle budget), so the schedule stays fixed and never stalls.
+     - the top testbench's frames against the model; its frame figure at 8 lanes against the schedule (cycles beyond
+       the passes, gaps, load and drain count as stalls)
+   * - 37
+     - The root and macro gates close or open one cycle off at 8 lanes, where a command occupies two cycles and the
+       macros are accessed in half the cycles.
+     - serious
+     - The gates' enables are the RTL of release 2.0 and count commands, not cycles; the wake terms are the same.
+     - ``make gate-check-4-0`` and its self-test on the 8-lane RTL; the idle testbench at 8 lanes in the sign-off of
+       ``c3d_top_l8``; the sign-off's gating checks
+   * - 38
+     - Scan shift breaks through the chains of the new layouts: the tile's chains are stitched anew by location in the
+       smaller tile, and the top's chains pass through the mirrored east column.
+     - serious
+     - Chains are stitched and counted by the same flow, in tile order, and the shift mode is timed at 10 ns with hold
+       at FF.
+     - the scan shift simulation through every chain of both levels on the final netlists of release 4.0; flat
+       timing in ``shift``
+   * - 39
+     - The tiles' own clock tree leads the top's registers by less than the tile's insertion delay at FF, so that a
+       tile input misses its 0 ps minimum outside the tile without a hold reserve.
+     - serious
+     - The tree's root is set at SS, where the lead is the tile's insertion delay to within 2 ps, and the top's hold
+       repair times every tile input against the tile's views at FF.
+     - flat timing at FF in ``func`` and ``shift`` with every tile port's minimum, and the top's clock reports
+   * - 40
+     - A reset pin of the derivative keeps too little time outside the top when the shift mode's hold cells land on
+       its functional path.
+     - moderate
+     - Each reset pin's path to its first synchronizer stages is bounded to half the period, and the path into the
+       other clock's first stage has no hold check in either mode.
+     - the sign-off's setup checks with the bounds; the hand-off's reset constraints, which fail under half the
+       period
 
 Row 14 was found after the plan was fixed, by the four-state simulation of the synthesized top, and the fix changed
 the register ring node. Row 15 was found after the RTL freeze by the tile-level testbench and is fixed by the
 functional ECO of release 1.1. Rows 16 to 21 were found by working cases through the proposed release 1.1 interface
 before its patch was written. Rows 22 to 26 are the hazards that the idle and access gates of release 2.0 bring, each
 worked through the specification's section Power. Rows 27 to 32 are the hazards of the 1.2 GHz grade, worked
-through the specification's section Speed grade before its layouts. The results of the runs named here are recorded in
+through the specification's section Speed grade before its layouts. Rows 33 to 40 are the hazards of the 8-lane
+derivative, worked through the specification's section 8-lane derivative before its layouts. The results of the runs named here are recorded in
 ``doc/verification.rst`` and in the records of the runs, and this table claims none of them.

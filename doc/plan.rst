@@ -1196,3 +1196,150 @@ both levels of release 2.0, whose boundaries the new layouts keep, and both leve
 sign-off of both levels at 1.2 GHz, their idle runs at 833 ps with their goals, flat timing and the project's own
 checks. The figures stand in the run record *Speed grade 1.2 GHz, release 3.0*. Release 2.0 is still built and signed
 off on main by ``make -k signoff-2-0``.
+
+8-lane derivative
+-----------------
+
+Release 4.0 is a lower-cost engine with the same function: ``LANES`` = 8 in every tile, the same 48 macros, and
+tiles and a die sized for them, at 1.0 GHz and every other target of the 16-lane part. A pixel takes two cycles, so
+the frame budget is 35,000 cycles. Releases 3.0 (1.2 GHz) and 2.0 (1.0 GHz) stay the 16-lane part. The derivative
+runs the RTL of release 2.0 with one patch, ``eco/lanes8/1_lanes8_rtl.patch``, which sets the package's default of
+``C3D_LANES`` to 8 in the copy of the sources that its configurations read. Its levels are signed off as
+``c3d_tile_l8`` and ``c3d_top_l8``; the modules keep their names.
+
+Sizes of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile of release 2.0 at 8 lanes synthesizes at SS for 1.0 GHz to 12,455 cells. Counted with every flop as its
+scan twin, its cells take 2,200 um2, and with the six macros 5,571 um2. The outline is derived from that area as in
+the Sizes table above, and the die from the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - 8 lanes
+     - 16 lanes
+   * - tile cells and macros
+     - synthesized tile, each flop as its scan twin, with the six macros
+     - 5,571 um2
+     - 6,323 um2
+   * - tile core at 54% utilization
+     - cells and macros / 0.54
+     - 10,317 um2
+     - 11,709 um2
+   * - tile core
+     - outline sides with H = 0.8 W + 12.4 for a 1.6:1 die, less the margins, each rounded up to the macro grid of
+       0.432 x 2.16 um
+     - 106.272 x 97.200 um, 10,330 um2 (53.9%)
+     - 114.480 x 103.680 um, 11,869 um2 (53.3%)
+   * - tile outline
+     - core with a margin of two rows (0.54 um) on each side
+     - 107.352 x 98.280 um, 10,551 um2
+     - 115.560 x 104.760 um, 12,106 um2
+   * - cell density beside the macros
+     - (cells and macros - 3,371) / (core - 3,371)
+     - 32%
+     - 35%
+   * - spine width
+     - 45 um keep-out and 3.5 um on each side
+     - 52 um
+     - 52 um
+   * - channel width
+     - 12 um less the rest of the 0.192 um step shared by the M4 and M6 tracks
+     - 11.928 um
+     - 11.976 um
+   * - die width
+     - 2 x tile width + 52 + 2 x 2 um edge margin, on the site grid
+     - 270.810 um
+     - 287.226 um
+   * - die height
+     - 4 x tile height + 3 channels + edge margins, on the track step and the row grid
+     - 433.620 um
+     - 459.540 um
+   * - die aspect
+     - height / width
+     - 1.601:1
+     - 1.600:1
+   * - die area
+     - width x height
+     - 117,428 um2
+     - 131,992 um2
+
+The specification's bounds for the derivative are a tile of at most 11,000 um2 and a die of at most 122,000 um2;
+the derivative takes 4.1% and 3.7% less. The spine keeps its 52 um, since the keep-out sets it, and its share of the
+die grows from 18% to 19%.
+
+The engine's planned size changes with the tile. At 8 lanes the MAC array holds 16 multipliers for two channels in
+place of 32, and adds the two half dot products of a pixel in one more register. The tile synthesizes to 12,455
+cells against 17,059 at 16 lanes (release 2.0), and the top's own logic to 6,808 cells. The placed counts of the
+build that declares release 4.0 stand under Release 4.0 below.
+
+Tile floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros keep the places that the data flow of the 16-lane tile gave them, scaled to the smaller core, since the
+flow between them does not change with the lane count. The ring macros stand in the south-east corner under the pin
+band, beside the load and gather pins: every compute command reads the ring and sends the word to the gather pins,
+and load words and requantized words are written there. They face each other across a 14 um channel that holds the
+ring logic. The weight macros stand on the west edge, far from the pins, because they are read only at a tap change
+(1.2% of cycles) into the shadow registers. The partial-sum macros stand 2 um above the ring macros, centred between
+the weight and ring macros, and face each other across a 14 um channel, so that the read-modify-write, which at 8
+lanes runs every second cycle, goes from the read ports through the adder in that channel and back to the write
+ports. The MAC array, which feeds the adder, and the requantizer, which the last pass feeds, fill the rows around
+them.
+
+The 211 tile pins keep their order (the load and gather pins first, beside the ring, then the command, clock and test
+pins, and the exchange broadcast last, beside the MAC array), in one band from 40 um above the tile's lower edge on
+M4 and M6. At the 16-lane tile's 0.288 um a pin the band would run 2.5 um past the shorter tile's upper edge, so the
+derivative places a pin every 0.24 um: the band ends at 90.6 um, 7.7 um below the upper edge, and each layer's pins
+stand 0.48 um apart.
+
+Top floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps its plan: two columns of four tiles around the spine, the east column mirrored so that every pin band
+faces the spine, three channels on each side. The south row starts 2 um above the die edge, so the lowest tile pin
+stands 42 um above it and 7 um above the keep-out (x = 112.905 to 157.905 um, y = 0 to 35 um). Every port keeps its
+place of release 1.0 relative to the spine's centre line and the middle channels: the north and south pins move 8.208
+um west and the stream pins 13.056 um lower, whole numbers of their tracks
+(``flow/c3d_top_l8/pin_places.csv``, written by ``scripts/shift_pin_places.py``). The ``in_`` and ``out_`` pins stand
+in the middle channels (y = 210.8 to 222.7 um), ``clk`` and ``scan_in[0]`` to ``scan_in[3]`` west of the keep-out on
+the south edge, and the ring, reset and test pins on the north edge within the spine.
+
+Tile port budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile keeps the port budgets of the 16-lane part at 1.0 GHz: 550 ps outside and 450 ps inside for every port,
+with a minimum of 0 ps outside. The top's paths to them are shorter in the smaller die. The longest, the core reset
+to the north row and ``ld_ready`` back to the ingress at the centre, run about 190 um in place of 200 um; the
+exchange, command and load paths still start or end at a register beside the tile row. The inside share stays at
+450 ps because the tile's port registers are unchanged. The flat timing of release 4.0 holds every budget (see
+Release 4.0).
+
+Clock and resets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 3.0 the top's tree reached the north row's clock pins (tiles 6 and 7) about 20 ps later than the
+others against the top's registers: the tree builder drove that row through one more long wire from the row below.
+The derivative gives the tiles' clock pins a tree of their own that is symmetric by construction
+(``flow/c3d_top/tile_clock.tcl``): a root buffer in the spine between rows 1 and 2, one buffer between rows 0 and 1
+and one between rows 2 and 3, and one buffer on each row that drives the pins of both tiles of that row, which face
+each other across the spine. Every pin then sees the same cells and the same wire lengths. The tree builder builds
+the registers' tree around it and leaves its cells in place. Since the builder drives the root as if its own three
+stages were all of the delay, and leaves out the tiles' insertion delay behind them, the flow then moves the root's
+input up the registers' tree and sizes the root buffer until the tile pins lead the top's registers by the tile's
+insertion delay at SS, the midpoint of the early and late clock tree paths of the tile's view at the slew at its pin.
+The top's hold repair then needs no added reserve at the tiles' inputs.
+
+In release 3.0 ``cfg_rst_n`` took 713.7 ps of its 833 ps bound inside the top, on its path to the core's
+ring-reset synchronizer (``u_ring_reset_core_sync``). The cause is the hold repair for ``shift``. There the
+synchronizers are bypassed and each reset is timed as an input of its own clock, so ``cfg_rst_n``, launched at the
+mean arrival of ``cfg_clk`` (about 185 ps at SS), reaches the first stage of a ``clk`` synchronizer and, through the
+bypass, core registers, whose clock arrives over 200 ps later. Hold repair put that difference into the pin's path,
+which the functional path to the same first stage shares. The derivative bounds each reset pin's path to its first
+synchronizer stages at half the period (``C3D_RESET_BOUND_PS`` = 500 in the functional constraints), leaves the path
+into the other clock's first stage without a hold check in ``shift`` as in ``func`` (the stage is a plain flop
+outside the chains), and keeps that exception in the flow's hold repair. Each reset pin then has at least half the
+period outside the top at SS, and the hand-off's reset constraints give the chip the period less the top's path.
