@@ -821,3 +821,36 @@ lines and 245 of 247 branches. The answers given above for release 2.0's survivo
 mutants and the gate check are the same; the gate check was run on the 3.0 copy (``make gate-check-3-0`` and its
 self-test, in CI). The top and tile benches at 8 lanes clocked at 833 ps (``make ci-lanes8``) passed 11 and 9 runs,
 the frame at 8 lanes taking 31,751 cycles, within 35,000.
+
+Release 4.0
+~~~~~~~~~~~
+
+Release 4.0 runs the RTL of release 2.0 at ``LANES`` = 8, set in the copy of the sources that its sign-off
+configurations read (``build/lanes8``), so that the sign-off's benches, coverage and mutants see the tile at 8 lanes.
+Its configurations run the top bench's eleven runs, the idle bench's twelve and the tile bench's nine at 1.0 GHz. In
+the sign-off run of ``c3d_tile_l8`` in the build of release 4.0, the tile's draw was caught 28 of 30 times and 16 of
+20 in control logic with both benches (26 of 30 and 15 of 20 by the top's bench alone, as the release run counts
+them), with 100% of its 281 lines and 89 branches. The six survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - answer
+   * - ``c3d_tile.sv:58``, ``ld_valid`` inverted in the reload of ``idle_count_q``; ``c3d_tile.sv:65``, ``ld_valid``
+       held at 1, and the reset terms held at 1, in ``tile_awake``
+     - Keep the root gate open longer or for good and change only power, as in release 2.0. ``make gate-check-4-0``
+       checks the gates edge by edge on the 8-lane RTL.
+   * - ``c3d_wbuf.sv:166``, ``!rst_n`` held at 0 in the enable of the parameters' gate; ``c3d_mac_array.sv:88``,
+       ``!rst_n`` inverted in the enable of the operand gate
+     - The survivors of release 1.2 given above, with the same answers at 8 lanes: the parameters are fetched at
+       pixel 0 of every last pass, and the operand register follows the input register in the cycle after each
+       capture.
+   * - ``c3d_tile_ctrl.sv:249``, one term of ``result_due_two`` held at 0 (memory 1, stage 9)
+     - Equivalent under the rule of *Campbell-C3D interface*, section Command order, that a pass sends pixels 0 to 191
+       in order with compute commands at least two cycles apart at 8 lanes. The term counts a second word of the same
+       ring macro due within nine edges of another; in order, the words of one macro are due 16 edges apart at 8
+       lanes, and 8 at 16 lanes, where the 16-lane draws catch it. A copy of the tile bench that sends the four-pixel
+       groups of each last pass in the order g, g+2, g+1, g+3, outside the rule, passes on the design and fails on
+       this mutant applied by hand at 8 lanes (``ld_ready`` 1 where 0 is expected), and passes at 16 lanes. That copy
+       is not a run of the sign-off, since it breaks the rule that the tile relies on.

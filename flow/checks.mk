@@ -63,7 +63,7 @@ xcheck-netlist: $(TOP_DIR)/1_synth/synth.v $(TILE_FINAL_DIR)/1_synth/synth.v $(S
 	mkdir -p $(CHECKS_DIR)/xcheck_netlist
 	$(call kit_flavours,$(TOP_DIR)/1_synth/synth.v,$(CHECKS_DIR)/xcheck_netlist/top.v)
 	$(call kit_flavours,$(TILE_FINAL_DIR)/1_synth/synth.v,$(CHECKS_DIR)/xcheck_netlist/tile.v)
-	printf '%s\n' rtl/c3d_pkg.sv $(CHECKS_DIR)/xcheck_netlist/top.v $(CHECKS_DIR)/xcheck_netlist/tile.v $(SIM_MODELS) \
+	printf '%s\n' $(filter %/c3d_pkg.sv,$(TOP_RTL)) $(CHECKS_DIR)/xcheck_netlist/top.v $(CHECKS_DIR)/xcheck_netlist/tile.v $(SIM_MODELS) \
 	  $(addprefix -v ,$(KIT_CELL_MODELS)) $(XCHECK_BENCH) > $(CHECKS_DIR)/xcheck_netlist/files.f
 	$(call xcheck_run,$(CHECKS_DIR)/xcheck_netlist)
 

@@ -70,14 +70,13 @@ LANES8_SIGNOFF := build/signoff
 .PHONY: signoff-tile-4-0 signoff-tile-4-0-idle signoff-top-4-0 signoff-top-4-0-idle signoff-checks-4-0 handoff-4-0 \
   handoff-doc-4-0
 signoff-tile-4-0: l8-tile-spare
-	$(IDLE_PREFIX) signoff run signoff/c3d_tile_l8.toml -j $(TILE_4_0_CORES) $(SIGNOFF_FLAGS) \
-	  --out $(LANES8_SIGNOFF)/c3d_tile_4_0.full
+	signoff run signoff/c3d_tile_l8.toml -j $(SIGNOFF_4_0_CORES) $(SIGNOFF_FLAGS) --out $(LANES8_SIGNOFF)/c3d_tile_4_0.full
 signoff-tile-4-0-idle: l8-tile-spare
 	$(IDLE_PREFIX) signoff run signoff/c3d_tile_l8_idle.toml --only power -j $(IDLE_CORES) $(SIGNOFF_FLAGS) \
 	  --out $(LANES8_SIGNOFF)/c3d_tile_l8_idle.power
 	python3 scripts/check_goals.py signoff/c3d_tile_l8_idle.toml $(LANES8_SIGNOFF)/c3d_tile_l8_idle.power/report.json
 signoff-top-4-0: l8-top-spare
-	$(PINNED) signoff run signoff/c3d_top_l8.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(LANES8_SIGNOFF)/c3d_top_4_0.full
+	signoff run signoff/c3d_top_l8.toml -j $(SIGNOFF_4_0_CORES) $(SIGNOFF_FLAGS) --out $(LANES8_SIGNOFF)/c3d_top_4_0.full
 signoff-top-4-0-idle: l8-top-spare
 	python3 scripts/idle_macro.py $(LANES8_SIGNOFF)/c3d_tile_l8_idle.power/report.json \
 	  --out $(LANES8_SIGNOFF)/c3d_tile_l8_idle.macro.toml
@@ -96,8 +95,9 @@ handoff-doc-4-0:
 	$(LANES8_CHECKS_MAKE) handoff-doc
 
 # Release 4.0 from a clean checkout: the tile to GDS with its spares and views, then the top's layout beside the
-# tile's sign-off (on cores 8 to 14), then the top's sign-off beside both idle runs, and the project's own checks.
-TILE_4_0_CORES ?= 6
+# tile's sign-off, then the top's sign-off beside both idle runs (on cores 8 to 14), and the project's own checks.
+# Each sign-off takes the cores that the layout or the idle runs leave it after their first minutes.
+SIGNOFF_4_0_CORES ?= 11
 SIGNOFF_4_0_STEPS := release-4-0-tile signoff-4-0-top-and-tile signoff-4-0-top-and-idle signoff-checks-4-0
 .PHONY: signoff-4-0 signoff-4-0-top-and-tile signoff-4-0-top-and-idle signoff-4-0-idle
 signoff-4-0:

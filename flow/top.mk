@@ -78,7 +78,8 @@ check-top-pins-selftest: $(TOP_DIR)/2_floorplan.odb
 	awk '/^    - in_last /{pin = 1} pin && /PLACED/{$$5 = $$5 + 96; pin = 0} {print}' $(TOP_DIR)/2_floorplan.def \
 	  > $(TOP_DIR)/pins_bad.def
 	! ($(call check_top_pins,$(TOP_DIR)/pins_bad.def,$(TOP_DIR)/pins_bad.csv)) > $(TOP_DIR)/pins_bad.log
-	grep -q '^> in_last,west,M6,229.872,' $(TOP_DIR)/pins_bad.log
+	grep -q "^> in_last,west,M6,$$(awk -F, '$$1 == "in_last" {printf "%.3f", $$4 + 0.096}' $(TOP_PIN_PLACES))," \
+	  $(TOP_DIR)/pins_bad.log
 	cat $(TOP_DIR)/pins_bad.log
 
 # The check must fail on a copy of the placed top with the faults that tests/cases/floorplan_bad/make_bad.py
