@@ -4,7 +4,8 @@ Campbell-C3D integration
 Campbell-C3D is handed over as one hardened block, the top ``c3d_top``, which holds its own logic in a vertical
 spine and eight placed copies of the compute tile ``c3d_tile``. Both levels are built on ASAP7 in two speed grades
 from the same RTL: 1.2 GHz (release 3.0) and 1.0 GHz (release 2.0). The notes below describe release 3.0 where the
-grades differ, and give release 2.0's figures beside it. The top
+grades differ, and give release 2.0's figures beside it. Release 4.0, an 8-lane derivative in a smaller die at 1.0
+GHz, has a section of its own below. The top
 is used as a macro, and the tile's views serve flat timing and any rework of the top. The ports, packets, registers
 and ordering rules are given in *Campbell-C3D interface*, and the sizes and budgets are derived in *Campbell-C3D
 plan*.
@@ -398,6 +399,55 @@ A fix is made on the final database of the level it changes:
 The project shows such a fix once, on a scratch copy of the tile, in the run record *Spare cells, release 1.2*. That
 trial is not part of any view handed over.
 
+8-lane derivative
+-----------------
+
+Release 4.0 is a lower-cost engine with ``LANES`` = 8 in smaller tiles and a smaller die, at 1.0 GHz (*Campbell-C3D
+plan*, section 8-lane derivative). A frame takes 31,751 cycles, 31.75 us, against 16,074 in the 16-lane part. Its
+views come from ``make handoff-4-0`` into ``build/handoff_4_0``, from ``build/c3d_tile_4_0`` and
+``build/c3d_top_4_0``, in the same form as above. The ports, packets and registers are those of the 16-lane part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 4.0
+     - releases 2.0 and 3.0
+   * - die
+     - 270.810 x 433.620 um
+     - 287.226 x 459.540 um
+   * - tile outline
+     - 107.352 x 98.280 um
+     - 115.560 x 104.760 um
+   * - keep-out
+     - x = 112.905 to 157.905 um, y = 0 to 35 um
+     - x = 121.113 to 166.113 um, y = 0 to 35 um
+   * - stream pins
+     - middle channels, y = 210.8 to 222.7 um
+     - middle channels, y = 223.9 to 235.7 um
+   * - north and south pins
+     - those of release 1.0, 8.208 um west
+     - those of release 1.0
+   * - tile pin band
+     - from 40 um above the tile's lower edge, 0.24 um a pin, to 90.6 um
+     - from 40 um, 0.288 um a pin
+
+Every port keeps its place relative to the spine's centre line and the middle channels, so a chip route to the
+16-lane top moves with the die's edge. The tile's port budgets are those of the 1.0 GHz grade: 550 ps outside and
+450 ps inside for every port, with a minimum of 0 ps outside. The flat timing of release 4.0 took at most 317.3 ps
+outside the tile at SS for a functional port and left at least 14.3 ps at FF.
+
+The top's ``clk`` tree drives the tiles' clock pins through a tree of their own that is symmetric about the spine and
+the middle channels, with its root set so that the pins lead the top's registers by the tile's insertion delay at
+SS. From the top's clock report of release 4.0: the top's registers at 460.7 ps mean (449.4 to 480.9) at SS and 270.8
+ps (259.2 to 280.2) at FF, the eight tile pins at 295.9 to 296.8 ps and 180.3 to 181.0 ps, 163.9 to 164.8 ps and
+89.8 to 90.5 ps ahead of the mean, against the tile view's 164.8 and 99.2 ps.
+
+The functional constraints of the derivative bound each reset pin's path inside the top to half the period, 500 ps,
+and ``c3d_top_resets.sdc`` gives the chip the rest of the period less the top's worst path: ``rst_n`` 780 ps and
+``cfg_rst_n`` 649 ps at SS (release 3.0: 650 and 119 ps at 833 ps). In ``shift`` each reset's path into the other
+clock's first synchronizer stage has no hold check, as in ``func``.
+
 Building
 --------
 
@@ -406,6 +456,8 @@ Building
 
    * - command
      - result
+   * - ``make handoff-4-0``
+     - every view of release 4.0 in ``build/handoff_4_0``, then the check
    * - ``make handoff-2-0``
      - every view above in ``build/handoff`` from the layouts of release 2.0, then the check; it remakes any level
        whose final database is out of date (``make handoff`` does the same for release 1.2)

@@ -1264,7 +1264,7 @@ the Sizes table above, and the die from the outline.
      - 1.600:1
    * - die area
      - width x height
-     - 117,428 um2
+     - 117,429 um2
      - 131,992 um2
 
 The specification's bounds for the derivative are a tile of at most 11,000 um2 and a die of at most 122,000 um2;
