@@ -1343,3 +1343,16 @@ synchronizer stages at half the period (``C3D_RESET_BOUND_PS`` = 500 in the func
 into the other clock's first stage without a hold check in ``shift`` as in ``func`` (the stage is a plain flop
 outside the chains), and keeps that exception in the flow's hold repair. Each reset pin then has at least half the
 period outside the top at SS, and the hand-off's reset constraints give the chip the period less the top's path.
+
+Release 4.0
+~~~~~~~~~~~
+
+Release 4.0 is the 8-lane derivative at 1.0 GHz, beside release 3.0 (1.2 GHz) and release 2.0 (1.0 GHz), which
+stay the 16-lane part. It is the build of commit 1fa4a4e: one ``make -k signoff-4-0`` from a clean checkout of that
+commit built both levels with their spares and passed the sign-off of ``c3d_tile_l8`` and ``c3d_top_l8`` with their
+area and frame goals, their idle runs with their goals, flat timing in both modes at SS and FF with every tile port
+budget, and the project's own checks. The tile is routed with 14,766 cells, spares included, and the top's own logic
+with 13,484, so the engine has 8 x 14,766 + 13,484 = 131,612 placed cells and 48 SRAM macros. A frame takes 31,751
+cycles (``frame_cycles_at_16_lanes`` 15,876). The figures stand in the run record *8-lane derivative, release 4.0*.
+Release 3.0 is still built and signed off on main by ``make -k signoff``, and release 2.0 by ``make -k signoff-2-0``;
+both keep the DEF checksums of their builds.

@@ -66,3 +66,11 @@ c3d_top_3_0_4_signoff,c3d_top,sign-off of the top of release 3.0 in the build of
 c3d_top_3_0_4_flat,c3d_top,flat timing of the build of f26c8bc (PASS),19.8,0.0,8.8,,,,,speed_3_0.rst
 c3d_tile_3_0_4_release,c3d_tile,release run of the tile of release 3.0 in the build of f26c8bc (PASS),22.3,0.0,8.8,0,0,6778,21068,speed_3_0.rst
 c3d_top_3_0_4_release,c3d_top,release run of the top of release 3.0 in the build of f26c8bc (PASS),28.7,0.0,10.8,0,0,2065,13065,speed_3_0.rst
+c3d_tile_4_0_1_route_first,c3d_tile,8-lane tile with the pin band at 0.288 um a pin: detailed route (fails: 2 violations outside the die),,,,,2,,,lanes8_4_0.rst
+c3d_tile_4_0_2_place,c3d_tile,8-lane tile at 0.24 um a pin: detailed placement,50.6,0.0,5.5,,,,,lanes8_4_0.rst
+c3d_tile_4_0_3_signoff,c3d_tile,sign-off of c3d_tile_l8 in the build of 1fa4a4e (PASS),43.3,0.0,10.6,0,0,5807,14766,lanes8_4_0.rst
+c3d_top_4_0_1_first,c3d_top,first top of the derivative with the 60 ps output reserve: routed (1411 hold buffers),40.7,0.0,12.9,0,0,,13518,lanes8_4_0.rst
+c3d_top_4_0_1_flat_shift_first,c3d_top,flat timing in shift with the first reset exception (fails: the bound counted the tester's input delay),-4033.5,-4517.5,43.6,,,,,lanes8_4_0.rst
+c3d_top_4_0_2_reserve25,c3d_top,top with the 25 ps output reserve: routed (991 hold buffers) and flat timing (PASS),40.5,0.0,12.8,0,0,,13124,lanes8_4_0.rst
+c3d_top_4_0_3_signoff,c3d_top,sign-off of c3d_top_l8 in the build of 1fa4a4e (PASS),41.8,0.0,12.8,0,0,2104,13484,lanes8_4_0.rst
+c3d_top_4_0_3_flat,c3d_top,flat timing of the build of 1fa4a4e (PASS),40.7,0.0,10.6,,,,,lanes8_4_0.rst

@@ -69,6 +69,24 @@ c3d_tile_eco,setup_slack_ns,0.031903
 c3d_tile_eco,synth_cells,16699
 c3d_tile_eco,timed_endpoints,17856
 c3d_tile_eco,wire_length_um,117541
+c3d_tile_l8,bench_frame_cycles,31751
+c3d_tile_l8,bench_lanes,8
+c3d_tile_l8,bench_power_from_ns,3370
+c3d_tile_l8,bench_power_to_ns,129757
+c3d_tile_l8,cell_area_um2,2435.97
+c3d_tile_l8,core_area_um2,10329.6
+c3d_tile_l8,die_area_um2,10550.6
+c3d_tile_l8,excepted_endpoints,0
+c3d_tile_l8,exceptions,2
+c3d_tile_l8,hold_slack_ns,0.010561
+c3d_tile_l8,period_ns,1
+c3d_tile_l8,power_less_sram_estimate_mw,12.577
+c3d_tile_l8,power_mw,27.577
+c3d_tile_l8,setup_slack_ns,0.043333
+c3d_tile_l8,synth_cells,12455
+c3d_tile_l8,timed_endpoints,13998
+c3d_tile_l8,wire_length_um,94017.2
+c3d_tile_l8_idle,power_mw,15.8399
 c3d_tile_spare,bench_frame_cycles,16074
 c3d_tile_spare,bench_lanes,16
 c3d_tile_spare,bench_power_from_ns,3370
@@ -158,6 +176,25 @@ c3d_top_3_0,synth_cells,6808
 c3d_top_3_0,timed_endpoints,16784
 c3d_top_3_0,wire_length_um,232707
 c3d_top_3_0_idle,power_mw,127.97
+c3d_top_l8,bench_frame_cycles,31751
+c3d_top_l8,bench_lanes,8
+c3d_top_l8,bench_power_from_ns,3370
+c3d_top_l8,bench_power_to_ns,129757
+c3d_top_l8,cell_area_um2,2104
+c3d_top_l8,core_area_um2,114497
+c3d_top_l8,die_area_um2,117429
+c3d_top_l8,excepted_endpoints,122
+c3d_top_l8,exceptions,12
+c3d_top_l8,frame_cycles_at_16_lanes,15875.5
+c3d_top_l8,hold_slack_ns,0.012847
+c3d_top_l8,max_delays_ns,1.5
+c3d_top_l8,period_ns,1
+c3d_top_l8,power_mw,224.723
+c3d_top_l8,setup_slack_ns,0.041792
+c3d_top_l8,synth_cells,6808
+c3d_top_l8,timed_endpoints,16790
+c3d_top_l8,wire_length_um,220186
+c3d_top_l8_idle,power_mw,127.807
 c3d_top_spare,bench_frame_cycles,16074
 c3d_top_spare,bench_lanes,16
 c3d_top_spare,bench_power_from_ns,3370
