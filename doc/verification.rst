@@ -854,3 +854,14 @@ them), with 100% of its 281 lines and 89 branches. The six survivors:
        groups of each last pass in the order g, g+2, g+1, g+3, outside the rule, passes on the design and fails on
        this mutant applied by hand at 8 lanes (``ld_ready`` 1 where 0 is expected), and passes at 16 lanes. That copy
        is not a run of the sign-off, since it breaks the rule that the tile relies on.
+
+The sign-off run of ``c3d_top_l8`` drew the top's mutants through the top's bench and the idle bench at 8 lanes and
+caught 28 of 30 and 15 of 20 in control logic, with 100% of its 656 lines and 252 of 253 branches. Its seven
+survivors are of the kinds that release 2.0's draw left, with the same answers: ``error_clear`` inverted in the clear
+of ``overflow_error`` and two terms of the ring's queue entries (survivors of earlier draws given above), the test
+enable of a macro's access gate held at 1, ``rst_n`` inverted in ``tile_awake`` in two places, and the tile's reset
+register held at 1. Applied by hand to copies of the 8-lane RTL outside the repository, in every tile at once (the
+test enable of the partial-sum read gate held at 1, ``rst_n`` inverted in ``tile_awake``, the reset register loading
+1), each fails ``make gate-check-4-0``: on an edge of a closed macro clock, on a tile clock edge while asleep, and on an
+unknown macro clock enable. ``make gate-check-4-0`` and its self-test passed on the 8-lane RTL: 20,000 edges with 87
+sleeps, 87 wakes and 22 resets, and each of the eight mutants of the self-test failed.

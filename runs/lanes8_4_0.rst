@@ -8,7 +8,7 @@ the package's ``LANES`` set to 8 (``eco/lanes8/1_lanes8_rtl.patch``).
 
 Release 4.0 is the build of commit 1fa4a4e: one ``make -k signoff-4-0`` in a clean checkout, which built both levels
 to GDS with their spares and passed the sign-off of ``c3d_tile_l8`` and ``c3d_top_l8``, their idle runs with their
-goals, flat timing in both modes at SS and FF and the project's own checks in BUILD_TIME minutes. RELEASE_RUNS Every
+goals, flat timing in both modes at SS and FF and the project's own checks in 45 minutes on fifteen cores, the layouts on eight. RELEASE_RUNS Every
 figure below comes from those runs unless a row names another.
 
 Sizes
@@ -290,6 +290,11 @@ frame takes twice the cycles: the sign-off counts the SRAM estimate (2.5 mW a ma
 as constant power over the run, and the clock trees run in every cycle. Less the SRAM estimate, a tile spends 1,652
 nJ on the workload run in release 4.0 (12.58 mW over 131.3 us) against 1,381 nJ in release 2.0 (20.13 mW over 68.6
 us). Figures through the SRAM macros rest on their typical-only models and are estimates, as are power and drop.
+
+The workload's frame of 31,751 cycles is 24 cycles inside the fixed schedule's 31,775 for a first frame at 8 lanes
+(*Campbell-C3D plan*, section Cycle budget): the three layers with their gaps take 31,296 cycles and the input
+load, the gap before layer 0 and the drain the rest, so no cycle goes to a stall behind a ring write, and every
+frame matched the reference model.
 
 The exchange hops keep their slack at 1.0 GHz after routing: R1 to R2 +557.0 ps, R2 to R3 +485.6, R3 to R4 +415.8, R4
 to R5 +489.1 ps, the longest R3 to R4 hop 210.6 um (release 2.0: 225.5 um).
