@@ -8,7 +8,7 @@ the package's ``LANES`` set to 8 (``eco/lanes8/1_lanes8_rtl.patch``).
 
 Release 4.0 is the build of commit 1fa4a4e: one ``make -k signoff-4-0`` in a clean checkout, which built both levels
 to GDS with their spares and passed the sign-off of ``c3d_tile_l8`` and ``c3d_top_l8``, their idle runs with their
-goals, flat timing in both modes at SS and FF and the project's own checks in 45 minutes on fifteen cores, the layouts on eight. RELEASE_RUNS Every
+goals, flat timing in both modes at SS and FF and the project's own checks in 45 minutes on fifteen cores, the layouts on eight. Every
 figure below comes from those runs unless a row names another.
 
 Sizes
