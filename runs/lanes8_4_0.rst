@@ -8,8 +8,11 @@ the package's ``LANES`` set to 8 (``eco/lanes8/1_lanes8_rtl.patch``).
 
 Release 4.0 is the build of commit 1fa4a4e: one ``make -k signoff-4-0`` in a clean checkout, which built both levels
 to GDS with their spares and passed the sign-off of ``c3d_tile_l8`` and ``c3d_top_l8``, their idle runs with their
-goals, flat timing in both modes at SS and FF and the project's own checks in 45 minutes on fifteen cores, the layouts on eight. Every
-figure below comes from those runs unless a row names another.
+goals, flat timing in both modes at SS and FF and the project's own checks in 45 minutes on fifteen cores, the
+layouts on eight. The release runs passed on that build, the tile's with 29 checks in 22 minutes and the top's with
+30 in 40, and ``make handoff-4-0`` wrote its 33 files, with 682 spare and tie cells in ``spares.csv``. Excerpts of
+the reports stand in ``runs/lanes8_4_0_signoff.txt``. Every figure below comes from those runs unless a row names
+another.
 
 Sizes
 -----
@@ -192,9 +195,9 @@ Beside release 2.0
      - top 4.0
      - top 2.0
    * - sign-off
-     - PASS, 28 checks
+     - PASS, 28 checks; release run PASS, 29
      - PASS, 29; release PASS, 30
-     - PASS, 29 checks
+     - PASS, 29 checks; release run PASS, 30
      - PASS, 30; release PASS, 31
    * - outline (goal at most 11,000 and 122,000 um2)
      - 107.352 x 98.280 um, 10,551 um2

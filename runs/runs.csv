@@ -74,3 +74,5 @@ c3d_top_4_0_1_flat_shift_first,c3d_top,flat timing in shift with the first reset
 c3d_top_4_0_2_reserve25,c3d_top,top with the 25 ps output reserve: routed (991 hold buffers) and flat timing (PASS),40.5,0.0,12.8,0,0,,13124,lanes8_4_0.rst
 c3d_top_4_0_3_signoff,c3d_top,sign-off of c3d_top_l8 in the build of 1fa4a4e (PASS),41.8,0.0,12.8,0,0,2104,13484,lanes8_4_0.rst
 c3d_top_4_0_3_flat,c3d_top,flat timing of the build of 1fa4a4e (PASS),40.7,0.0,10.6,,,,,lanes8_4_0.rst
+c3d_tile_4_0_3_release,c3d_tile,release run of c3d_tile_l8 in the build of 1fa4a4e (PASS),43.3,0.0,10.6,0,0,5807,14766,lanes8_4_0.rst
+c3d_top_4_0_3_release,c3d_top,release run of c3d_top_l8 in the build of 1fa4a4e (PASS),41.8,0.0,12.8,0,0,2104,13484,lanes8_4_0.rst
