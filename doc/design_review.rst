@@ -272,7 +272,7 @@ throughput or a floorplan or test margin. Every fix is in the specification.
        nearer the centre would meet it with one stage less.
      - serious
      - The exchange registers R0 to R6 are the RTL's and stand beside every tile row in the new die as in the 16-lane
-       part; the hops are shorter (the longest R3 to R4 hop 211 um in place of 227 um).
+       part; the hops are shorter (the longest R3 to R4 hop 211 um in place of 226 um).
      - flat timing of every hop at SS; the exchange report of each top stage; the top testbench's frames
    * - 35
      - The partial-sum read-modify-write, which runs every second cycle, stretches across the smaller tile if the

@@ -180,7 +180,7 @@ flat timing failed it by 4,033.5 ps, and the bound was taken out again. From the
      - 650.2 ps
      - 442.7 ps
 
-``cfg_rst_n`` still carries eight hold buffers (286 ps at SS) that the shift mode's bypass asks for on its way to the
+``cfg_rst_n`` still carries eight hold buffers (326 ps at SS) that the shift mode's bypass asks for on its way to the
 core registers, now under the 500 ps bound.
 
 Beside release 2.0
