@@ -843,9 +843,9 @@ them), with 100% of its 281 lines and 89 branches. The six survivors:
        checks the gates edge by edge on the 8-lane RTL.
    * - ``c3d_wbuf.sv:166``, ``!rst_n`` held at 0 in the enable of the parameters' gate; ``c3d_mac_array.sv:88``,
        ``!rst_n`` inverted in the enable of the operand gate
-     - The survivors of release 1.2 given above, with the same answers at 8 lanes: the parameters are fetched at
-       pixel 0 of every last pass, and the operand register follows the input register in the cycle after each
-       capture.
+     - The survivors of release 1.2 given above. Their answers rest on rules that hold at 8 lanes too: the
+       parameters are fetched at pixel 0 of every last pass, and the operand register follows the input register in
+       the cycle after each capture. The bench copies that release 1.2 ran for them were not run again at 8 lanes.
    * - ``c3d_tile_ctrl.sv:249``, one term of ``result_due_two`` held at 0 (memory 1, stage 9)
      - Equivalent under the rule of *Campbell-C3D interface*, section Command order, that a pass sends pixels 0 to 191
        in order with compute commands at least two cycles apart at 8 lanes. The term counts a second word of the same
