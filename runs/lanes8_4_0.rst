@@ -12,7 +12,8 @@ goals, flat timing in both modes at SS and FF and the project's own checks in 45
 layouts on eight. The release runs passed on that build, the tile's with 29 checks in 22 minutes and the top's with
 30 in 40, and ``make handoff-4-0`` wrote its 33 files, with 682 spare and tie cells in ``spares.csv``. Excerpts of
 the reports stand in ``runs/lanes8_4_0_signoff.txt``. Every figure below comes from those runs unless a row names
-another.
+another. The same make, pinned to eight cores, passed in 59 minutes in a clean checkout of b34f6a2, whose build
+inputs are those of 1fa4a4e, with the same DEF checksums (tile ``492e9035``, top ``a6a1528d``).
 
 Sizes
 -----

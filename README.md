@@ -31,7 +31,8 @@ run --release`) of both levels passed on that build, the tile's with 29 checks i
 40, and `make handoff-4-0` wrote its 33 files, with 682 spare and tie cells in `spares.csv`. The figures below come
 from those runs; those of releases 3.0 and 2.0 from their own builds. `.ci/run` in a clean clone of 94bda05, whose
 build inputs are those of 1fa4a4e, passed in 27 minutes with an empty HOME, its first eight minutes beside the top's
-release run.
+release run. Pinned to eight cores, `make -k signoff-4-0` of b34f6a2, whose build inputs are also those of 1fa4a4e,
+passed in 59 minutes with the same DEF checksums (tile `492e9035`, top `a6a1528d`).
 
 On main, `make -k signoff-4-0` builds and signs off release 4.0, `make -k signoff` release 3.0 and `make -k
 signoff-2-0` release 2.0. The layouts of releases 2.0 and 3.0, rebuilt on main at 2518259 after the derivative's
@@ -95,8 +96,6 @@ SRAM macros in each.
   buffers. `cfg_rst_n` still carries eight hold buffers (326 ps at SS) for the shift mode's bypass, within its 500 ps bound.
 - A frame of release 4.0 spends half as much energy again as one of release 2.0, since the frame is twice as long and
   the SRAM estimate, the leakage and the clock trees count over all of it.
-- `make -k signoff-4-0` took 45 minutes on the fifteen cores of the build machine, the layouts on eight; it was not
-  timed on eight cores alone.
 - The tile's power less all macro power (its cells alone) fell only 3.9% in release 2.0, 8.50 to 8.17 mW; its
   target was met on its power less the SRAM estimate, as the target's stated base of 30.81 mW reads.
 - The mutant draws of releases 2.0 to 4.0 leave survivors that keep a root gate open and change only power. The
