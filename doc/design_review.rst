@@ -319,6 +319,47 @@ throughput or a floorplan or test margin. Every fix is in the specification.
        other clock's first stage has no hold check in either mode.
      - the sign-off's setup checks with the bounds; the hand-off's reset constraints, which fail under half the
        period
+   * - 41
+     - With no hold reserve at the tiles' inputs, a tile input of the 16-lane top misses its 0 ps minimum outside the
+       tile at FF, where the tiles' registers run behind the top's by more than at SS.
+     - serious
+     - The tiles' tree is set at SS to lead the top's registers by the grade's tile insertion delay, and the top's
+       hold repair times every tile input against the tile's fast view (plan section Top respin).
+     - flat timing at FF in ``func`` and ``shift`` with every tile port's minimum, on both grades; the top's clock
+       reports at SS and FF
+   * - 42
+     - The tiles' own tree shares little of the registers' tree, so the timer credits little common path between a
+       tile output and the top register that captures it, and the top's hold repair pads those paths (580 hold
+       buffers before the gather registers in release 4.0), more than the release replaced.
+     - moderate
+     - Each row of the tiles' tree is taken from the registers' tree above that row's gather registers, where that
+       keeps the tile pins within 10 ps at SS; the form taken is the one with fewer hold buffers (plan section Top
+       respin).
+     - the hold cells of each final DEF split by the cells that they drive (``scripts/hold_cells.py``), against
+       releases 3.0 and 2.0; the top's clock reports after routing
+   * - 43
+     - The scan shift fails between tiles or into the top's chains when the tiles' clock pins move against the top's
+       registers and the chains' hold cells no longer match.
+     - serious
+     - The top's hold repair runs with the test controls free, so every shift path gets its hold cells on the new
+       tree, and shift is timed at FF in both sign-off levels.
+     - the scan shift simulation through every chain of both levels on the final netlists; flat timing in
+       ``shift`` at FF
+   * - 44
+     - A reset pin of the new tops keeps too little time outside the top in ``shift``, or the bound of half the
+       period at 1.2 GHz (416.5 ps) is missed on the long way from the ring's pin to the core's synchronizer.
+     - moderate
+     - The bound holds each reset pin's path to its first stages in ``func``, the path into the other clock's first
+       stage has no hold check in ``shift``, and the flow's hold repair keeps that exception.
+     - the sign-off's setup checks with the bounds; flat timing in ``shift``; the hand-off's reset constraints,
+       which fail under half the period
+   * - 45
+     - A spare island of the new tops lands where placement has left no room, or a top cell falls out of reach of a
+       spare of each kind, since the cells around the islands are placed anew.
+     - minor
+     - The islands keep their points of release 2.0 and are planned on the new routed top, with the reach checked on
+       the final layout.
+     - ``scripts/spares.py check`` on both new tops, with its self-test
 
 Row 14 was found after the plan was fixed, by the four-state simulation of the synthesized top, and the fix changed
 the register ring node. Row 15 was found after the RTL freeze by the tile-level testbench and is fixed by the
@@ -326,5 +367,6 @@ functional ECO of release 1.1. Rows 16 to 21 were found by working cases through
 before its patch was written. Rows 22 to 26 are the hazards that the idle and access gates of release 2.0 bring, each
 worked through the specification's section Power. Rows 27 to 32 are the hazards of the 1.2 GHz grade, worked
 through the specification's section Speed grade before its layouts. Rows 33 to 40 are the hazards of the 8-lane
-derivative, worked through the specification's section 8-lane derivative before its layouts. The results of the runs named here are recorded in
+derivative, worked through the specification's section 8-lane derivative before its layouts. Rows 41 to 45 are the
+hazards of the top respin of releases 3.1 and 2.1. The results of the runs named here are recorded in
 ``doc/verification.rst`` and in the records of the runs, and this table claims none of them.

@@ -1356,3 +1356,68 @@ with 13,484, so the engine has 8 x 14,766 + 13,484 = 131,612 placed cells and 48
 cycles (``frame_cycles_at_16_lanes`` 15,876). The figures stand in the run record *8-lane derivative, release 4.0*.
 Release 3.0 is still built and signed off on main by ``make -k signoff``, and release 2.0 by ``make -k signoff-2-0``;
 both keep the DEF checksums of their builds.
+
+Top respin
+----------
+
+Releases 3.1 and 2.1 lay out the top of the 16-lane part again, at 1.2 GHz and at 1.0 GHz, with the clock and reset
+fixes of the 8-lane derivative (section 8-lane derivative, Clock and resets of the derivative), on the tile that each
+grade released. The tile is frozen: it is the same layout as in release 3.0 (DEF checksum ``76739d28``) and in
+release 2.0 (``8e8a4978``), built by the same make from the same files, with the same GDS and views, and its own
+sign-off runs again on the new build, so that tile and top pass on one build.
+
+What changes in the top's flow (``flow/respin.mk``), at each grade:
+
+- The tiles' clock pins get a tree of their own. In its first form it is the derivative's symmetric tree, whose
+  root is moved up the registers' tree and sized until the pins lead the top's registers by that grade's tile
+  insertion delay at SS (the midpoint of the early and late clock tree paths of the tile's slow view at the slew at
+  its pin). In a second form (``rows``) each row's buffer is taken from the registers' tree itself, from the deepest
+  net above the clock gates of that row's gather registers (R2) on which a size of the row buffer still brings the
+  row's pins to that lead within 2 ps; the root and the south and north buffers are removed, and the rows are
+  fitted again until a pass leaves all four within 2 ps, three passes at most. The tile's outputs and the gather
+  registers that capture them then share the registers' tree down to that net, which the timer credits as common
+  path; in release 4.0 the tiles' tree shared only its first buffer with the registers' tree, and 580 of the top's
+  991 hold buffers stood before the gather registers. A grade takes the form that keeps the eight tile pins within
+  10 ps of each other at SS after routing and needs fewer hold buffers; the attempt that is not taken is recorded.
+- The top's hold repair holds the tiles' outputs to 25 ps beyond the clock's uncertainty, in place of 60 ps, and
+  puts no reserve on the tiles' inputs (release 3.0 put 45 ps there, and about 460 hold buffers).
+- Each reset pin's path to its first synchronizer stages is bounded to half the grade's period in the functional
+  constraints (``C3D_RESET_BOUND_PS``: 416.5 ps at 833 ps, 500 ps at 1,000 ps), the path into the other clock's first
+  stage has no hold check in ``shift`` as in ``func``, and the flow's hold repair keeps that exception. The hand-off's
+  reset constraints give the chip the period less the top's path, and fail under half the period.
+
+What stays: the RTL, benches, limits and released patches; the die of 131,992 um2, the tile places and mirroring,
+the top's pins (the pin table of release 1.0, checked on the floorplan and on the routed top), the stream and ring
+budgets, the tile port budgets (550 ps at 1.0 GHz, 450 ps at 1.2 GHz outside the tile), the power grid, the exchange
+fences and placement, the spare islands' points, VT recovery after routing, and every target of the requirements.
+The new tops' sign-off configurations (``c3d_top_3_1``, ``c3d_top_2_1``) keep the ports, pins, pin order and outline
+of the tops that they replace (``[frozen]`` against the DEF of release 3.0's and release 2.0's top, built beside
+them), and the goals of those releases.
+
+Figures expected from release 4.0's trials, against the releases replaced:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - expected
+     - release 3.0
+     - release 2.0
+   * - tile pin arrivals at SS, spread
+     - within 2 ps (4.0: 0.9 ps)
+     - 17.8 to 21.9 ps, tiles 6 and 7 late
+     - 21.3 ps
+   * - tile inputs at FF outside the tile, least
+     - at or above 0 ps with no reserve (4.0: 14.3 ps in ``func``, 9.3 ps in ``shift``)
+     - with a 45 ps reserve
+     - with no reserve
+   * - top hold buffers
+     - fewer than the release replaced: few on the tiles' inputs, more before the gather registers
+     - 1,103 (about 460 on the tiles' inputs, 388 before the gather registers)
+     - 855 (475 before the gather registers)
+   * - least time left to the chip by ``cfg_rst_n`` at SS in ``func``
+     - at least half the period: 416.5 ps (3.1), 500 ps (2.1)
+     - 119.6 ps of 833 ps
+     - 282 ps of 1,000 ps
+
+The results stand in the run record *Top respin, releases 3.1 and 2.1* (``runs/respin_3_1_2_1.rst``).
