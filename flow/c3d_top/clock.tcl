@@ -28,7 +28,9 @@ if {$tile_clock_tree} {
 }
 read_built_constraints $sdc_file
 estimate_parasitics -placement
-if {$tile_clock_tree} {
+if {$tile_clock_tree && $tile_clock_rows} {
+  set_tile_clock_rows
+} elseif {$tile_clock_tree} {
   set_tile_clock_lead
 }
 set handle [open $build_dir/4_cts.clock.rpt w]

@@ -58,8 +58,10 @@ set tile_input_reserve ""
 if {[info exists ::env(TILE_INPUT_RESERVE)]} {
   set tile_input_reserve $::env(TILE_INPUT_RESERVE)
 }
-# the tiles' own symmetric clock tree, where a release asks for it (TILE_CLOCK_TREE = symmetric)
-set tile_clock_tree [expr {[info exists ::env(TILE_CLOCK_TREE)] && $::env(TILE_CLOCK_TREE) eq "symmetric"}]
+# the tiles' own symmetric clock tree, where a release asks for it (TILE_CLOCK_TREE = symmetric),
+# or each row's buffer taken from the registers' tree above the row's gather registers (rows)
+set tile_clock_tree [expr {[info exists ::env(TILE_CLOCK_TREE)] && $::env(TILE_CLOCK_TREE) in {symmetric rows}}]
+set tile_clock_rows [expr {$tile_clock_tree && $::env(TILE_CLOCK_TREE) eq "rows"}]
 set tile_clock_buffer BUFx16f_ASAP7_75t_R
 set tile_clock_root_sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
   BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}

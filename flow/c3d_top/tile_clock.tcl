@@ -150,3 +150,170 @@ proc set_tile_clock_lead {} {
   $root setDoNotTouch 1
   utl::info FLW 71 [format "tile clock: root on %s as %s, pins %.1f ps late at SS" [$net getName] $size [tile_clock_error]]
 }
+
+# Where a release asks for it (TILE_CLOCK_TREE = rows), each row's buffer is then taken from the registers' tree,
+# from the deepest net above the clock gates of that row's gather registers whose arrival still lets a size of the
+# row buffer bring the row's tile pins to the tile's insertion delay ahead of the registers. The tile outputs and the
+# gather registers that capture them then share the registers' tree down to that net, which the timer credits as
+# common path. The root and the south and north buffers of the symmetric tree are removed.
+
+# the clock nets above a register's clock pin, from the pin up, through buffers and clock gates, each with the
+# number of inversions between it and the pin; the nets behind a clock gate are left out
+proc clock_nets_above {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  set inverted 0
+  set gated 0
+  while {$net ne "NULL"} {
+    if {$gated} {
+      lappend nets [list $net $inverted]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set input [$inst findITerm CLK]
+    } else {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [$input getNet]
+  }
+  return $nets
+}
+
+# how far some tile pins lag, on their mean, the time at which they lead the registers by the tile's insertion
+# delay, at SS
+proc tile_pins_error {pins} {
+  estimate_parasitics -placement
+  set registers [lmap pin [all_registers -clock clk -rise_clock clk -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} continue
+    set pin
+  }]
+  set times [lsearch -all -inline -not [lmap pin $registers { clock_arrival $pin slow }] ""]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set errors {}
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    lappend errors [expr {[clock_arrival $pin slow] - ($mean - [tile_insertion_delay slow $slew])}]
+  }
+  expr {[tcl::mathop::+ {*}$errors] / [llength $errors]}
+}
+
+# the tile pins of one row
+proc tile_row_pins {row} {
+  lmap index [list [expr {2 * $row}] [expr {2 * $row + 1}]] { get_pins "g_tile\[$index\].u_tile/clk" }
+}
+
+# The nets common to the clocks of both gather registers of a row, deepest first, of the clock's own polarity. Each
+# size of the row buffer is tried on them in turn; the first net on which a size brings the pins within the
+# tolerance takes the size that comes nearest, and where none does, the nearest pair of all is taken.
+proc fit_tile_clock_row {row tolerance} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst tile_clock_row$row]
+  set input [$buffer findITerm A]
+  set pins [tile_row_pins $row]
+  set common ""
+  foreach index [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
+    set gate [$block findInst "u_xchg.g_gather\\\[$index\\\].u_gather_gate.u_icg"]
+    if {$gate eq "NULL"} {
+      error "tile clock: no gather clock gate for tile $index"
+    }
+    set nets [lmap item [clock_nets_above [$gate findITerm GCLK]] {
+      expr {[lindex $item 1] ? [continue] : [[lindex $item 0] getName]}
+    }]
+    if {$common eq ""} {
+      set common $nets
+    } else {
+      set common [lmap name $common { expr {$name in $nets ? $name : [continue]} }]
+    }
+  }
+  set best {}
+  set chosen {}
+  foreach name $common {
+    foreach size $::tile_clock_root_sizes {
+      $input disconnect
+      $input connect [$block findNet $name]
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      set error [tile_pins_error $pins]
+      utl::info FLW 72 [format "tile clock: row %d on %s as %s, pins %.1f ps late" $row $name $size $error]
+      if {$best eq "" || abs($error) < abs([lindex $best 2])} {
+        set best [list $name $size $error]
+      }
+      if {abs($error) <= $tolerance && ($chosen eq "" || abs($error) < abs([lindex $chosen 2]))} {
+        set chosen [list $name $size $error]
+      }
+    }
+    if {$chosen ne ""} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    set chosen $best
+  }
+  lassign $chosen name size error
+  $input disconnect
+  $input connect [$block findNet $name]
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  return [list $name $size]
+}
+
+proc set_tile_clock_rows {} {
+  set block [ord::get_db_block]
+  set tolerance 2.0
+  foreach inst [$block getInsts] {
+    if {[string match tile_clock_* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      unset_dont_touch [get_cells [$inst getName]]
+      unset_dont_touch [get_nets [$net getName]]
+      $inst setDoNotTouch 0
+      $net setDoNotTouch 0
+    }
+  }
+  # the row buffers first take the root's net, and the root and the south and north buffers go
+  set clock [[[$block findInst tile_clock_root] findITerm A] getNet]
+  foreach row {0 1 2 3} {
+    set input [[$block findInst tile_clock_row$row] findITerm A]
+    $input disconnect
+    $input connect $clock
+  }
+  foreach name {tile_clock_south tile_clock_north tile_clock_root} {
+    set inst [$block findInst $name]
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  # Each row's buffer loads the registers' tree that the others read, so the rows are fitted again until a pass
+  # leaves every row within the tolerance, three passes at most.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    foreach row {0 1 2 3} {
+      lassign [fit_tile_clock_row $row $tolerance] name size
+      utl::info FLW 73 [format "tile clock: pass %d, row %d on %s as %s" $pass $row $name $size]
+    }
+    set settled 1
+    foreach row {0 1 2 3} {
+      set error [tile_pins_error [tile_row_pins $row]]
+      utl::info FLW 74 [format "tile clock: after pass %d, row %d pins %.1f ps late at SS" $pass $row $error]
+      if {abs($error) > $tolerance} {
+        set settled 0
+      }
+    }
+    if {$settled} {
+      break
+    }
+  }
+  foreach row {0 1 2 3} {
+    set buffer [$block findInst tile_clock_row$row]
+    set_dont_touch [get_cells tile_clock_row$row]
+    set_dont_touch [get_nets [[[$buffer findITerm Y] getNet] getName]]
+  }
+}
