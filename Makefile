@@ -18,14 +18,15 @@ include flow/tile.mk
 -include flow/power.mk
 -include flow/speed.mk
 -include flow/lanes8.mk
+-include flow/respin.mk
 -include flow/load_rule.mk
 -include flow/spares.mk
 
 # CI: model tests, the sign-off's quick groups with mutants and coverage of both levels of release 4.0 at 8 lanes,
-# the benches of both levels of release 3.0 at 16 lanes through the sign-off, each level's flow through global
-# placement with its checks, the early sign-off of both levels, the spare and reach checks with their self-tests, the
-# clock gate check with its self-test at 16 and 8 lanes, and the load rule. The configurations of earlier releases
-# keep their own targets (ci-signoff-tile-3-0, ci-signoff-tile-2-0, ci-signoff-tile-spare and so on).
+# the benches of the tile of release 3.0 and the top of release 3.1 at 16 lanes through the sign-off, each level's
+# flow through global placement with its checks, the early sign-off of both levels, the spare and reach checks with
+# their self-tests, the clock gate check with its self-test at 16 and 8 lanes, and the load rule. The configurations
+# of earlier releases keep their own targets (ci-signoff-tile-3-0, ci-signoff-tile-2-0, ci-bench-3-0 and so on).
 CI_SIGNOFF ?= lock,design,bench,mutants,coverage
 CI_SIGNOFF_CORES ?= 6
 .PHONY: ci ci-model ci-signoff-tile ci-signoff-top
@@ -64,16 +65,20 @@ ci-layout:
 ci-benches:
 	taskset -c 8-14 $(MAKE) --no-print-directory -j 2 --output-sync=target $(CI_BENCHES) CPUS=8-14 THREADS=4
 
+# The 16-lane part's current build: release 3.1, the 1.2 GHz grade (flow/respin.mk). Release 2.1, the 1.0 GHz
+# grade, is built by make -k signoff-2-1, and release 4.0, the 8-lane derivative, by make -k signoff-4-0.
+.PHONY: signoff signoff-3-0 signoff-2-0 layouts-1-2 signoff-1-2 signoff-checks release-1-1 signoff-top-and-trial
+signoff: signoff-3-1
+
 # Release 3.0 from a clean checkout: both levels of release 2.0, whose boundaries the new layouts must keep, both
 # levels of release 3.0 to GDS with their spares, the full sign-off of the tile beside its idle run, then that of the
 # top beside its idle run (the top's levels check needs the tile's pass), with their figures recorded, and the
 # project's own checks on the layouts of release 3.0. Each step runs in a make of its own, after the one before, even
 # where that failed, so that every failure is seen and the flat timing finds the parasitics that both sign-off runs
 # extracted.
-SIGNOFF_STEPS := release-2-0 release-3-0 signoff-3-0-tile-pair signoff-3-0-top-pair signoff-checks-3-0
-.PHONY: signoff signoff-2-0 layouts-1-2 signoff-1-2 signoff-checks release-1-1 signoff-top-and-trial
-signoff:
-	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record || status=1; done; \
+SIGNOFF_3_0_STEPS := release-2-0 release-3-0 signoff-3-0-tile-pair signoff-3-0-top-pair signoff-checks-3-0
+signoff-3-0:
+	status=0; for step in $(SIGNOFF_3_0_STEPS); do $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record || status=1; done; \
 	  exit $$status
 
 # Release 2.0 as its own build made it: the layouts of release 1.2, whose boundaries its layouts keep, both levels of

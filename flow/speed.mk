@@ -145,7 +145,7 @@ gate-check-3-0:
 	tb/run_gate_check.sh --rtl $(SPEED_DIR)/rtl
 gate-check-3-0-selftest:
 	tb/run_gate_check.sh --rtl $(SPEED_DIR)/rtl --selftest
-CI_BENCHES += idle-bench-3-0 gate-check-3-0 gate-check-3-0-selftest ci-bench-3-0
+CI_BENCHES += idle-bench-3-0 gate-check-3-0 gate-check-3-0-selftest
 
 # CI: the benches of both levels of release 3.0 at 16 lanes, run by the sign-off at 833 ps
 .PHONY: ci-bench-3-0
