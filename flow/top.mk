@@ -111,9 +111,14 @@ TOP_TILE_INPUT_RESERVE :=
 TOP_TILE_CLOCK_TREE :=
 # the hold reserve of the tiles' outputs in ps, where a release sets one other than the setup's 60 ps
 TOP_TILE_OUTPUT_RESERVE :=
+# the sizes that the row buffers of the tiles' tree may take in its rows form, where a release names fewer
+TOP_TILE_CLOCK_ROW_SIZES :=
+# the buffer of the tiles' own tree below its root, where a release names one
+TOP_TILE_CLOCK_BUFFER :=
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/c3d_top/clock.tcl $(TOP_FLOW) $(TOP_TILE_LIBS)
 	BUILD_DIR=$(TOP_DIR) TILE_INPUT_RESERVE=$(TOP_TILE_INPUT_RESERVE) TILE_OUTPUT_RESERVE=$(TOP_TILE_OUTPUT_RESERVE) \
-	  TILE_CLOCK_TREE=$(TOP_TILE_CLOCK_TREE) \
+	  TILE_CLOCK_TREE=$(TOP_TILE_CLOCK_TREE) TILE_CLOCK_ROW_SIZES="$(TOP_TILE_CLOCK_ROW_SIZES)" \
+	  TILE_CLOCK_BUFFER=$(TOP_TILE_CLOCK_BUFFER) \
 	  $(call layout,flow/c3d_top/clock.tcl,$(TOP_DIR)/4_cts.log)
 	$(call check_unmatched,$(TOP_DIR)/4_cts.log)
 	cat $(TOP_DIR)/4_cts.clock.rpt

@@ -62,9 +62,19 @@ if {[info exists ::env(TILE_INPUT_RESERVE)]} {
 # or each row's buffer taken from the registers' tree above the row's gather registers (rows)
 set tile_clock_tree [expr {[info exists ::env(TILE_CLOCK_TREE)] && $::env(TILE_CLOCK_TREE) in {symmetric rows}}]
 set tile_clock_rows [expr {$tile_clock_tree && $::env(TILE_CLOCK_TREE) eq "rows"}]
+# the buffer of the tiles' tree below its root, unless a release names another (TILE_CLOCK_BUFFER)
 set tile_clock_buffer BUFx16f_ASAP7_75t_R
+if {[info exists ::env(TILE_CLOCK_BUFFER)] && $::env(TILE_CLOCK_BUFFER) ne ""} {
+  set tile_clock_buffer $::env(TILE_CLOCK_BUFFER)
+}
 set tile_clock_root_sizes {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
   BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+# the sizes that a row buffer of the rows form may take, all of the root's unless a release names fewer
+# (TILE_CLOCK_ROW_SIZES)
+set tile_clock_row_sizes $tile_clock_root_sizes
+if {[info exists ::env(TILE_CLOCK_ROW_SIZES)] && $::env(TILE_CLOCK_ROW_SIZES) ne ""} {
+  set tile_clock_row_sizes $::env(TILE_CLOCK_ROW_SIZES)
+}
 # Where a release bounds the reset pins' paths to less than a period (C3D_RESET_BOUND_PS), the hold repair for
 # shift leaves each reset's path into the other clock's first synchronizer stage alone, as the shift constraints
 # do.

@@ -58,9 +58,9 @@ proc build_tile_clock_tree {} {
   }
 }
 
-# insertion delay of the tile at one corner: the midpoint of its view's early and late clock tree paths at the
-# slew seen at its clock pin
-proc tile_insertion_delay {corner slew} {
+# one of the clock tree paths of the tile's view at one corner (min: its earliest register, max: its latest), at
+# the slew seen at its clock pin
+proc tile_clock_tree_path {corner kind slew} {
   set view [lsearch -inline -glob $::env([string toupper $corner]_LIBS) *c3d_tile_*.lib]
   set handle [open $view]
   set text [read $handle]
@@ -69,26 +69,28 @@ proc tile_insertion_delay {corner slew} {
   foreach {all name index} [regexp -all -inline {lu_table_template\((\w+)\) \{[^\}]*?index_1\("([^"]*)"\)} $text] {
     dict set templates $name [split $index ,]
   }
-  set delays {}
-  foreach kind {min max} {
-    set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\) \\\{\\s*values\\(\"(\[^\"\]*)\"\\)"
-    if {![regexp $pattern $text -> template values]} {
-      error "tile clock: $view has no ${kind}_clock_tree_path"
-    }
-    set index [dict get $templates $template]
-    set values [split $values ,]
-    set delay [lindex $values end]
-    for {set step 1} {$step < [llength $index]} {incr step} {
-      if {$slew <= [lindex $index $step] || $step == [llength $index] - 1} {
-        set low [lindex $index [expr {$step - 1}]]
-        set share [expr {double($slew - $low) / ([lindex $index $step] - $low)}]
-        set delay [expr {[lindex $values [expr {$step - 1}]] + $share * ([lindex $values $step] - [lindex $values [expr {$step - 1}]])}]
-        break
-      }
-    }
-    lappend delays $delay
+  set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\) \\\{\\s*values\\(\"(\[^\"\]*)\"\\)"
+  if {![regexp $pattern $text -> template values]} {
+    error "tile clock: $view has no ${kind}_clock_tree_path"
   }
-  expr {([lindex $delays 0] + [lindex $delays 1]) / 2}
+  set index [dict get $templates $template]
+  set values [split $values ,]
+  set delay [lindex $values end]
+  for {set step 1} {$step < [llength $index]} {incr step} {
+    if {$slew <= [lindex $index $step] || $step == [llength $index] - 1} {
+      set low [lindex $index [expr {$step - 1}]]
+      set share [expr {double($slew - $low) / ([lindex $index $step] - $low)}]
+      set delay [expr {[lindex $values [expr {$step - 1}]] + $share * ([lindex $values $step] - [lindex $values [expr {$step - 1}]])}]
+      break
+    }
+  }
+  return $delay
+}
+
+# insertion delay of the tile at one corner: the midpoint of its view's early and late clock tree paths at the
+# slew seen at its clock pin
+proc tile_insertion_delay {corner slew} {
+  expr {([tile_clock_tree_path $corner min $slew] + [tile_clock_tree_path $corner max $slew]) / 2}
 }
 
 # how far the tile pins lag the time at which they lead the registers by the tile's insertion delay, at SS
@@ -240,7 +242,7 @@ proc fit_tile_clock_row {row tolerance} {
   set best {}
   set chosen {}
   foreach name $common {
-    foreach size $::tile_clock_root_sizes {
+    foreach size $::tile_clock_row_sizes {
       $input disconnect
       $input connect [$block findNet $name]
       $buffer swapMaster [[ord::get_db] findMaster $size]
