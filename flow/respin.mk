@@ -1,16 +1,23 @@
 # releases 3.1 and 2.1: the 16-lane tops laid out again on their grades' released tiles
-# Each grade's top gets the tiles' own clock tree, its lead set to the tile's insertion delay, holds the
-# tiles' outputs to 25 ps beyond the clock's uncertainty in its hold repair, with no reserve on the tiles' inputs,
-# and bounds each reset pin's path inside the top to half the grade's period. The tiles are those of releases 3.0
-# and 2.0, built by their releases' own makes into the same folders; the new tops have folders of their own.
-RESPIN_TOP_SETTINGS = TOP_FINISH_FROM=5_4_recover TOP_SCAN_ENTRY_BUFFERS=3 TOP_TILE_OUTPUT_RESERVE=25 \
-  TOP_TILE_INPUT_RESERVE= TOP_SPARE_POINTS="$(POWER_TOP_SPARE_POINTS)"
+# Each grade's top gets the tiles' own clock tree, its lead set to the tile's insertion delay at SS, holds the
+# tiles' outputs to a grade's reserve beyond the clock's uncertainty in its hold repair (release 2.0: 60 ps), with no
+# reserve on the tiles' inputs, and bounds each reset pin's path inside the top to half the grade's period. The
+# tiles are those of releases 3.0 and 2.0, built by their releases' own makes into the same folders; the new tops
+# have folders of their own.
+RESPIN_TOP_SETTINGS = TOP_FINISH_FROM=5_4_recover TOP_SCAN_ENTRY_BUFFERS=3 TOP_SPARE_POINTS="$(POWER_TOP_SPARE_POINTS)"
 
 # release 3.1: the 1.2 GHz grade, on the tile of release 3.0
 RESPIN_3_1_RESET_BOUND_PS := 416.5
-# The tiles' tree stays symmetric from its own root: its rows taken from the registers' tree (rows) left the tile pins
-# 12.6 ps apart at SS after routing and slowed the registers' tree by 37 ps (runs/respin_3_1_2_1.rst).
-RESPIN_3_1_TILE_CLOCK_TREE := symmetric
+# Each row of the tiles' tree is taken from the registers' tree above that row's gather registers, and the tiles'
+# outputs are held to 50 ps. With the symmetric tree the tiles' registers ran 31 ps behind the top's at FF, and 53
+# tile inputs fell up to 11.7 ps under their 0 ps minimum outside the tile in flat timing; the rows share the
+# registers' tree and its scaling between corners, and the outputs' 50 ps keeps the outputs' minimum at SS, where
+# the rows lead the registers by more than the tile's insertion delay after routing (runs/respin_3_1_2_1.rst).
+RESPIN_3_1_TILE_CLOCK_TREE := rows
+RESPIN_3_1_TILE_OUTPUT_RESERVE := 50
+RESPIN_3_1_TILE_INPUT_RESERVE :=
+RESPIN_3_1_TILE_CLOCK_ROW_SIZES :=
+RESPIN_3_1_TILE_CLOCK_BUFFER :=
 RESPIN_3_1_TOP_DIR := build/c3d_top_speed_r
 RELEASE_3_1_TOP_DIR := build/c3d_top_3_1
 RESPIN_3_1_MAKE = C3D_PERIOD_PS=$(SPEED_PERIOD_PS) C3D_PORT_BUDGET_PS=$(SPEED_PORT_BUDGET_PS) \
@@ -18,20 +25,26 @@ RESPIN_3_1_MAKE = C3D_PERIOD_PS=$(SPEED_PERIOD_PS) C3D_PORT_BUDGET_PS=$(SPEED_PO
   TILE_DESIGN=c3d_tile_3_0 TILE_DIR=$(SPEED_TILE_DIR) TILE_FINAL_DIR=$(SPEED_TILE_DIR) TILE_SPARE_BASE=$(SPEED_TILE_DIR) \
   TILE_SPARE_DIR=$(RELEASE_3_0_TILE_DIR) TILE_FINISH_FROM=5_4_recover TILE_TREE_CLUSTER="48 50" \
   TOP_DESIGN=c3d_top_3_0 TOP_DIR=$(RESPIN_3_1_TOP_DIR) TOP_SPARE_DIR=$(RELEASE_3_1_TOP_DIR) $(RESPIN_TOP_SETTINGS) \
-  TOP_TILE_CLOCK_TREE=$(RESPIN_3_1_TILE_CLOCK_TREE)
+  TOP_TILE_CLOCK_TREE=$(RESPIN_3_1_TILE_CLOCK_TREE) TOP_TILE_INPUT_RESERVE=$(RESPIN_3_1_TILE_INPUT_RESERVE) \
+  TOP_TILE_CLOCK_ROW_SIZES="$(RESPIN_3_1_TILE_CLOCK_ROW_SIZES)" \
+  TOP_TILE_CLOCK_BUFFER=$(RESPIN_3_1_TILE_CLOCK_BUFFER) TOP_TILE_OUTPUT_RESERVE=$(RESPIN_3_1_TILE_OUTPUT_RESERVE)
 
 # release 2.1: the 1.0 GHz grade, on the tile of release 2.0
 RESPIN_2_1_RESET_BOUND_PS := 500
-# Each row of the tiles' tree is taken from the registers' tree above that row's gather registers, which share the
-# tree down to that net with the tiles' outputs that they capture (runs/respin_3_1_2_1.rst).
-RESPIN_2_1_TILE_CLOCK_TREE := rows
+# The tiles' tree stays symmetric from its own root, and the tiles' outputs are held to 35 ps. Its rows taken from
+# the registers' tree (rows) drifted after routing to lead the registers by up to 12 ps more than the tile's
+# insertion delay, and four tile outputs fell up to 19.5 ps under their 0 ps minimum outside the tile in flat timing
+# at SS; with the symmetric tree and 25 ps, two outputs fell 3.2 ps under it (runs/respin_3_1_2_1.rst).
+RESPIN_2_1_TILE_CLOCK_TREE := symmetric
+RESPIN_2_1_TILE_OUTPUT_RESERVE := 35
 RESPIN_2_1_TOP_DIR := build/c3d_top_power_r
 RELEASE_2_1_TOP_DIR := build/c3d_top_2_1
 RESPIN_2_1_MAKE = C3D_RESET_BOUND_PS=$(RESPIN_2_1_RESET_BOUND_PS) $(MAKE) --no-print-directory \
   TILE_DESIGN=c3d_tile_2_0 TILE_DIR=$(POWER_TILE_DIR) TILE_FINAL_DIR=$(POWER_TILE_DIR) TILE_SPARE_BASE=$(POWER_TILE_DIR) \
   TILE_SPARE_DIR=$(RELEASE_2_0_TILE_DIR) TILE_FINISH_FROM=5_4_recover TILE_TREE_CLUSTER="48 50" \
   TOP_DESIGN=c3d_top_2_0 TOP_DIR=$(RESPIN_2_1_TOP_DIR) TOP_SPARE_DIR=$(RELEASE_2_1_TOP_DIR) $(RESPIN_TOP_SETTINGS) \
-  TOP_TILE_CLOCK_TREE=$(RESPIN_2_1_TILE_CLOCK_TREE)
+  TOP_TILE_CLOCK_TREE=$(RESPIN_2_1_TILE_CLOCK_TREE) TOP_TILE_INPUT_RESERVE= \
+  TOP_TILE_OUTPUT_RESERVE=$(RESPIN_2_1_TILE_OUTPUT_RESERVE)
 
 # a stage of either new top by name, while working: make respin-3-1-step STEP=build/c3d_top_speed_r/4_cts.odb
 .PHONY: respin-3-1-step respin-2-1-step
@@ -141,18 +154,7 @@ respin-paths:
 respin-hold-cells:
 	python3 scripts/hold_cells.py "release 3.1=$(RELEASE_3_1_TOP_DIR)/final.def" "release 3.0=$(RELEASE_3_0_TOP_DIR)/final.def" \
 	  "release 2.1=$(RELEASE_2_1_TOP_DIR)/final.def" "release 2.0=$(RELEASE_2_0_TOP_DIR)/final.def" \
-	  "3.1 rows=$(RESPIN_3_1_ROWS_DIR)/final.def" "2.1 symmetric=$(RESPIN_2_1_SYMMETRIC_DIR)/final.def" \
 	  --rst build/respin_hold_cells.rst
-
-# the form of the tiles' tree that each grade did not take, to GDS in a folder of its own, for the run record
-RESPIN_3_1_ROWS_DIR := build/c3d_top_speed_rows
-RESPIN_2_1_SYMMETRIC_DIR := build/c3d_top_power_symmetric
-.PHONY: respin-attempts
-respin-attempts:
-	$(MAKE) --no-print-directory respin-3-1-step STEP=$(RESPIN_3_1_ROWS_DIR)/final.def RESPIN_3_1_TOP_DIR=$(RESPIN_3_1_ROWS_DIR) \
-	  RESPIN_3_1_TILE_CLOCK_TREE=rows
-	$(MAKE) --no-print-directory respin-2-1-step STEP=$(RESPIN_2_1_SYMMETRIC_DIR)/final.def \
-	  RESPIN_2_1_TOP_DIR=$(RESPIN_2_1_SYMMETRIC_DIR) RESPIN_2_1_TILE_CLOCK_TREE=symmetric
 
 # CI: the benches of the tile of release 3.0 and of the top of release 3.1 at 16 lanes, run by the sign-off at 833 ps
 .PHONY: ci-bench-3-1

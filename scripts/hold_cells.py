@@ -13,7 +13,7 @@ Classes, tried in order on the instance name of each end cell (the DEF's escapes
   exchange centre    the exchange's centre registers (R3)
   ingress, egress, sequencer, register ring, reset synchronizers
   output ports       a pin of the top (PIN)
-  other              anything else
+  other              anything else: logic gates (the netlist's _NNNNN_ cells) and repair buffers ahead of registers
 """
 import argparse
 import re
