@@ -332,9 +332,9 @@ throughput or a floorplan or test margin. Every fix is in the specification.
        tile output and the top register that captures it, and the top's hold repair pads those paths (580 hold
        buffers before the gather registers in release 4.0), more than the release replaced.
      - moderate
-     - Each row of the tiles' tree is taken from the registers' tree above that row's gather registers, where that
-       keeps the tile pins within 10 ps at SS; the form taken is the one with fewer hold buffers (plan section Top
-       respin).
+     - Each row of the tiles' tree can be taken from the registers' tree above that row's gather registers; each
+       grade takes the form that meets the tile port budgets with no input reserve and fewer hold buffers (plan
+       section Top respin).
      - the hold cells of each final DEF split by the cells that they drive (``scripts/hold_cells.py``), against
        releases 3.0 and 2.0; the top's clock reports after routing
    * - 43

@@ -1377,10 +1377,18 @@ What changes in the top's flow (``flow/respin.mk``), at each grade:
   fitted again until a pass leaves all four within 2 ps, three passes at most. The tile's outputs and the gather
   registers that capture them then share the registers' tree down to that net, which the timer credits as common
   path; in release 4.0 the tiles' tree shared only its first buffer with the registers' tree, and 580 of the top's
-  991 hold buffers stood before the gather registers. A grade takes the form that keeps the eight tile pins within
-  10 ps of each other at SS after routing and needs fewer hold buffers; the attempt that is not taken is recorded.
-- The top's hold repair holds the tiles' outputs to 25 ps beyond the clock's uncertainty, in place of 60 ps, and
-  puts no reserve on the tiles' inputs (release 3.0 put 45 ps there, and about 460 hold buffers).
+  991 hold buffers stood before the gather registers. A grade takes the form that meets the tile port budgets in
+  flat timing with no reserve on the tiles' inputs and fewer hold buffers, and keeps the eight tile pins within
+  10 ps of each other at SS after routing where it can; the trials that are not taken are recorded.
+- The top's hold repair holds the tiles' outputs to a reserve beyond the clock's uncertainty that each grade sets
+  from its trials (release 2.0: 60 ps; release 4.0: 25 ps), and puts no reserve on the tiles' inputs (release 3.0
+  put 45 ps there, and about 460 hold buffers).
+
+After the trials (run record *Top respin, releases 3.1 and 2.1*), release 3.1 takes the rows form with 50 ps on the
+tiles' outputs: with the symmetric tree the tile inputs missed their minimum at FF, since that tree's long wires
+scale less between corners than the registers' tree, and the tiles' registers ran 31 ps behind the top's at FF. Its
+pins end 12.9 ps apart at SS after routing, over the 10 ps asked. Release 2.1 keeps the symmetric tree, whose pins
+arrive within 2 ps, with 35 ps on the outputs, since 25 ps left two exchange outputs 3.2 ps short at SS.
 - Each reset pin's path to its first synchronizer stages is bounded to half the grade's period in the functional
   constraints (``C3D_RESET_BOUND_PS``: 416.5 ps at 833 ps, 500 ps at 1,000 ps), the path into the other clock's first
   stage has no hold check in ``shift`` as in ``func``, and the flow's hold repair keeps that exception. The hand-off's

@@ -1,0 +1,165 @@
+Top respin, releases 3.1 and 2.1
+================================
+
+Releases 3.1 (1.2 GHz) and 2.1 (1.0 GHz) lay out the 16-lane top again on the tiles of releases 3.0 and 2.0, with
+the tiles' own clock tree and each reset pin's path bounded to half the period (plan section Top respin). This record
+gives the trials that chose each grade's settings, on the working build of main between 4add9ca and 8207911, and the
+release builds of 8207911.
+
+@RELEASE_BUILDS@
+
+Trials
+------
+
+Every trial is a full layout of the new top, from synthesis to the routed database with VT recovery, on the tile
+views of the released tile, at eight threads; ``make respin-3-1-step`` or ``respin-2-1-step`` with the named
+variables rebuilds each in a folder of its own (``RESPIN_3_1_TOP_DIR`` or ``RESPIN_2_1_TOP_DIR``). Hold cells are
+the ``hold*`` cells of the routed DEF before the spare stage (``scripts/hold_cells.py``); the tile pins' arrivals and
+leads are from the flow's clock report after routing; setup and hold are the flow's own figures after routing. Flat
+timing is ``scripts/flat_timing.tcl`` on both levels: where the trial had a sign-off run, on that run's netlists and
+parasitics, elsewhere on the layout's own netlist and parasitics (marked *layout*). "Least" is the least time outside
+a tile among all tile ports (minimum 0 ps); a miss is a port under it.
+
+Release 3.1, at 833 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (variables)
+     - tile pins at SS, spread; lead at SS and FF
+     - hold cells
+     - setup, hold
+     - flat timing
+   * - 1, symmetric tree, outputs 25 ps
+     - 292.3 to 294.7 ps, 2.4 ps; 177.3 to 179.6 ps, 75.8 to 76.9 ps
+     - 713
+     - +39.1, +10.5 ps
+     - sign-off parasitics: ``func`` SS passes (least 11.9 ps); ``func`` FF 53 tile inputs under, least -11.7 ps
+       (``ld_data``, ``ld_addr`` and other load inputs of tiles 2 to 5); ``shift`` FF one under (-8.4 ps)
+   * - 2, rows (``RESPIN_3_1_TILE_CLOCK_TREE=rows``), outputs 25 ps
+     - 314.1 to 326.7 ps, 12.6 ps; 182.2 to 194.9 ps, 88.0 to 95.7 ps
+     - 565
+     - +6.0, +10.9 ps
+     - layout: ``func`` FF passes (least 5.7 ps); ``func`` SS 25 tile outputs under, least -20.3 ps
+       (``xg_data``); ``shift`` FF passes
+   * - 3, rows with row buffers of BUFx8 and more (``RESPIN_3_1_TILE_CLOCK_ROW_SIZES``)
+     - 314.9 to 327.5 ps, 12.6 ps
+     - 563
+     - +2.8, +12.9 ps
+     - not run
+   * - 4, symmetric tree, tile inputs held by ``set_min_delay`` to the tile's latest register at FF (119.6 ps)
+     - 
+     - 8,893
+     - +11.8, +13.0 ps
+     - not run; the minimum delay counted from the launch alone, not from the tile's clock pin, so nearly every
+       input was padded; the form was taken out of the flow
+   * - 5, symmetric tree of BUFx24 (``RESPIN_3_1_TILE_CLOCK_BUFFER``)
+     - 313.4 to 314.2 ps; 182.6 to 183.5 ps, 84.0 to 84.7 ps
+     - 1,159
+     - +3.8, +12.9 ps
+     - not run; the root stayed on the clock port's net
+   * - 6, symmetric tree, inputs reserve 20 ps (``RESPIN_3_1_TILE_INPUT_RESERVE=20``)
+     - 291.8 to 294.4 ps; 177.9 to 180.5 ps, 76.1 to 77.4 ps
+     - 1,276 (485 on the tile inputs)
+     - +38.2, +11.8 ps
+     - layout: passes; least 8.8 ps at FF, 9.0 ps at SS
+   * - 7, rows, outputs 50 ps (``RESPIN_3_1_TILE_OUTPUT_RESERVE=50``), taken
+     - 314.6 to 327.5 ps, 12.9 ps; 181.4 to 194.2 ps, 88.3 to 95.4 ps
+     - 917
+     - +2.0, +11.0 ps
+     - layout: passes; least 6.3 ps at FF (``func``), 31.1 ps at SS, 11.9 ps in ``shift`` at FF
+
+The symmetric tree's pins arrive within 2.4 ps, but its root stands on the clock port's own net, the highest that the
+search reaches, and its three stages of long wires and large buffers scale less between corners than the
+registers' tree of about eleven stages: the pins lead the registers by 178 ps at SS, the tile's insertion delay, and
+by 76 ps at FF, where the tile's registers are about 107 ps behind its clock pin (the fast view's mean, 107.4 ps).
+The tiles' registers thus run about 31 ps behind the top's at FF, and the tile's view, which times an input's hold
+against the earliest register that it reaches, leaves the load inputs short of the port budget's minimum, counted from
+the mean. The rows form takes each row from the registers' tree (rows 0 and 3 from ``clknet_2_0_0_clk`` as BUFx4f,
+rows 1 and 2 from ``clknet_3_0_0_clk`` as BUFx24), so that the pins share its stages and its scaling: the lead at FF
+rises to 88 to 95 ps and every input meets its minimum. The row buffers' loads slow the registers' tree by 37 ps at SS
+(mean 508.9 ps against 471.9 ps), rows 0 and 3 end about 12 ps ahead of rows 1 and 2 after routing although the fit
+left all four within 2 ps at placement, and the outputs of the early rows then need 50 ps at SS in place of 25 ps.
+The input reserve of 3.0 passes flat timing too, but with 485 hold cells on the tile inputs and 1,276 in all.
+
+Release 2.1, at 1,000 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial (variables)
+     - tile pins at SS, spread; lead at SS and FF
+     - hold cells
+     - setup, hold
+     - flat timing
+   * - 1, symmetric tree, outputs 25 ps
+     - 279.3 to 281.1 ps, 1.7 ps; 169.2 to 171.0 ps, 82.5 to 83.7 ps
+     - 749
+     - +42.0, +10.8 ps
+     - sign-off parasitics: ``func`` SS two tile outputs under, ``xg_data[12]`` of tiles 4 and 5 at -2.8 and
+       -3.2 ps; ``func`` FF passes (least 4.0 ps); ``shift`` passes
+   * - 2, rows (``RESPIN_2_1_TILE_CLOCK_TREE=rows``), outputs 25 ps
+     - 306.2 to 311.4 ps, 5.2 ps; 175.3 to 180.5 ps, 84.9 to 97.3 ps
+     - 644
+     - +39.9, +13.2 ps
+     - sign-off parasitics: ``func`` SS four tile outputs under, ``xg_data[12]`` of tiles 4 to 7, -12.0 to
+       -19.5 ps (the check stopped there)
+   * - 3, symmetric tree, outputs 30 ps
+     - 277.6 to 279.5 ps
+     - 802
+     - +41.6, +9.9 ps
+     - layout: ``func`` SS two under, least -4.6 ps
+   * - 4, symmetric tree, outputs 35 ps (``RESPIN_2_1_TILE_OUTPUT_RESERVE=35``), taken
+     - 277.6 to 279.4 ps, 1.8 ps; 170.9 to 172.6 ps, 83.5 to 84.6 ps
+     - 846
+     - +39.9, +9.4 ps
+     - layout: passes; least 5.8 ps at FF, 6.8 ps at SS
+   * - 5, symmetric tree, outputs 40 ps
+     - 277.6 to 279.5 ps
+     - 903
+     - +43.0, +13.3 ps
+     - layout: passes; least 6.4 ps at FF, 19.5 ps at SS
+   * - 6, symmetric tree, outputs 45 ps
+     - 278.0 to 279.7 ps
+     - 945
+     - +40.7, +10.3 ps
+     - layout: passes; least 6.7 ps at FF, 31.0 ps at SS
+
+At 1.0 GHz the symmetric tree's root stands on ``clknet_0_clk``, one stage into the registers' tree, and its pins lead
+by 83 ps at FF against the 2.0 tile's fast mean of 101.6 ps, so that the tile inputs meet their minimum with no
+reserve. The outputs that miss at SS are ``xg_data[12]``, whose path to its gather register is the shortest of the
+exchange. The rows form gave the fewest hold cells, but its rows again ended apart after routing (5.2 ps), and the
+early rows' outputs missed by up to 19.5 ps at SS.
+
+The rows form's fit is made on the placement's estimates; after routing the rows differ by 5 to 13 ps. Fitting
+again on the routed wires was not tried.
+
+Hold cells by where they sit
+----------------------------
+
+@HOLD_CELLS@
+
+Whether the result helps release 4.0
+------------------------------------
+
+Release 4.0's symmetric tree hangs from ``clknet_0_clk`` and its pins lead by 89.8 to 90.5 ps at FF against the
+8-lane tile's 99.2 ps, so its inputs met their minimum with no reserve (least 14.3 ps), as at 2.1. Its 580 hold cells
+before the gather registers come from the 25 ps on the outputs and the little common path between the trees. The
+rows form would share more of the registers' tree there too, and on these trials gave 23 and 54% fewer hold cells
+before the gather registers at 25 ps, but it left the rows 5 to 13 ps apart after routing and the outputs of the
+early rows short at SS, which took 50 ps on the outputs at 3.1; without a fit on the routed wires it is not expected
+to help 4.0. Release 4.0 is not laid out again.
+
+What failed on the way
+----------------------
+
+- The rows form's first run stopped at ``ODB-0372``: the row buffers' input nets were still marked don't-touch from
+  the symmetric tree. The flow now clears the marks before it moves them.
+- The rows form's first fit took the rows one after the other; each later row's buffer loaded the nets that the
+  earlier rows read, and row 0 ended 80 ps early. The fit now repeats until a pass leaves every row within 2 ps
+  (three passes at most). Two sufficed in the rows trials with all sizes at both grades; with BUFx8 and more (trial
+  3) the third pass still left rows 0 and 3 at -6.6 and -6.9 ps.
+- The working build's sign-off run of the 3.0 tile had failed only on its record row; the top's level check needs
+  the tile's pass, so it was run again (SIGNOFF PASS, 30 checks).
+- The first sign-off runs of both new tops passed 30 checks and failed only the record, which has no row for a new
+  configuration before ``--record``.
