@@ -162,3 +162,17 @@ ci-bench-3-1:
 	signoff run signoff/c3d_tile_3_0.toml -j 3 --only lock,design,bench --out $(SPEED_SIGNOFF)/c3d_tile_3_0.bench
 	signoff run signoff/c3d_top_3_1.toml -j 3 --only lock,design,bench --out $(RESPIN_SIGNOFF)/c3d_top_3_1.bench
 CI_BENCHES += ci-bench-3-1
+
+# pictures of the new tops with their spares, for the documents
+doc/images/c3d_top_3_1.png: private CELL_LEFS += $(RELEASE_3_0_TILE_DIR)/views/c3d_tile.lef
+doc/images/c3d_top_3_1.png: $(RELEASE_3_1_TOP_DIR)/final.odb flow/lib/picture.tcl flow/c3d_top/palette.py
+	DEF=$(RELEASE_3_1_TOP_DIR)/final.def PICTURE=$(RELEASE_3_1_TOP_DIR)/final.png \
+	  $(call picture,flow/lib/picture.tcl,$(RELEASE_3_1_TOP_DIR)/picture.log)
+	klayout -zz -rd source=$(RELEASE_3_1_TOP_DIR)/final.png -rd target=$@ -r flow/c3d_top/palette.py
+doc/images/c3d_top_2_1.png: private CELL_LEFS += $(RELEASE_2_0_TILE_DIR)/views/c3d_tile.lef
+doc/images/c3d_top_2_1.png: $(RELEASE_2_1_TOP_DIR)/final.odb flow/lib/picture.tcl flow/c3d_top/palette.py
+	DEF=$(RELEASE_2_1_TOP_DIR)/final.def PICTURE=$(RELEASE_2_1_TOP_DIR)/final.png \
+	  $(call picture,flow/lib/picture.tcl,$(RELEASE_2_1_TOP_DIR)/picture.log)
+	klayout -zz -rd source=$(RELEASE_2_1_TOP_DIR)/final.png -rd target=$@ -r flow/c3d_top/palette.py
+.PHONY: pictures-3-1-2-1
+pictures-3-1-2-1: doc/images/c3d_top_3_1.png doc/images/c3d_top_2_1.png
