@@ -8,14 +8,14 @@ RESPIN_TOP_SETTINGS = TOP_FINISH_FROM=5_4_recover TOP_SCAN_ENTRY_BUFFERS=3 TOP_S
 
 # release 3.1: the 1.2 GHz grade, on the tile of release 3.0
 RESPIN_3_1_RESET_BOUND_PS := 416.5
-# Each row of the tiles' tree is taken from the registers' tree above that row's gather registers, and the tiles'
-# outputs are held to 50 ps. With the symmetric tree the tiles' registers ran 31 ps behind the top's at FF, and 53
-# tile inputs fell up to 11.7 ps under their 0 ps minimum outside the tile in flat timing; the rows share the
-# registers' tree and its scaling between corners, and the outputs' 50 ps keeps the outputs' minimum at SS, where
-# the rows lead the registers by more than the tile's insertion delay after routing (runs/respin_3_1_2_1.rst).
-RESPIN_3_1_TILE_CLOCK_TREE := rows
-RESPIN_3_1_TILE_OUTPUT_RESERVE := 50
-RESPIN_3_1_TILE_INPUT_RESERVE :=
+# The tiles' tree stays symmetric from its own root, the tiles' outputs are held to 25 ps, and the tiles' inputs get
+# a hold reserve of 20 ps. The tree's long wires scale less between corners than the registers' tree, so the tiles'
+# registers run 31 ps behind the top's at FF, and without the reserve 53 tile inputs fell up to 11.7 ps under their
+# 0 ps minimum outside the tile in flat timing. The rows form met every input, but with 50 ps on its outputs left
+# one tile's scan output 0.6 ps over its 550 ps budget at SS (runs/respin_3_1_2_1.rst).
+RESPIN_3_1_TILE_CLOCK_TREE := symmetric
+RESPIN_3_1_TILE_OUTPUT_RESERVE := 25
+RESPIN_3_1_TILE_INPUT_RESERVE := 20
 RESPIN_3_1_TILE_CLOCK_ROW_SIZES :=
 RESPIN_3_1_TILE_CLOCK_BUFFER :=
 RESPIN_3_1_TOP_DIR := build/c3d_top_speed_r
