@@ -324,7 +324,8 @@ throughput or a floorplan or test margin. Every fix is in the specification.
        tile at FF, where the tiles' registers run behind the top's by more than at SS.
      - serious
      - The tiles' tree is set at SS to lead the top's registers by the grade's tile insertion delay, and the top's
-       hold repair times every tile input against the tile's fast view (plan section Top respin).
+       hold repair times every tile input against the tile's fast view; where the tree leads by less at FF, as at
+       1.2 GHz, a grade keeps a hold reserve at the tiles' inputs (plan section Top respin).
      - flat timing at FF in ``func`` and ``shift`` with every tile port's minimum, on both grades; the top's clock
        reports at SS and FF
    * - 42

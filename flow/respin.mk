@@ -131,14 +131,17 @@ signoff-2-1:
 	  exit $$status
 
 # the worst path of each class at the new tops after routing, at SS in func and at FF in both modes, from their
-# sign-off runs
+# sign-off runs (each grade's from its own build where they were built apart)
+RESPIN_3_1_SIGNOFF ?= $(RESPIN_SIGNOFF)
+RESPIN_2_1_SIGNOFF ?= $(RESPIN_SIGNOFF)
 .PHONY: respin-paths
 respin-paths:
 	mkdir -p build/respin_paths
 	for release in 3_1 2_1; do \
-	  $(SPEED_PATHS) --level top $(RESPIN_SIGNOFF)/c3d_top_$${release}.full --rst build/respin_paths/$${release}_func_SS.rst && \
+	  run=$$([ $$release = 3_1 ] && echo $(RESPIN_3_1_SIGNOFF) || echo $(RESPIN_2_1_SIGNOFF))/c3d_top_$${release}.full; \
+	  $(SPEED_PATHS) --level top $$run --rst build/respin_paths/$${release}_func_SS.rst && \
 	  for mode in func shift; do \
-	    $(SPEED_PATHS) --level top $(RESPIN_SIGNOFF)/c3d_top_$${release}.full --mode $$mode --corner FF --hold \
+	    $(SPEED_PATHS) --level top $$run --mode $$mode --corner FF --hold \
 	      --rst build/respin_paths/$${release}_$${mode}_FF.rst || exit 1; \
 	  done || exit 1; \
 	done
