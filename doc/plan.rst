@@ -1384,15 +1384,15 @@ What changes in the top's flow (``flow/respin.mk``), at each grade:
   from its trials (release 2.0: 60 ps; release 4.0: 25 ps), and puts no reserve on the tiles' inputs (release 3.0
   put 45 ps there, and about 460 hold buffers).
 
-After the trials (run record *Top respin, releases 3.1 and 2.1*), release 3.1 takes the rows form with 50 ps on the
-tiles' outputs: with the symmetric tree the tile inputs missed their minimum at FF, since that tree's long wires
-scale less between corners than the registers' tree, and the tiles' registers ran 31 ps behind the top's at FF. Its
-pins end 12.9 ps apart at SS after routing, over the 10 ps asked. Release 2.1 keeps the symmetric tree, whose pins
-arrive within 2 ps, with 35 ps on the outputs, since 25 ps left two exchange outputs 3.2 ps short at SS.
-- Each reset pin's path to its first synchronizer stages is bounded to half the grade's period in the functional
-  constraints (``C3D_RESET_BOUND_PS``: 416.5 ps at 833 ps, 500 ps at 1,000 ps), the path into the other clock's first
-  stage has no hold check in ``shift`` as in ``func``, and the flow's hold repair keeps that exception. The hand-off's
-  reset constraints give the chip the period less the top's path, and fail under half the period.
+After the trials (run record *Top respin, releases 3.1 and 2.1*), release 3.1 keeps the symmetric tree, with 25 ps
+on the tiles' outputs and a hold reserve of 20 ps on their inputs. Its tree's long wires scale less between corners
+than the registers' tree, so the tiles' registers run 31 ps behind the top's at FF, and without the reserve 53 tile
+inputs missed their minimum outside the tile at FF. The rows form met them, but its rows ended 12.9 ps apart after
+routing, and with 50 ps on the outputs, which it needed at SS, one tile's scan output went 0.6 ps over its budget in
+the release build of that form. Release 3.1 therefore misses two targets of this respin, no input reserve and fewer
+hold buffers than release 3.0 (1,276 against 1,103), and meets flat timing. Release 2.1 keeps the symmetric tree,
+whose pins arrive within 2 ps, with 35 ps on the outputs, since 25 ps left two exchange outputs 3.2 ps short at SS,
+and no input reserve.
 
 What stays: the RTL, benches, limits and released patches; the die of 131,992 um2, the tile places and mirroring,
 the top's pins (the pin table of release 1.0, checked on the floorplan and on the routed top), the stream and ring
