@@ -3,9 +3,11 @@ Campbell-C3D integration
 
 Campbell-C3D is handed over as one hardened block, the top ``c3d_top``, which holds its own logic in a vertical
 spine and eight placed copies of the compute tile ``c3d_tile``. Both levels are built on ASAP7 in two speed grades
-from the same RTL: 1.2 GHz (release 3.0) and 1.0 GHz (release 2.0). The notes below describe release 3.0 where the
-grades differ, and give release 2.0's figures beside it. Release 4.0, an 8-lane derivative in a smaller die at 1.0
-GHz, has a section of its own below. The top
+from the same RTL: 1.2 GHz (release 3.1, which replaces the top of release 3.0) and 1.0 GHz (release 2.1, which
+replaces that of release 2.0). The notes below describe release 3.0 where the grades differ, and give release 2.0's
+figures beside it; releases 3.1 and 2.1 keep every port, pin, place and budget described there, and the section Top
+respin below gives what changed. Release 4.0, an 8-lane derivative in a smaller die at 1.0 GHz, has a section of its
+own below. The top
 is used as a macro, and the tile's views serve flat timing and any rework of the top. The ports, packets, registers
 and ordering rules are given in *Campbell-C3D interface*, and the sizes and budgets are derived in *Campbell-C3D
 plan*.
@@ -399,6 +401,71 @@ A fix is made on the final database of the level it changes:
 The project shows such a fix once, on a scratch copy of the tile, in the run record *Spare cells, release 1.2*. That
 trial is not part of any view handed over.
 
+Top respin
+----------
+
+Releases 3.1 and 2.1 hand over a new top of each grade on the tile of release 3.0 and 2.0, which is the same layout,
+GDS and views as in those releases (DEF checksums ``76739d28`` and ``8e8a4978``). The die, the tile places and
+mirroring, the top's pins and pin order, the stream and ring budgets and the tile port budgets are those of releases
+3.0 and 2.0; the sign-off of each new top checks its ports, pins, pin order and outline against the top it replaces.
+Its views come from ``make handoff-3-1`` into ``build/handoff_3_1`` and ``make handoff-2-1`` into
+``build/handoff_2_1``, in the same form as above.
+
+The top's ``clk`` tree drives the tiles' clock pins through a tree of their own, symmetric about the spine and the
+middle channels, with its root set so that the pins lead the top's registers by the tile's insertion delay at SS.
+From the top's clock reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.1
+     - release 2.1
+   * - top's registers at SS, mean (range)
+     - 472.3 ps (462.9 to 482.7)
+     - 450.2 ps (440.1 to 473.6)
+   * - tile clock pins at SS; ahead of the mean
+     - 291.8 to 294.4 ps; 177.9 to 180.5 ps
+     - 277.6 to 279.4 ps; 170.9 to 172.6 ps
+   * - ahead of the mean at FF
+     - 76.1 to 77.4 ps
+     - 83.5 to 84.6 ps
+   * - tile's mean insertion delay, SS and FF
+     - 175.0 and 107.4 ps
+     - 165.3 and 101.6 ps
+   * - least time outside a tile at FF, flat timing
+     - 4.5 ps
+     - 4.8 ps (at SS; 5.8 ps at FF)
+
+At 1.2 GHz the tiles' registers run about 30 ps behind the top's at FF, and the top's hold repair keeps a 20 ps
+reserve at the tiles' inputs for it. A chip that reads the top's views times every tile port through them, and flat
+timing of both levels on the handed-over netlists and parasitics holds every tile port budget at both grades.
+
+The functional constraints bound each reset pin's path inside the top to half the period, and
+``c3d_top_resets.sdc`` gives the chip the rest of the period less the top's worst path, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - release 3.1 (833 ps)
+     - release 3.0
+     - release 2.1 (1,000 ps)
+     - release 2.0
+   * - ``rst_n``
+     - 616 ps
+     - 650 ps
+     - 776 ps
+     - 859 ps
+   * - ``cfg_rst_n``
+     - 689 ps
+     - 119 ps
+     - 866 ps
+     - 282 ps
+
+In ``shift`` each reset's path into the other clock's first synchronizer stage has no hold check, as in ``func``,
+and ``cfg_rst_n`` carries no hold cell at either grade (release 3.0: eight, release 2.0: four).
+
 8-lane derivative
 -----------------
 
@@ -456,6 +523,8 @@ Building
 
    * - command
      - result
+   * - ``make handoff-3-1``, ``make handoff-2-1``
+     - every view of release 3.1 in ``build/handoff_3_1`` and of release 2.1 in ``build/handoff_2_1``, then the check
    * - ``make handoff-4-0``
      - every view of release 4.0 in ``build/handoff_4_0``, then the check
    * - ``make handoff-2-0``

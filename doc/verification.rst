@@ -865,3 +865,16 @@ test enable of the partial-sum read gate held at 1, ``rst_n`` inverted in ``tile
 1), each fails ``make gate-check-4-0``: on an edge of a closed macro clock, on a tile clock edge while asleep, and on an
 unknown macro clock enable. ``make gate-check-4-0`` and its self-test passed on the 8-lane RTL: 20,000 edges with 87
 sleeps, 87 wakes and 22 resets, and each of the eight mutants of the self-test failed.
+
+Releases 3.1 and 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 3.1 and 2.1 change no RTL and no bench: their tiles are those of releases 3.0 and 2.0, whose own
+configurations ran again in the release builds, and their tops are new layouts of the same top RTL. The new tops'
+configurations (``c3d_top_3_1``, ``c3d_top_2_1``) run the top bench's eleven runs and the idle bench's twelve at each
+grade's period. In both release builds the top's draw was caught 28 of 30 times and 15 of 20 in control logic, with
+100% of its 649 lines and 245 of 247 branches; in both builds the seven survivors were
+``error_clear`` inverted in the clear of ``overflow_error``, the test enable of a macro's access gate held at 1, two
+terms of the ring's queue entries, ``rst_n`` inverted in ``tile_awake`` in two places and the tile's reset register
+held at 1, the kinds that release 2.0's draw left, with the answers given above. The scan shift through every chain
+of both levels and both four-state checks passed on the layouts of both releases.

@@ -3,10 +3,123 @@ Top respin, releases 3.1 and 2.1
 
 Releases 3.1 (1.2 GHz) and 2.1 (1.0 GHz) lay out the 16-lane top again on the tiles of releases 3.0 and 2.0, with
 the tiles' own clock tree and each reset pin's path bounded to half the period (plan section Top respin). This record
-gives the trials that chose each grade's settings, on the working build of main between 4add9ca and 8207911, and the
-release builds of 8207911.
+gives the trials that chose each grade's settings, on the working build of main between 4add9ca and 8c2be54, and the
+release builds of 8207911 (release 2.1, and the first build of release 3.1) and of 8c2be54 (release 3.1).
 
-@RELEASE_BUILDS@
+Release builds
+--------------
+
+Each release is one ``make -k`` from a clean checkout, with ``build/`` a link to an empty folder; both ran side by
+side:
+
+- Release 2.1: ``taskset -c 8-14 make -k signoff-2-1 CPUS=8-14 IDLE_PREFIX="taskset -c 8-14"`` in a clean clone of
+  8207911, exit 0 in 57 minutes (3,410 s) on seven cores.
+- Release 3.1, first build: ``taskset -c 0-7 make -k signoff CPUS=0-7 IDLE_PREFIX="taskset -c 0-7"`` of 8207911, with
+  the rows form and 50 ps on the tiles' outputs: both sign-off runs passed (``c3d_tile_3_0`` 29 checks,
+  ``c3d_top_3_1`` 30, top setup +8.6 ps, hold +10.9 ps), and flat timing in ``func`` at SS failed on tile 7's
+  ``scan_out[0]``, 550.6 ps outside the tile against its 550 ps budget; the other three flat checks and the project's
+  other checks passed. Exit 2 after 53 minutes.
+- Release 3.1: the same make of 8c2be54, which takes the symmetric tree with a 20 ps reserve at the tiles' inputs,
+  exit 0 in 54 minutes (3,236 s) on eight cores.
+
+Both builds made the released tiles and the replaced tops with the DEF checksums of their releases (tiles
+``76739d28`` and ``8e8a4978``, tops ``a4444106`` and ``6fc0f0f7``). The new tops' routed DEFs before the spare stage,
+``c76aa11d`` (3.1) and ``3e6a8e27`` (2.1), are those of the trials with the same settings; with spares their DEFs are
+``48b6b42d`` and ``ac851853``. Release runs (``signoff run --release``) on
+those builds: @RELEASE_RUNS@. ``make handoff-2-1`` and ``make handoff-3-1`` passed on them, 33 files each, with 752
+spare and tie cells each in ``spares.csv``. Sign-off excerpts stand in ``runs/respin_3_1_2_1_signoff.txt``, the path
+classes in ``runs/respin_3_1_2_1_classes.rst``, the pictures in ``doc/images/c3d_top_3_1.png`` and
+``doc/images/c3d_top_2_1.png``.
+
+Figures beside the releases replaced and release 4.0, from the sign-off runs, the flow's clock reports, flat timing
+and the hand-off's reset constraints of each build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.1
+     - release 3.0
+     - release 2.1
+     - release 2.0
+     - release 4.0
+   * - tile pins at SS, spread
+     - 2.6 ps
+     - 17.8 ps (tiles 6 and 7 late)
+     - 1.8 ps
+     - 21.3 ps
+     - 0.9 ps
+   * - tile pins ahead of the registers at SS (tile's insertion delay)
+     - 177.9 to 180.5 ps (175.0 ps)
+     - 
+     - 170.9 to 172.6 ps (165.3 ps)
+     - 
+     - 163.9 to 164.8 ps (164.8 ps)
+   * - top's insertion delay and skew (sign-off)
+     - 475.0 ps, 21.1 ps
+     - 394.3 ps, 22.5 ps
+     - 455.0 ps, 34.6 ps
+     - 420.3 ps, 27.2 ps
+     - 464.9 ps, 31.7 ps
+   * - top hold buffers (on tile inputs, before gather registers)
+     - 1,276 (485, 404)
+     - 1,103 (463, 388)
+     - 846 (13, 540)
+     - 855 (0, 475)
+     - 991 (38, 580)
+   * - top setup and hold slack
+     - +38.3, +12.3 ps
+     - +28.7, +10.8 ps
+     - +50.2, +4.6 ps
+     - +47.4, +12.3 ps
+     - +41.8, +12.8 ps
+   * - tile setup and hold slack
+     - +22.3, +8.8 ps (3.0's tile)
+     - +22.3, +8.8 ps
+     - +33.7, +10.4 ps (2.0's tile)
+     - +33.7, +10.4 ps
+     - +43.3, +10.6 ps
+   * - flat: ``func`` setup at SS, hold at FF; least time outside a tile
+     - +22.3, +8.8 ps; 4.5 ps
+     - +19.8, +8.8 ps; 6.6 ps
+     - +33.7, +10.4 ps; 4.8 ps
+     - +33.7, +10.4 ps; 8.4 ps
+     - +40.7, +10.6 ps; 14.3 ps
+   * - time left to the chip at SS, ``rst_n`` and ``cfg_rst_n``
+     - 616, 689 ps
+     - 650, 119 ps
+     - 776, 866 ps
+     - 859, 282 ps
+     - 780, 649 ps
+   * - top workload power, energy per frame
+     - 317.41 mW, 18,324 nJ
+     - 317.47 mW, 18,327 nJ
+     - 285.28 mW, 19,576 nJ
+     - 285.27 mW, 19,575 nJ
+     - 224.72 mW, 29,510 nJ
+   * - top idle power less the SRAM estimate and leakage
+     - 7.94 mW
+     - 7.96 mW
+     - 7.66 mW
+     - 7.64 mW
+     - 7.80 mW
+   * - top SLVT share, drop
+     - 1.4%, 1.43%
+     - 1.5%, 1.43%
+     - 1.3%, 1.29%
+     - 1.3%, 1.29%
+     - 1.3%, 1.30%
+   * - top placed cells
+     - 13,189
+     - 13,065
+     - 12,809
+     - 12,887
+     - 13,484
+
+The top's power and energy move by less than 0.1% against the releases replaced, since the tiles and their runs are
+the same and the top's own cells draw about 4 mW of the top's figure. The top's insertion delay rose by 81 ps in
+release 3.1 and by 35 ps in release 2.1; its cause was not traced.
+
 
 Trials
 ------

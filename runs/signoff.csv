@@ -157,6 +157,25 @@ c3d_top_2_0,synth_cells,6799
 c3d_top_2_0,timed_endpoints,16784
 c3d_top_2_0,wire_length_um,229151
 c3d_top_2_0_idle,power_mw,127.645
+c3d_top_2_1,bench_frame_cycles,16074
+c3d_top_2_1,bench_lanes,16
+c3d_top_2_1,bench_power_from_ns,3370
+c3d_top_2_1,bench_power_to_ns,67049
+c3d_top_2_1,cell_area_um2,2055.84
+c3d_top_2_1,core_area_um2,128883
+c3d_top_2_1,die_area_um2,131992
+c3d_top_2_1,excepted_endpoints,122
+c3d_top_2_1,exceptions,12
+c3d_top_2_1,frame_cycles_at_16_lanes,16074
+c3d_top_2_1,hold_slack_ns,0.004619
+c3d_top_2_1,max_delays_ns,1.5
+c3d_top_2_1,period_ns,1
+c3d_top_2_1,power_mw,285.282
+c3d_top_2_1,setup_slack_ns,0.050217
+c3d_top_2_1,synth_cells,6799
+c3d_top_2_1,timed_endpoints,16784
+c3d_top_2_1,wire_length_um,228735
+c3d_top_2_1_idle,power_mw,127.664
 c3d_top_3_0,bench_frame_cycles,16074
 c3d_top_3_0,bench_lanes,16
 c3d_top_3_0,bench_power_from_ns,3151
@@ -176,6 +195,25 @@ c3d_top_3_0,synth_cells,6808
 c3d_top_3_0,timed_endpoints,16784
 c3d_top_3_0,wire_length_um,232707
 c3d_top_3_0_idle,power_mw,127.97
+c3d_top_3_1,bench_frame_cycles,16074
+c3d_top_3_1,bench_lanes,16
+c3d_top_3_1,bench_power_from_ns,3151
+c3d_top_3_1,bench_power_to_ns,56259
+c3d_top_3_1,cell_area_um2,2094.53
+c3d_top_3_1,core_area_um2,128883
+c3d_top_3_1,die_area_um2,131992
+c3d_top_3_1,excepted_endpoints,122
+c3d_top_3_1,exceptions,12
+c3d_top_3_1,frame_cycles_at_16_lanes,16074
+c3d_top_3_1,hold_slack_ns,0.012302
+c3d_top_3_1,max_delays_ns,1.2495
+c3d_top_3_1,period_ns,0.833
+c3d_top_3_1,power_mw,317.411
+c3d_top_3_1,setup_slack_ns,0.038275
+c3d_top_3_1,synth_cells,6808
+c3d_top_3_1,timed_endpoints,16784
+c3d_top_3_1,wire_length_um,230787
+c3d_top_3_1_idle,power_mw,127.951
 c3d_top_l8,bench_frame_cycles,31751
 c3d_top_l8,bench_lanes,8
 c3d_top_l8,bench_power_from_ns,3370
