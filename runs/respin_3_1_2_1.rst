@@ -26,7 +26,8 @@ Both builds made the released tiles and the replaced tops with the DEF checksums
 ``76739d28`` and ``8e8a4978``, tops ``a4444106`` and ``6fc0f0f7``). The new tops' routed DEFs before the spare stage,
 ``c76aa11d`` (3.1) and ``3e6a8e27`` (2.1), are those of the trials with the same settings; with spares their DEFs are
 ``48b6b42d`` and ``ac851853``. Release runs (``signoff run --release``) on
-those builds: @RELEASE_RUNS@. ``make handoff-2-1`` and ``make handoff-3-1`` passed on them, 33 files each, with 752
+those builds: ``c3d_tile_3_0`` PASS with 30 checks and ``c3d_top_3_1`` PASS with 31 on the build of 8c2be54,
+``c3d_tile_2_0`` PASS with 30 and ``c3d_top_2_1`` PASS with 31 on the build of 8207911. ``make handoff-2-1`` and ``make handoff-3-1`` passed on them, 33 files each, with 752
 spare and tie cells each in ``spares.csv``. Sign-off excerpts stand in ``runs/respin_3_1_2_1_signoff.txt``, the path
 classes in ``runs/respin_3_1_2_1_classes.rst``, the pictures in ``doc/images/c3d_top_3_1.png`` and
 ``doc/images/c3d_top_2_1.png``.

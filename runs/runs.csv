@@ -28,9 +28,9 @@ c3d_top_5_signoff,c3d_top,sign-off of the build of b71fbb1 (PASS),81.4,0.0,2.6,0
 c3d_top_5_flat,c3d_top,flat timing of the build of b71fbb1 (PASS),31.9,0.0,8.2,,,,,c3d_closure.rst
 c3d_tile_5_release,c3d_tile,release run of the build of b71fbb1 (PASS),31.9,0.0,8.2,0,0,6642,19564,release_1_0.rst
 c3d_top_5_release,c3d_top,release run of the build of b71fbb1 (PASS),81.4,0.0,2.6,0,0,2028,12737,release_1_0.rst
-c3d_tile_eco_try,c3d_tile,ECO of the ring write queues on the release tile (FAIL: frozen list, tile bench),14.3,0.0,8.2,0,0,,19734,eco_1_1.rst
+c3d_tile_eco_try,c3d_tile,"ECO of the ring write queues on the release tile (FAIL: frozen list, tile bench)",14.3,0.0,8.2,0,0,,19734,eco_1_1.rst
 c3d_tile_eco_1_layout,c3d_tile,ECO stage on the release tile with repair to the released worst setup (layout extraction),28.1,0.0,8.4,0,0,6656,19734,eco_1_1.rst
-c3d_top_6a_signoff,c3d_top,sign-off of the build of 334192a (PASS; pins placed anew, not released),51.5,0.0,10.4,0,0,2004,12399,eco_1_1.rst
+c3d_top_6a_signoff,c3d_top,"sign-off of the build of 334192a (PASS; pins placed anew, not released)",51.5,0.0,10.4,0,0,2004,12399,eco_1_1.rst
 c3d_tile_eco_6_signoff,c3d_tile,sign-off of the tile after the ECO in the build of 63fc401 (PASS),31.9,0.0,8.2,0,0,6656,19734,eco_1_1.rst
 c3d_top_6_signoff,c3d_top,sign-off of the build of 63fc401 (PASS),118.6,0.0,9.0,0,0,2029,12674,eco_1_1.rst
 c3d_top_6_flat,c3d_top,flat timing of the build of 63fc401 (PASS),31.9,0.0,8.1,,,,,eco_1_1.rst
@@ -76,3 +76,19 @@ c3d_top_4_0_3_signoff,c3d_top,sign-off of c3d_top_l8 in the build of 1fa4a4e (PA
 c3d_top_4_0_3_flat,c3d_top,flat timing of the build of 1fa4a4e (PASS),40.7,0.0,10.6,,,,,lanes8_4_0.rst
 c3d_tile_4_0_3_release,c3d_tile,release run of c3d_tile_l8 in the build of 1fa4a4e (PASS),43.3,0.0,10.6,0,0,5807,14766,lanes8_4_0.rst
 c3d_top_4_0_3_release,c3d_top,release run of c3d_top_l8 in the build of 1fa4a4e (PASS),41.8,0.0,12.8,0,0,2104,13484,lanes8_4_0.rst
+c3d_top_3_1_1_symmetric,c3d_top,3.1 trial 1: symmetric tile tree; outputs 25 ps; routed (713 hold buffers; flat func FF: 53 tile inputs under; least -11.7 ps),39.1,0.0,10.5,,0,,,respin_3_1_2_1.rst
+c3d_top_3_1_2_rows,c3d_top,3.1 trial 2: rows form; outputs 25 ps; routed (565 hold buffers; pins 12.6 ps apart; flat func SS: 25 outputs under),6.0,0.0,10.9,,0,,,respin_3_1_2_1.rst
+c3d_top_3_1_3_rows_x8,c3d_top,3.1 trial 3: rows form with row buffers of BUFx8 and more; routed (563 hold buffers; pins 12.6 ps apart),2.8,0.0,12.9,,0,,,respin_3_1_2_1.rst
+c3d_top_3_1_4_min_delay,c3d_top,3.1 trial 4: tile inputs held by set_min_delay to the latest register; routed (8893 hold buffers; dropped),11.8,0.0,13.0,,0,,,respin_3_1_2_1.rst
+c3d_top_3_1_5_x24,c3d_top,3.1 trial 5: symmetric tree of BUFx24; routed (1159 hold buffers),3.8,0.0,12.9,,0,,,respin_3_1_2_1.rst
+c3d_top_3_1_6_reserve20,c3d_top,3.1 trial 6: symmetric tree; inputs reserve 20 ps; routed (1276 hold buffers; flat passes on the layout's parasitics),38.2,0.0,11.8,,0,,,respin_3_1_2_1.rst
+c3d_top_3_1_7_rows_o50,c3d_top,3.1 trial 7: rows form; outputs 50 ps; routed (917 hold buffers; pins 12.9 ps apart),2.0,0.0,11.0,,0,,,respin_3_1_2_1.rst
+c3d_top_3_1_8_build_rows,c3d_top,3.1 first release build (8207911; trial 7): sign-off PASS; flat func SS fails: tile 7 scan_out[0] 550.6 ps outside,8.6,0.0,10.9,0,0,,,respin_3_1_2_1.rst
+c3d_top_3_1_9_signoff,c3d_top,sign-off of c3d_top_3_1 in the build of 8c2be54 (PASS),38.3,0.0,12.3,0,0,2095,13189,respin_3_1_2_1.rst
+c3d_top_2_1_1_symmetric,c3d_top,2.1 trial 1: symmetric tile tree; outputs 25 ps; routed (749 hold buffers; flat func SS: 2 outputs under; least -3.2 ps),42.0,0.0,10.8,,0,,,respin_3_1_2_1.rst
+c3d_top_2_1_2_rows,c3d_top,2.1 trial 2: rows form; outputs 25 ps; routed (644 hold buffers; flat func SS: 4 outputs under; least -19.5 ps),39.9,0.0,13.2,,0,,,respin_3_1_2_1.rst
+c3d_top_2_1_3_o30,c3d_top,2.1 trial 3: symmetric; outputs 30 ps; routed (802 hold buffers; flat func SS: 2 under),41.6,0.0,9.9,,0,,,respin_3_1_2_1.rst
+c3d_top_2_1_4_o35,c3d_top,2.1 trial 4: symmetric; outputs 35 ps; routed (846 hold buffers; flat passes on the layout's parasitics),39.9,0.0,9.4,,0,,,respin_3_1_2_1.rst
+c3d_top_2_1_5_o40,c3d_top,2.1 trial 5: symmetric; outputs 40 ps; routed (903 hold buffers),43.0,0.0,13.3,,0,,,respin_3_1_2_1.rst
+c3d_top_2_1_6_o45,c3d_top,2.1 trial 6: symmetric; outputs 45 ps; routed (945 hold buffers),40.7,0.0,10.3,,0,,,respin_3_1_2_1.rst
+c3d_top_2_1_7_signoff,c3d_top,sign-off of c3d_top_2_1 in the build of 8207911 (PASS),50.2,0.0,4.6,0,0,2056,12809,respin_3_1_2_1.rst

@@ -34,7 +34,9 @@ new top with its spares, and passed the sign-off of `c3d_tile_3_0` and `c3d_top_
 runs with their goals, flat timing in both modes at SS and FF with every tile port budget, the scan shift, both
 four-state checks and the floorplan and top pin checks with their self-tests, in 54 minutes. Beside it, pinned to
 the other seven cores, one `make -k signoff-2-1` of 8207911 did the same for release 2.1 in 57 minutes. The release
-runs (`signoff run --release`) passed on those builds: @RELEASE_RUNS@. `make handoff-3-1` and `make handoff-2-1`
+runs (`signoff run --release`) passed on those builds: on that of 3.1 the tile's with 30 checks in 38 minutes and the
+top's with 31 in 52, on that of 2.1 the tile's with 30 in 34 minutes and the top's with 31 in 48, each beside other
+runs. `make handoff-3-1` and `make handoff-2-1`
 wrote their views, 752 spare and tie cells each in `spares.csv`. The figures below come from those runs; those of
 release 4.0 from its build of 1fa4a4e, and those of releases 3.0 and 2.0 from their own builds. `.ci/run` in a clean
 clone of 312885a @CI@.
@@ -47,8 +49,8 @@ rebuilt the layouts of 3.0 and 2.0 with their DEF checksums (3.0: tile `76739d28
 
 | target | limit | release 3.1, 16 lanes, 1.2 GHz | release 2.1, 16 lanes, 1.0 GHz | release 4.0, 8 lanes, 1.0 GHz | release 3.0, 1.2 GHz | release 2.0, 1.0 GHz | run |
 | --- | --- | --- | --- | --- | --- | --- | --- |
-| tile sign-off | SIGNOFF PASS | `c3d_tile_3_0` PASS, 29 checks; release run PASS, @T31@ | `c3d_tile_2_0` PASS, 29; release run PASS, 30 | `c3d_tile_l8` PASS, 28 checks; release run PASS, 29 | PASS, 29 checks; release run PASS, 30 | PASS, 29; release run PASS, 30 | sign-off and release runs of each build |
-| top sign-off | SIGNOFF PASS | `c3d_top_3_1` PASS, 30 checks; release run PASS, @P31@ | `c3d_top_2_1` PASS, 30; release run PASS, 31 | `c3d_top_l8` PASS, 29 checks; release run PASS, 30 | PASS, 30 checks; release run PASS, 31 | PASS, 30; release run PASS, 31 | the same |
+| tile sign-off | SIGNOFF PASS | `c3d_tile_3_0` PASS, 29 checks; release run PASS, 30 | `c3d_tile_2_0` PASS, 29; release run PASS, 30 | `c3d_tile_l8` PASS, 28 checks; release run PASS, 29 | PASS, 29 checks; release run PASS, 30 | PASS, 29; release run PASS, 30 | sign-off and release runs of each build |
+| top sign-off | SIGNOFF PASS | `c3d_top_3_1` PASS, 30 checks; release run PASS, 31 | `c3d_top_2_1` PASS, 30; release run PASS, 31 | `c3d_top_l8` PASS, 29 checks; release run PASS, 30 | PASS, 30 checks; release run PASS, 31 | PASS, 30; release run PASS, 31 | the same |
 | tile outline, die | 4.0: at most 11,000 and 122,000 um2 (goals); 1.6:1, channels at most 12 um | the same as 3.0 | the same as 3.0 | 10,551 um2; 117,429 um2, 1.601:1, channels 11.928 um | 12,106 um2; 131,992 um2, 1.600:1, 11.976 um | the same as 3.0 | goals; `scripts/check_floorplan.py` |
 | clock period, `func` | 1.0 ns; 3.0 and 3.1: at most 0.8334 ns | 0.833 ns | 1.0 ns | 1.0 ns | 0.833 ns | 1.0 ns | both sign-off runs |
 | setup at SS with OCV, hold at FF, both modes | no negative slack | tile as 3.0; top +38.3 ps and +12.3 ps | tile as 2.0; top +50.2 and +4.6 ps | tile +43.3 ps and +10.6 ps, top +41.8 ps and +12.8 ps | tile +22.3 and +8.8, top +28.7 and +10.8 | +33.7 and +10.4, +47.4 and +12.3 | both sign-off runs |
