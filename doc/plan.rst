@@ -1354,8 +1354,8 @@ area and frame goals, their idle runs with their goals, flat timing in both mode
 budget, and the project's own checks. The tile is routed with 14,766 cells, spares included, and the top's own logic
 with 13,484, so the engine has 8 x 14,766 + 13,484 = 131,612 placed cells and 48 SRAM macros. A frame takes 31,751
 cycles (``frame_cycles_at_16_lanes`` 15,876). The figures stand in the run record *8-lane derivative, release 4.0*.
-Release 3.0 is still built and signed off on main by ``make -k signoff``, and release 2.0 by ``make -k signoff-2-0``;
-both keep the DEF checksums of their builds.
+Release 3.0 is still built and signed off on main by ``make -k signoff-3-0`` (``make -k signoff`` until release 3.1),
+and release 2.0 by ``make -k signoff-2-0``; both keep the DEF checksums of their builds.
 
 Top respin
 ----------
@@ -1429,3 +1429,18 @@ Figures expected from release 4.0's trials, against the releases replaced:
      - 282 ps of 1,000 ps
 
 The results stand in the run record *Top respin, releases 3.1 and 2.1* (``runs/respin_3_1_2_1.rst``).
+
+Releases 3.1 and 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 is the 16-lane part at 1.2 GHz and release 2.1 the 16-lane part at 1.0 GHz, beside release 4.0, the 8-lane
+derivative. Release 3.1 is the build of commit 8c2be54: one ``make -k signoff`` from a clean checkout, on eight
+cores, built the tile of release 2.0, the tile and top of release 3.0 and the new top with its spares, and passed the
+sign-off of ``c3d_tile_3_0`` and ``c3d_top_3_1`` with their goals, both idle runs with their goals, flat timing in
+both modes at SS and FF with every tile port budget, and the project's own checks, in 54 minutes. Release 2.1 is the
+build of commit 8207911: one ``make -k signoff-2-1`` did the same with ``c3d_tile_2_0`` and ``c3d_top_2_1`` in 57
+minutes on seven cores. The release runs of both levels passed on each build. The tiles are those of releases 3.0 and
+2.0 (DEF ``76739d28`` and ``8e8a4978``); the engines have 8 x 21,068 + 13,189 = 181,733 placed cells (3.1) and 8 x
+20,117 + 12,809 = 173,745 (2.1), with 48 SRAM macros each. The figures stand in the run record *Top respin, releases
+3.1 and 2.1*. Releases 3.0 and 2.0 are rebuilt by ``make -k signoff-3-0`` and ``make -k signoff-2-0``, release 1.2 by
+``make -k signoff-1-2``; the builds of 3.1 and 2.1 made the layouts of 3.0 and 2.0 with their DEF checksums.
