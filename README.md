@@ -32,14 +32,16 @@ One `make -k signoff` from a clean checkout of 8c2be54, pinned to eight cores (0
 (whose boundary the released tile keeps), the tile and top of release 3.0 (whose boundary the new top keeps) and the
 new top with its spares, and passed the sign-off of `c3d_tile_3_0` and `c3d_top_3_1` with their goals, both idle
 runs with their goals, flat timing in both modes at SS and FF with every tile port budget, the scan shift, both
-four-state checks and the floorplan and top pin checks with their self-tests, in 54 minutes. Beside it, pinned to
-the other seven cores, one `make -k signoff-2-1` of 8207911 did the same for release 2.1 in 57 minutes. The release
-runs (`signoff run --release`) passed on those builds: on that of 3.1 the tile's with 30 checks in 38 minutes and the
-top's with 31 in 52, on that of 2.1 the tile's with 30 in 34 minutes and the top's with 31 in 48, each beside other
-runs. `make handoff-3-1` and `make handoff-2-1`
-wrote their views, 752 spare and tie cells each in `spares.csv`. The figures below come from those runs; those of
+four-state checks and the floorplan and top pin checks with their self-tests, in 54 minutes, beside the release runs
+of release 2.1 on the other cores. One `make -k signoff-2-1` of 8207911, pinned to the other seven cores (8 to 14),
+did the same for release 2.1 in 57 minutes, beside a first build of release 3.1 whose flat timing failed (the run
+record gives it). The release runs (`signoff run --release`) passed on those builds: on that of 3.1 the tile's with 30
+checks in 38 minutes and the top's with 31 in 52, on that of 2.1 the tile's with 30 in 34 minutes and the top's with
+31 in 48, each beside other runs. `make handoff-3-1` and `make handoff-2-1` wrote their views, 752 spare and tie cells
+each in `spares.csv`. The figures below come from those runs; those of
 release 4.0 from its build of 1fa4a4e, and those of releases 3.0 and 2.0 from their own builds. `.ci/run` in a clean
-clone of 312885a @CI@.
+clone of e3710e2, whose build and test inputs are those of main's head (later commits change documents and records),
+passed in 23 minutes with an empty HOME.
 
 On main, `make -k signoff` builds and signs off release 3.1, `make -k signoff-2-1` release 2.1, `make -k signoff-4-0`
 release 4.0, and `make -k signoff-3-0` and `make -k signoff-2-0` releases 3.0 and 2.0; the builds of 3.1 and 2.1
