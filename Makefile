@@ -1,4 +1,6 @@
 SHELL := /bin/bash
+# A recipe that pipes a check into tee takes the check's status, not that of tee.
+.SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
 # The top of release 1.1 is built on the tile after its functional ECO. Release 1.2 adds spare cells to both routed
@@ -23,7 +25,8 @@ include flow/tile.mk
 -include flow/spares.mk
 
 # CI: model tests, the sign-off's quick groups with mutants and coverage of both levels of release 4.0 at 8 lanes,
-# the benches of the tile of release 3.0 and the top of release 3.1 at 16 lanes through the sign-off, each level's
+# the benches of the tile of release 3.0 and the top of release 3.1 at 16 lanes through the sign-off, the SLVT share
+# check's self-test, each level's
 # flow through global placement with its checks, the early sign-off of both levels, the spare and reach checks with
 # their self-tests, the clock gate check with its self-test at 16 and 8 lanes, and the load rule. The configurations
 # of earlier releases keep their own targets (ci-signoff-tile-3-0, ci-signoff-tile-2-0, ci-bench-3-0 and so on).

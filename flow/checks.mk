@@ -80,3 +80,13 @@ xcheck-selftest: $(TOP_RTL) $(SIM_MODELS) $(XCHECK_BENCH)
 	$(call expect,tests/cases/xcheck_bad/expected.txt,$(CHECKS_DIR)/xcheck_bad.log)
 
 .PHONY: scan-shift-tile scan-shift-top scan-shift-selftest xcheck xcheck-netlist xcheck-selftest
+
+# A recipe that pipes the SLVT share check into tee must fail on a netlist of two SLVT cells and one RVT cell.
+.PHONY: vt-share-over vt-share-selftest
+vt-share-over:
+	python3 scripts/vt_share.py tests/cases/vt_share_over/netlist.v | tee $(CHECKS_DIR)/vt_share_over.txt
+vt-share-selftest:
+	mkdir -p $(CHECKS_DIR)
+	! $(MAKE) --no-print-directory vt-share-over 2> $(CHECKS_DIR)/vt_share_over.err
+	grep -F "SLVT share 66.7 % is over the limit of 35.0 %" $(CHECKS_DIR)/vt_share_over.err
+CI_TARGETS += vt-share-selftest
