@@ -104,7 +104,7 @@ release-1-1: $(TILE_ECO_DIR)/final.gds $(TOP_DIR)/final.gds
 signoff-top-and-trial:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-top-spare signoff-tile-trial \
 	  TRIAL_SIGNOFF_PREFIX="taskset -c 8-14" TRIAL_SIGNOFF_CORES=6
-signoff-checks: flat-timing scan-shift-final xcheck xcheck-netlist check-floorplan check-top-pins
+signoff-checks: flat-timing flat-timing-selftest scan-shift-final xcheck xcheck-netlist check-floorplan check-top-pins
 .PHONY: scan-shift-final
 scan-shift-final:
 	$(MAKE) scan-shift-tile SCAN_STAGE=final

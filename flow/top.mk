@@ -183,7 +183,7 @@ doc/images/c3d_top_routed.png: $(TOP_DIR)/final.odb flow/lib/picture.tcl flow/c3
 	klayout -zz -rd source=$(TOP_DIR)/final.png -rd target=$@ -r flow/c3d_top/palette.py
 
 # Flat timing of both levels: the sign-off's final netlists and parasitics where its runs have written them, else
-# the layout's own, and without the tile's parasitics the report says that it is no sign-off timing.
+# the layout's own. Without either level's parasitics the check fails.
 FLAT_DIR := build/flat_timing
 TOP_SIGNOFF_OUT ?= build/signoff/$(notdir $(RELEASE_TOP_DIR)).full
 TILE_SIGNOFF_OUT ?= build/signoff/$(notdir $(RELEASE_TILE_DIR)).full
@@ -211,10 +211,14 @@ $(FLAT_DIR)/%.pass: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETL
 flat-timing: $(foreach check,$(FLAT_CHECKS),$(FLAT_DIR)/$(check).pass)
 	grep -h -E "^flat timing|FLAT TIMING|worst setup" $(FLAT_DIR)/*.rpt
 
-# The flat timing must fail on the functional constraints with the clock tightened to 700 ps.
+# The flat timing must fail on the functional constraints with the clock tightened to 700 ps, and without the
+# tile's parasitics, as after a tile sign-off run that stopped before its extraction.
 flat-timing-selftest: scripts/flat_timing.tcl $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST)
 	! C3D_PERIOD_PS=700 $(MAKE) --no-print-directory $(FLAT_DIR)/tight_slow.pass FLAT_SDC=constraints/c3d_top_func.sdc
 	grep -F "FLAT TIMING FAIL (tight, slow)" $(FLAT_DIR)/tight_slow.rpt
+	! $(MAKE) --no-print-directory $(FLAT_DIR)/unannotated_slow.pass FLAT_SDC=constraints/c3d_top_func.sdc \
+	  TILE_SIGNOFF_OUT=$(FLAT_DIR)/no_tile_run
+	grep -F "no parasitics of the tile" $(FLAT_DIR)/unannotated_slow.rpt
 
 # The full sign-off of the top, which needs the tile's own full run on the same GDS and RTL.
 signoff-top: $(TOP_DIR)/final.gds

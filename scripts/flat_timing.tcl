@@ -42,17 +42,23 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk] period]
 
+# Both levels must be annotated: without a level's parasitics its nets would be timed as ideal wires.
+set failures {}
 set handle [open $report w]
 if {[llength $annotated] == 2} {
   puts $handle "flat timing, $mode mode, $corner corner, with extracted parasitics of both levels"
 } else {
   puts $handle "flat timing, $mode mode, $corner corner, parasitics of {$annotated} only: NOT FLAT SIGN-OFF TIMING"
 }
+foreach level {top tile} {
+  if {$level ni $annotated} {
+    lappend failures "no parasitics of the $level"
+  }
+}
 close $handle
 report_parasitic_annotation >> $report
 
 # setup, hold
-set failures {}
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set handle [open $report a]
