@@ -21,12 +21,13 @@ include flow/tile.mk
 -include flow/speed.mk
 -include flow/lanes8.mk
 -include flow/respin.mk
+-include flow/handshake.mk
 -include flow/load_rule.mk
 -include flow/spares.mk
 
-# CI: model tests, the sign-off's quick groups with mutants and coverage of both levels of release 4.0 at 8 lanes,
-# the benches of the tile of release 3.0 and the top of release 3.1 at 16 lanes through the sign-off, the SLVT share
-# check's self-test, each level's
+# CI: model tests, the sign-off's quick groups with mutants and coverage of the tile of release 4.0 and the top of
+# release 4.1 at 8 lanes, the benches of the tile of release 3.0 and the top of release 3.2 at 16 lanes through the
+# sign-off, the SLVT share check's self-test, each level's
 # flow through global placement with its checks, the early sign-off of both levels, the spare and reach checks with
 # their self-tests, the clock gate check with its self-test at 16 and 8 lanes, and the load rule. The configurations
 # of earlier releases keep their own targets (ci-signoff-tile-3-0, ci-signoff-tile-2-0, ci-bench-3-0 and so on).
@@ -39,7 +40,7 @@ ci-signoff-tile:
 	signoff run signoff/c3d_tile.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out build/signoff/c3d_tile.ci
 ci-signoff-top:
 	signoff run signoff/c3d_top.toml -j $(CI_SIGNOFF_CORES) --only $(CI_SIGNOFF) --out build/signoff/c3d_top.ci
-CI_SIGNOFF_MAIN ?= ci-signoff-tile-4-0 ci-signoff-top-4-0
+CI_SIGNOFF_MAIN ?= ci-signoff-tile-4-0 ci-signoff-top-4-1
 # the top and tile benches on the RTL of release 3.0 at 8 lanes side by side, clocked at 833 ps; the sign-off's
 # benches of release 4.0 run the same RTL at 8 lanes at 1.0 GHz. The same benches on the released RTL and on those
 # of releases 1.1 and 2.0 keep their targets.
@@ -68,10 +69,10 @@ ci-layout:
 ci-benches:
 	taskset -c 8-14 $(MAKE) --no-print-directory -j 2 --output-sync=target $(CI_BENCHES) CPUS=8-14 THREADS=4
 
-# The 16-lane part's current build: release 3.1, the 1.2 GHz grade (flow/respin.mk). Release 2.1, the 1.0 GHz
-# grade, is built by make -k signoff-2-1, and release 4.0, the 8-lane derivative, by make -k signoff-4-0.
+# The 16-lane part's current build: release 3.2, the 1.2 GHz grade (flow/handshake.mk). Release 2.2, the 1.0 GHz
+# grade, is built by make -k signoff-2-2, and release 4.1, the 8-lane derivative, by make -k signoff-4-1.
 .PHONY: signoff signoff-3-0 signoff-2-0 layouts-1-2 signoff-1-2 signoff-checks release-1-1 signoff-top-and-trial
-signoff: signoff-3-1
+signoff: signoff-3-2
 
 # Release 3.0 from a clean checkout: both levels of release 2.0, whose boundaries the new layouts must keep, both
 # levels of release 3.0 to GDS with their spares, the full sign-off of the tile beside its idle run, then that of the

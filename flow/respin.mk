@@ -159,12 +159,11 @@ respin-hold-cells:
 	  "release 2.1=$(RELEASE_2_1_TOP_DIR)/final.def" "release 2.0=$(RELEASE_2_0_TOP_DIR)/final.def" \
 	  --rst build/respin_hold_cells.rst
 
-# CI: the benches of the tile of release 3.0 and of the top of release 3.1 at 16 lanes, run by the sign-off at 833 ps
+# the benches of the tile of release 3.0 and of the top of release 3.1 at 16 lanes, run by the sign-off at 833 ps
 .PHONY: ci-bench-3-1
 ci-bench-3-1:
 	signoff run signoff/c3d_tile_3_0.toml -j 3 --only lock,design,bench --out $(SPEED_SIGNOFF)/c3d_tile_3_0.bench
 	signoff run signoff/c3d_top_3_1.toml -j 3 --only lock,design,bench --out $(RESPIN_SIGNOFF)/c3d_top_3_1.bench
-CI_BENCHES += ci-bench-3-1
 
 # pictures of the new tops with their spares, for the documents
 doc/images/c3d_top_3_1.png: private CELL_LEFS += $(RELEASE_3_0_TILE_DIR)/views/c3d_tile.lef

@@ -11,6 +11,7 @@ build=1
 source=.
 bench=top
 config=""
+design=designs/c3d_top.json
 while [ $# -gt 0 ]; do
   case "$1" in
     --lanes) lanes=$2; shift 2 ;;
@@ -21,9 +22,10 @@ while [ $# -gt 0 ]; do
     --source) source=$2; shift 2 ;;
     --bench) bench=$2; shift 2 ;;
     --config) config=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --period) period_ns=$2; shift 2 ;;
     *) echo "usage: tb/run_bench.sh [--lanes 16|8] [--simulator verilator|other] [--only TEST] [--jobs N] [--no-build]" \
-         "[--source DIR] [--bench top|tile] [--config SIGNOFF_TOML] [--period NS]" >&2
+         "[--source DIR] [--bench top|tile] [--config SIGNOFF_TOML] [--design DESIGN_JSON] [--period NS]" >&2
        exit 2 ;;
   esac
 done
@@ -43,10 +45,10 @@ case "$bench" in
     files=$(cat tb/c3d_tb.f)
     # the runs are the bench entries of the design description
     mapfile -t runs < <(python3 -c '
-import json
-for entry in json.load(open("designs/c3d_top.json"))["bench"]["plusargs"]:
+import json, sys
+for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     print(entry)
-')
+' "$design")
     ;;
   tile)
     top=c3d_tile_tb

@@ -1,0 +1,87 @@
+{
+  "top": "c3d_top",
+  "files": [
+    "build/lanes8_handshake/rtl/c3d_pkg.sv",
+    "build/lanes8_handshake/rtl/c3d_sync.sv",
+    "build/lanes8_handshake/rtl/c3d_clock_gate.sv",
+    "build/lanes8_handshake/rtl/c3d_sram_sp.sv",
+    "build/lanes8_handshake/rtl/c3d_sram_2p.sv",
+    "build/lanes8_handshake/rtl/c3d_tile_ctrl.sv",
+    "build/lanes8_handshake/rtl/c3d_ring.sv",
+    "build/lanes8_handshake/rtl/c3d_wbuf.sv",
+    "build/lanes8_handshake/rtl/c3d_mac_array.sv",
+    "build/lanes8_handshake/rtl/c3d_psum.sv",
+    "build/lanes8_handshake/rtl/c3d_requant.sv",
+    "build/lanes8_handshake/rtl/c3d_tile.sv",
+    "build/lanes8_handshake/rtl/c3d_handshake_send.sv",
+    "build/lanes8_handshake/rtl/c3d_handshake_receive.sv",
+    "build/lanes8_handshake/rtl/c3d_cfg_ring.sv",
+    "build/lanes8_handshake/rtl/c3d_seq.sv",
+    "build/lanes8_handshake/rtl/c3d_xchg.sv",
+    "build/lanes8_handshake/rtl/c3d_ingress.sv",
+    "build/lanes8_handshake/rtl/c3d_egress.sv",
+    "build/lanes8_handshake/rtl/c3d_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "c3d_idle_tb",
+    "files": [
+      "build/lanes8_handshake/tb/c3d_tb_pkg.sv",
+      "build/lanes8_handshake/tb/c3d_idle_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=idle"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/c3d_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "c3d_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/c3d_top/setup.tcl",
+    "sdc": [
+      "constraints/c3d_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "frame_cycles_at_16_lanes",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
