@@ -361,13 +361,28 @@ throughput or a floorplan or test margin. Every fix is in the specification.
      - The islands keep their points of release 2.0 and are planned on the new routed top, with the reach checked on
        the final layout.
      - ``scripts/spares.py check`` on both new tops, with its self-test
+   * - 46
+     - A handshake sender is reset only by its own side and holds its request and word through a reset of the
+       receiving side. After a ring reset of 1.6 us with a packet error raised inside it, a capture at the fifth
+       ``cfg_clk`` edge after the release reads the status from before the ring reset (``0x0000000C``, no
+       ``packet_error``). After a core reset of 3,321 cycles during which error clear was written 0, ``in_ready``
+       rises on the ring's old control word with error clear 1, and a bad header taken at once leaves
+       ``packet_error`` at 0.
+     - serious
+     - Each sender drops its request while the receiving side's reset, seen through that reset's synchronizer on
+       the sender's clock, is asserted, so the first transfer after the reset starts with a word taken after it
+       (plan section Clocks and modes). The minimum reset lengths already let the other clock see each reset.
+     - ``+test=ring_reset_status`` and ``+test=core_reset_control``, which fail without the fix; the reset runs
+       ``core_reset``, ``cfg_reset`` and ``both_resets``
 
 Row 14 was found after the plan was fixed, by the four-state simulation of the synthesized top, and the fix changed
 the register ring node. Row 15 was found after the RTL freeze by the tile-level testbench and is fixed by the
 functional ECO of release 1.1. Rows 16 to 21 were found by working cases through the proposed release 1.1 interface
 before its patch was written. Rows 22 to 26 are the hazards that the idle and access gates of release 2.0 bring, each
-worked through the specification's section Power. Rows 27 to 32 are the hazards of the 1.2 GHz grade, worked
-through the specification's section Speed grade before its layouts. Rows 33 to 40 are the hazards of the 8-lane
-derivative, worked through the specification's section 8-lane derivative before its layouts. Rows 41 to 45 are the
-hazards of the top respin of releases 3.1 and 2.1. The results of the runs named here are recorded in
-``doc/verification.rst`` and in the records of the runs, and this table claims none of them.
+worked through the specification's section Power. Rows 27 to 32 are the hazards of the 1.2 GHz grade, worked through
+the specification's section Speed grade before its layouts. Rows 33 to 40 are the hazards of the 8-lane derivative,
+worked through the specification's section 8-lane derivative before its layouts. Rows 41 to 45 are the hazards of the
+top respin of releases 3.1 and 2.1. Row 46 was found after releases 3.1, 2.1 and 4.0 by simulating a long reset of one
+domain with a handshake transfer in flight. Its fix was reviewed by working resets of each length and order through
+both handshakes, which corrected two sentences of the specification's section Resets. The results of the runs named
+here are recorded in ``doc/verification.rst`` and in the records of the runs, and this table claims none of them.

@@ -226,14 +226,16 @@ bypassed, and in the ``shift`` mode each reset is timed as a synchronous input o
      - released
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - the core on ``clk``, and the ring node's status receiver on ``cfg_clk``
+     - the core on ``clk``, and on ``cfg_clk`` the ring node's receiving side of the status handshake and sending
+       side of the control handshake
      - ``in_ready`` stays low until the first control transfer from the ring has landed, at most 300 ``clk``
-       cycles after ``rst_n`` rises with ``cfg_clk`` running and ``cfg_rst_n`` high
+       cycles after the later of the rises of ``rst_n`` and ``cfg_rst_n``, with ``cfg_clk`` running
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles
-     - the ring node on ``cfg_clk``, and the core's control receiver on ``clk``
+     - the ring node on ``cfg_clk``, and on ``clk`` the core's receiving side of the control handshake and sending
+       side of the status handshake. The core's control word stays.
      - the ring node leaves reset at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and the core
-       takes control transfers once ``cfg_rst_n`` has been high for 64 ``clk`` cycles
+       takes control transfers once both resets have been high for 64 ``clk`` cycles
 
 Both resets may be asserted and released together at power-up, in any order. The minimum lengths count cycles of
 a running clock. The functional constraints bound each path from a reset pin to its first synchronizer stages to one

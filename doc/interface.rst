@@ -214,7 +214,11 @@ Output packets
 --------------
 
 Every processed frame leaves as an output frame of a header beat and 192 data beats. ``out_last`` is 1 on the last data
-beat only.
+beat only. An output frame counts as sent when its beat with ``out_last`` is transferred.
+
+The header is queued at the start of the gap before the frame's drain, so with ``out_ready`` at 1 it leaves
+``LAYER_GAP`` + 5 cycles (37 with 16 lanes, 69 with 8) before the first data beat. While ``out_ready`` is 1 the 192
+data beats then leave one a cycle.
 
 .. list-table:: Output header beat
    :header-rows: 1
@@ -248,15 +252,18 @@ Packet handling
 
 The ingress examines each beat that it expects to be a header. A valid frame header starts a frame packet and a valid
 weight header a weight packet. Any other beat in that place sets the packet error bit and is discarded, and the next
-beat is examined as a header again. Inside a packet, a beat with ``in_last`` at 1 before the last payload beat, or a
-last payload beat with ``in_last`` at 0, ends the packet as bad. The packet error bit is set, and the next beat is
+beat is examined as a header again. ``in_ready`` is 0 in the cycle after each beat that is examined as a header, valid
+or not, so that no payload beat is taken before the header's type and interlocks are known. With ``in_valid`` held at
+1 on an idle engine, a frame packet therefore takes 194 cycles from its header to its last beat, a weight packet
+1,322, and ten bad headers in a row 19. Inside a packet, a beat with ``in_last`` at 1 before the last payload beat, or
+a last payload beat with ``in_last`` at 0, ends the packet as bad. The packet error bit is set, and the next beat is
 examined as a header.
 
 A frame packet is processed only if the weights are valid and the engine is enabled when its header is accepted.
 Otherwise its payload is accepted and discarded, and the no-weights or disabled error bit is set when the header is
-accepted (no-weights wins when both apply). A processed frame's payload is written into the ring cache of every tile. The frame counts as accepted
-when its last beat is accepted with ``in_last`` at 1. A bad frame packet is forgotten. Its beats may have been written
-into a free ring slot, which the next frame overwrites.
+accepted (no-weights wins when both apply). A processed frame's payload is written into the ring cache of every tile.
+The frame counts as accepted when its last beat is accepted with ``in_last`` at 1. A bad frame packet is forgotten.
+Its beats may have been written into a free ring slot, which the next frame overwrites.
 
 A weight header clears the weights-valid bit as it is accepted. Its payload is written into the weight memories. Only
 a weight packet whose last beat is correct sets the bit again. A bad weight packet therefore leaves the weights invalid,
@@ -265,6 +272,9 @@ it is, so the first frames after it read history computed with the earlier weigh
 
 Ordering rules
 ~~~~~~~~~~~~~~
+
+A frame counts as drained once the sequencer has issued its last drain command. Its last beats may still wait in the
+output FIFO and the output register, so a weight payload can be taken before they leave.
 
 .. list-table::
    :header-rows: 1
@@ -275,7 +285,8 @@ Ordering rules
      - The header is accepted, and ``in_ready`` stays low until every accepted frame has been drained. The weights then
        apply exactly to the frames that follow the weight packet on the stream.
    * - a frame packet while two frames are accepted and not drained, or while the previous frame's layer 0 runs
-     - The header is accepted, and ``in_ready`` stays low until the frame's ring slot is free.
+     - The header is accepted, and ``in_ready`` stays low until the frame's ring slot is free. A frame that is dropped
+       (no valid weights, or the engine disabled) does not wait for a slot. Its payload is taken and discarded at once.
    * - a frame packet and a register ring update of the enable
      - The enable is sampled when the frame header is accepted. Frames already accepted run and drain whatever the
        enable becomes.
@@ -291,17 +302,19 @@ Throughput
 ----------
 
 A processed frame takes three layers of 27 tap passes of 192 pixels, one pixel a cycle with 16 lanes per tile and one
-every two cycles with 8, then a drain of 193 beats. ``frame_cycles`` is the largest, over the frames of a run, of the
-cycles from the later of the frame's first accepted input beat and the previous output frame's last accepted beat, to
-the frame's own last accepted output beat, with neither stream stalling. It is at most ``17,500 x 16 / LANES``. A frame
-packet is accepted while the previous frame runs its layers 1 and 2, so back-to-back frames do not wait for the input.
+every two cycles with 8, then a drain of 192 data beats at one a cycle, whose header has left during the gap before
+them (Output packets). ``frame_cycles`` is the largest, over the frames of a run, of the cycles from the later of the
+frame's first accepted input beat and the previous output frame's last accepted beat, to the frame's own last accepted
+output beat, with neither stream stalling. It is at most ``17,500 x 16 / LANES``. A frame packet is accepted while the
+previous frame runs its layers 1 and 2, so back-to-back frames do not wait for the input.
 
 Register ring
 -------------
 
 The ring node is a 64-bit shift register ``DR`` on ``cfg_clk``. At each rising edge of ``cfg_clk``:
 
-- with ``cfg_ring_capture`` at 1, ``DR`` is loaded with the status word below;
+- with ``cfg_ring_capture`` at 1, ``DR`` is loaded with the status word below, whose bits 1:0 are the control
+  register as it was before the edge;
 - otherwise, with ``cfg_ring_shift`` at 1, ``DR`` becomes ``{cfg_ring_in, DR[63:1]}``;
 - with ``cfg_ring_update`` at 1, the control register is loaded from ``DR[1:0]`` as it was before the edge.
 
@@ -364,9 +377,12 @@ first, while shifting in the new control word), and updates.
      - read
      - ``32'hC3D0_0100``
 
-Bits 2 to 31 are read from the core's status copy, which may be two handshake round trips old. The control bits cross
-to the core, and the status bits back, through handshakes that repeat without end. Each side sends its whole word again
-as soon as the previous transfer has completed.
+Bits 2 to 31 are read from the ring's copy of the core's status. The control bits cross to the core, and the status
+bits back, through handshakes that repeat without end. Each side sends its whole word again as soon as the previous
+transfer has completed. The core's status bits follow the port transfer that changes them within two ``clk`` cycles,
+and the ring's copy lags them by at most two status round trips (216 ns). An updated control word reaches the core
+within two control round trips (180 ns) of the update edge, or of the core taking control transfers again after a
+reset, and takes effect at the next frame header.
 
 Resets
 ------
@@ -389,24 +405,30 @@ at 1 the synchronizers are bypassed.
    * - ``cfg_rst_n``
      - 4 cycles of ``cfg_clk``
      - Clears the ring shift register, the control register (engine disabled) and the ring's copy of the status.
-       ``cfg_ring_out`` reads 0. The core keeps running. The new enable reaches the core within two handshake round
-       trips and takes effect at the next frame header.
+       ``cfg_ring_out`` reads 0. The core keeps running on its own copy of the enable and error clear, which frames
+       sent during the ring reset follow, until the first control transfer after the ring reset lands. That transfer
+       carries the cleared control register and takes effect at the next frame header.
 
 Beats that are transferred in the cycles between the fall of ``rst_n`` and the fall of ``in_ready`` are discarded, and
 so is the output frame that was being sent. After ``rst_n`` rises, ``in_ready`` stays low until the first control
-transfer from the register ring has landed in the core, at most 300 ``clk`` cycles with ``cfg_clk`` running at
-100 MHz and ``cfg_rst_n`` high. The first input beat after that is examined as a header, and the first frame processed
-has no history.
+transfer from the register ring has landed in the core. With ``cfg_clk`` running at 100 MHz it rises at most 300
+``clk`` cycles after the later of the rises of ``rst_n`` and ``cfg_rst_n``, and 67 to 70 cycles after it in the
+testbench's reset runs. The first input beat after that is examined as a header, and the first frame processed has no
+history.
 
-The core takes control transfers only after ``cfg_rst_n`` has been high for 64 ``clk`` cycles, and the ring node
-takes status transfers only while ``rst_n`` is high, each seen through a synchronizer of its own. A domain that has
-not yet left reset therefore cannot start a transfer with values from before its reset, so both resets may be
-asserted and released together at power-up in any order.
+The core takes control transfers only once both ``rst_n`` and ``cfg_rst_n`` have been high for 64 ``clk`` cycles, and
+the ring node takes status transfers only while ``rst_n`` is high, each seen through a synchronizer of its own. A
+domain that has not yet left reset therefore cannot start a transfer with values from before its reset, so both resets
+may be asserted and released together at power-up in any order. Each side also drops a transfer that it is sending
+while the other side is in reset, as seen through the same synchronizers, so the first transfer that lands after a
+reset of either side carries a word taken after that reset.
 
 The ring node leaves reset at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, when its synchronizer
 has let go. Strobes before that edge are ignored, and the first access may start at it. Until the first status
-transfer after a ring reset has landed in the ring, at most two round trips later, bits 2 to 31 read 0. After a core
-reset alone they read the last status from before the reset until that transfer lands.
+transfer after a ring reset has landed in the ring, at most two round trips after the later of the rises of
+``cfg_rst_n`` and ``rst_n``, bits 2 to 31 read 0. That transfer carries the core's status as it was after the ring
+reset. After a core reset alone they read the last status from before the reset until the first status transfer after
+it lands.
 
 Tile ports
 ----------

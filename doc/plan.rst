@@ -204,7 +204,8 @@ Weight memories
 Weight memory ``s`` of tile ``k`` holds output channel ``2k+s``. One tap of one output channel is 16 weights of 8
 bits, two words. The 27 taps of a layer take 54 words and the three layers 162 (words 0 to 161), followed by one
 parameter word per layer (words 162 to 164) with ``M`` in bits 15:0 and ``S`` in bits 20:16. The weight packet carries
-2 x 165 words x 4 lanes = 1,320 beats, so a weight load takes 1,321 cycles at full rate.
+2 x 165 words x 4 lanes = 1,320 beats, so a weight load takes 1,322 cycles with ``in_valid`` held at 1, since
+``in_ready`` is 0 in the cycle after its header (*Campbell-C3D interface*, section Packet handling).
 
 During a pass the weight unit reads the next tap's two words from each weight memory into shadow registers and copies
 them into the stationary registers when the next pass reaches the operand register. It never fetches across a frame
@@ -393,13 +394,20 @@ two handshakes cross between them, each through ``c3d_sync``. A handshake holds 
 the acknowledge, so the data bits need no timed path across the clocks.
 
 Both handshakes are four-phase and repeat without end. Each side acts only on the level of the other side's signal, so
-after a reset of either side the pair returns to a clean transfer by itself. One round trip takes up to ten cycles of
-the receiving clock (the first edge, two synchronizer stages, a settling stage and the acknowledge register, twice)
-and eight cycles of the sending clock. The control handshake (sent on ``cfg_clk``) takes at most 8 x 10 + 10 x 1 = 90
-ns and the status handshake (sent on ``clk``) at most 8 x 1 + 10 x 10 = 108 ns. After a reset of one side, the first
-complete transfer lands within two round trips, 180 ns for control and 216 ns for status. The core reset's release
-adds up to four ``clk`` cycles, so the first control transfer lands at most about 184 ``clk`` cycles after ``rst_n``
-rises, within the 300 cycles of *Campbell-C3D interface*, section Resets.
+after a reset of either side the pair returns to a clean transfer by itself. Each sender drops its request while the
+receiving side is in reset, as that reset's own synchronizer on the sender's clock sees it (``ring_running`` on
+``clk``, ``core_running`` on ``cfg_clk``). A request held across the receiver's reset would otherwise land after it
+with a word taken before it, so the first transfer after a reset of either side carries a word taken after that reset.
+A receiver loads the word from the data's own two synchronizer stages, which sample the data no later than the
+receiver's synchronizer samples the sending side's reset. The sender clears its word only after that reset, so a word
+cleared by the sending side's reset is never loaded. One round trip takes up to ten cycles of the receiving clock (the
+first edge, two synchronizer stages, a settling stage and the acknowledge register, twice) and eight cycles of the
+sending clock. The control handshake (sent on ``cfg_clk``) takes at most 8 x 10 + 10 x 1 = 90 ns and the status
+handshake (sent on ``clk``) at most 8 x 1 + 10 x 10 = 108 ns. After a reset of one side, the first complete transfer
+lands within two round trips, 180 ns for control and 216 ns for status. The core takes control transfers once both
+resets have been high for 64 ``clk`` cycles, and its reset's release adds up to four, so the first control transfer
+lands at most 4 + 64 + 180 = 248 ``clk`` cycles after the later release at 1.0 GHz and 284 at 1.2 GHz, within the 300
+cycles of *Campbell-C3D interface*, section Resets.
 
 Resets
 ------
@@ -433,7 +441,11 @@ They fall within four ``clk`` cycles (sampling edge, second synchronizer stage, 
 and only at ``clk`` edges.
 
 Neither reset needs to cover the handshakes. The handshakes recover by themselves within two round trips, as shown
-above, and ``in_ready`` stays low after a core reset until the first control transfer has landed.
+above, and ``in_ready`` stays low after a core reset until the first control transfer has landed. Each reset at its
+minimum length is seen by the synchronizer on the other clock, which the senders use: 16 ``clk`` cycles last at least
+13.3 ns, longer than a ``cfg_clk`` period, so at least one ``cfg_clk`` edge samples the core reset clear of its edges,
+and 4 ``cfg_clk`` cycles span 40 ``clk`` cycles or more. The core takes control transfers only 64 ``clk`` cycles after
+its reset ends, later than the ring's sender can have dropped and raised its request again.
 
 Clock gating and scan
 ---------------------

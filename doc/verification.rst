@@ -164,6 +164,17 @@ Runs
        16-cycle core reset started 0 to 99 ``clk`` cycles after a ring update that changes the enable, which covers
        every cycle of a control round trip. Then both resets once with ``test_mode`` raised inside them, and once
        with it lowered again. Each is followed by a status check, and the run ends with weights and a frame.
+   * - ``+test=ring_reset_status``
+     - Releases 3.2, 2.2 and 4.1. With weights loaded and the status settled, a ring reset of 159 ``cfg_clk`` cycles
+       with a frame header of one flipped signature bit sent 300 ns into it, then a capture at each ``cfg_clk`` edge
+       from the third to the twelfth after the release, in turn. Bits 31:2 must read 0 or the current status, which
+       has ``packet_error``, and a read a microsecond later must match the model. The same again with a weight
+       packet cut after 200 beats in place of the header, so that ``weights_valid`` also falls.
+   * - ``+test=core_reset_control``
+     - Releases 3.2, 2.2 and 4.1. With enable and error clear in force, a core reset of 3,321 cycles during which
+       control word 1 (error clear 0) is written 600, 700 or 800 ns after the reset falls, and a header with a bad
+       signature waiting at the input from the release on. Two captures from about 260 ns after the header is taken
+       must show ``packet_error``, and every status bit must match the model.
    * - ``+test=vectors +case=DIR``
      - Drives ``DIR/input.hex`` back to back and compares the output with ``DIR/output.hex`` and with the model, so
        that the bench's model is checked against the Python model.
