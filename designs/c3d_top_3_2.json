@@ -70,8 +70,7 @@
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+11",
       "+test=vectors +case=tests/cases/basic",
       "+test=vectors +case=tests/cases/bad_packets",
-      "+test=ring_reset_status",
-      "+test=core_reset_control"
+      "+test=handshake_resets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -27,7 +27,7 @@
      if (cfg_ring_out !== 1'b0) begin
        fail("cfg_ring_out is not 0 at the end of a register ring reset");
      end
-@@ -1177,6 +1184,162 @@
+@@ -1177,6 +1184,182 @@
      check_status("after the reset sweep");
    endtask
  
@@ -108,10 +108,10 @@
 +    check_status_word(status, ring_control, {where, ", read again later"});
 +  endtask
 +
-+  task automatic test_ring_reset_status();
++  localparam longint RING_RESET_STATUS_CYCLES = 2 * (LAST_CAPTURE_EDGE - RING_RESET_EDGES + 1) * 15000;
++
++  task automatic ring_reset_status_rounds();
 +    c3d_weight_set weights;
-+    watchdog_cycles = 20000 + 2 * (LAST_CAPTURE_EDGE - RING_RESET_EDGES + 1) * 15000;
-+    bring_up();
 +    weights = random_weights(128);
 +    send_weights(weights);
 +    for (int cut = 0; cut < 2; cut++) begin
@@ -119,6 +119,12 @@
 +        ring_reset_round(weights, cut[0], capture_edge);
 +      end
 +    end
++  endtask
++
++  task automatic test_ring_reset_status();
++    watchdog_cycles = 20000 + RING_RESET_STATUS_CYCLES;
++    bring_up();
++    ring_reset_status_rounds();
 +  endtask
 +
 +  // Error clear falls in the ring while the core is in reset. The core must hold the ring's word when in_ready rises,
@@ -178,24 +184,39 @@
 +    check_status(where);
 +  endtask
 +
-+  task automatic test_core_reset_control();
-+    int write_times [3] = '{600, 700, 800};
-+    watchdog_cycles = 20000 + $size(write_times) * 15000;
-+    bring_up();
-+    foreach (write_times[k]) begin
-+      core_reset_control_round(write_times[k]);
++  localparam int CONTROL_WRITE_NS [3] = '{600, 700, 800};
++  localparam longint CORE_RESET_CONTROL_CYCLES = $size(CONTROL_WRITE_NS) * 15000;
++
++  task automatic core_reset_control_rounds();
++    foreach (CONTROL_WRITE_NS[k]) begin
++      core_reset_control_round(CONTROL_WRITE_NS[k]);
 +    end
++  endtask
++
++  task automatic test_core_reset_control();
++    watchdog_cycles = 20000 + CORE_RESET_CONTROL_CYCLES;
++    bring_up();
++    core_reset_control_rounds();
++  endtask
++
++  // both cases in one run, for the sign-off's list of runs
++  task automatic test_handshake_resets();
++    watchdog_cycles = 20000 + RING_RESET_STATUS_CYCLES + CORE_RESET_CONTROL_CYCLES;
++    bring_up();
++    ring_reset_status_rounds();
++    core_reset_control_rounds();
 +  endtask
 +
    function automatic void load_case(string path, ref beat_t beats [$]);
      int file;
      int fields;
-@@ -1342,6 +1505,8 @@
+@@ -1342,6 +1525,9 @@
        "core_reset": test_core_reset();
        "cfg_reset": test_cfg_reset();
        "both_resets": test_both_resets();
 +      "ring_reset_status": test_ring_reset_status();
 +      "core_reset_control": test_core_reset_control();
++      "handshake_resets": test_handshake_resets();
        "vectors": test_vectors();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
