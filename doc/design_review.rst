@@ -372,8 +372,9 @@ throughput or a floorplan or test margin. Every fix is in the specification.
      - Each sender drops its request while the receiving side's reset, seen through that reset's synchronizer on
        the sender's clock, is asserted, so the first transfer after the reset starts with a word taken after it
        (plan section Clocks and modes). The minimum reset lengths already let the other clock see each reset.
-     - ``+test=ring_reset_status`` and ``+test=core_reset_control``, which fail without the fix; the reset runs
-       ``core_reset``, ``cfg_reset`` and ``both_resets``
+     - ``+test=ring_reset_status`` and ``+test=core_reset_control``, which fail without the fix and run together
+       in the sign-off as ``+test=handshake_resets``; the reset runs ``core_reset``, ``cfg_reset`` and
+       ``both_resets``
 
 Row 14 was found after the plan was fixed, by the four-state simulation of the synthesized top, and the fix changed
 the register ring node. Row 15 was found after the RTL freeze by the tile-level testbench and is fixed by the

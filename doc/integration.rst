@@ -468,6 +468,41 @@ The functional constraints bound each reset pin's path inside the top to half th
 In ``shift`` each reset's path into the other clock's first synchronizer stage has no hold check, as in ``func``,
 and ``cfg_rst_n`` carries no hold cell at either grade (release 3.0: eight, release 2.0: four).
 
+Releases 3.2, 2.2 and 4.1
+-------------------------
+
+Releases 3.2, 2.2 and 4.1 hand over new tops in place of those of releases 3.1, 2.1 and 4.0, with the register
+ring's handshakes mended (*Campbell-C3D interface*, section Resets), on the same tiles (DEF checksums ``76739d28``,
+``8e8a4978`` and ``492e9035``). The die, the tile places and mirroring, the top's pins and pin order, the stream and
+ring budgets and the tile port budgets do not change, and the sign-off of each new top checks its ports, pins, pin
+order and outline against the top of release 3.0, 2.0 or 4.0. Its views come from ``make handoff-3-2``,
+``handoff-2-2`` and ``handoff-4-1`` into ``build/handoff_3_2``, ``build/handoff_2_2`` and ``build/handoff_4_1``, in
+the same form as above. Figures from the new tops' clock reports, flat timing and reset constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.2
+     - release 2.2
+     - release 4.1
+   * - tile clock pins ahead of the top's registers, SS
+     - 182.3 to 184.0 ps
+     - 174.8 to 175.6 ps
+     - 172.1 to 174.4 ps
+   * - the same at FF
+     - 86.2 to 87.5 ps
+     - 90.0 to 90.5 ps
+     - 89.7 to 90.9 ps
+   * - least time outside a tile, flat timing
+     - 18.9 ps
+     - 0.8 ps
+     - 11.3 ps
+   * - time left to the chip at SS, ``rst_n`` and ``cfg_rst_n``
+     - 599 and 689 ps
+     - 812 and 822 ps
+     - 734 and 648 ps
+
 8-lane derivative
 -----------------
 

@@ -216,9 +216,9 @@ Output packets
 Every processed frame leaves as an output frame of a header beat and 192 data beats. ``out_last`` is 1 on the last data
 beat only. An output frame counts as sent when its beat with ``out_last`` is transferred.
 
-The header is queued at the start of the gap before the frame's drain, so with ``out_ready`` at 1 it leaves
-``LAYER_GAP`` + 5 cycles (37 with 16 lanes, 69 with 8) before the first data beat. While ``out_ready`` is 1 the 192
-data beats then leave one a cycle.
+The header is queued at the start of the gap before the frame's drain, so with ``out_ready`` at 1 the first data beat
+is transferred ``LAYER_GAP`` + 6 cycles after the header (38 with 16 lanes, 70 with 8), with ``LAYER_GAP`` + 5 idle
+cycles between them. While ``out_ready`` is 1 the 192 data beats then leave one a cycle.
 
 .. list-table:: Output header beat
    :header-rows: 1

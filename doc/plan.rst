@@ -1359,8 +1359,8 @@ period outside the top at SS, and the hand-off's reset constraints give the chip
 Release 4.0
 ~~~~~~~~~~~
 
-Release 4.0 is the 8-lane derivative at 1.0 GHz, beside release 3.0 (1.2 GHz) and release 2.0 (1.0 GHz), which
-stay the 16-lane part. It is the build of commit 1fa4a4e: one ``make -k signoff-4-0`` from a clean checkout of that
+Release 4.0 was the 8-lane derivative at 1.0 GHz, beside releases 3.0 and 2.0 and then 3.1 and 2.1, until release
+4.1 replaced its top. It is the build of commit 1fa4a4e: one ``make -k signoff-4-0`` from a clean checkout of that
 commit built both levels with their spares and passed the sign-off of ``c3d_tile_l8`` and ``c3d_top_l8`` with their
 area and frame goals, their idle runs with their goals, flat timing in both modes at SS and FF with every tile port
 budget, and the project's own checks. The tile is routed with 14,766 cells, spares included, and the top's own logic
@@ -1445,14 +1445,30 @@ The results stand in the run record *Top respin, releases 3.1 and 2.1* (``runs/r
 Releases 3.1 and 2.1
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 3.1 is the 16-lane part at 1.2 GHz and release 2.1 the 16-lane part at 1.0 GHz, beside release 4.0, the 8-lane
-derivative. Release 3.1 is the build of commit 8c2be54: one ``make -k signoff`` from a clean checkout, on eight
-cores, built the tile of release 2.0, the tile and top of release 3.0 and the new top with its spares, and passed the
-sign-off of ``c3d_tile_3_0`` and ``c3d_top_3_1`` with their goals, both idle runs with their goals, flat timing in
-both modes at SS and FF with every tile port budget, and the project's own checks, in 54 minutes. Release 2.1 is the
-build of commit 8207911: one ``make -k signoff-2-1`` did the same with ``c3d_tile_2_0`` and ``c3d_top_2_1`` in 57
-minutes on seven cores. The release runs of both levels passed on each build. The tiles are those of releases 3.0 and
-2.0 (DEF ``76739d28`` and ``8e8a4978``); the engines have 8 x 21,068 + 13,189 = 181,733 placed cells (3.1) and 8 x
-20,117 + 12,809 = 173,745 (2.1), with 48 SRAM macros each. The figures stand in the run record *Top respin, releases
-3.1 and 2.1*. Releases 3.0 and 2.0 are rebuilt by ``make -k signoff-3-0`` and ``make -k signoff-2-0``, release 1.2 by
-``make -k signoff-1-2``; the builds of 3.1 and 2.1 made the layouts of 3.0 and 2.0 with their DEF checksums.
+Releases 3.1 (1.2 GHz) and 2.1 (1.0 GHz) were the 16-lane grades beside release 4.0 until releases 3.2 and 2.2
+replaced their tops. Release 3.1 is the build of commit 8c2be54: one ``make -k signoff`` from a clean checkout, on
+eight cores, built the tile of release 2.0, the tile and top of release 3.0 and the new top with its spares, and
+passed the sign-off of ``c3d_tile_3_0`` and ``c3d_top_3_1`` with their goals, both idle runs with their goals, flat
+timing in both modes at SS and FF with every tile port budget, and the project's own checks, in 54 minutes. Release
+2.1 is the build of commit 8207911: one ``make -k signoff-2-1`` did the same with ``c3d_tile_2_0`` and ``c3d_top_2_1``
+in 57 minutes on seven cores. The release runs of both levels passed on each build. The tiles are those of releases
+3.0 and 2.0 (DEF ``76739d28`` and ``8e8a4978``); the engines have 8 x 21,068 + 13,189 = 181,733 placed cells (3.1) and
+8 x 20,117 + 12,809 = 173,745 (2.1), with 48 SRAM macros each. The figures stand in the run record *Top respin,
+releases 3.1 and 2.1*. Releases 3.0 and 2.0 are rebuilt by ``make -k signoff-3-0`` and ``make -k signoff-2-0``,
+release 1.2 by ``make -k signoff-1-2``; the builds of 3.1 and 2.1 made the layouts of 3.0 and 2.0 with their DEF
+checksums.
+
+Releases 3.2, 2.2 and 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 3.2, 2.2 and 4.1 are releases 3.1, 2.1 and 4.0 with the register ring's handshake senders mended
+(*Campbell-C3D design review*, row 46, and section Clocks and modes above). The change is in the top alone, as a patch
+in ``eco/handshake`` applied behind those of each grade, so each release keeps the tile of the release that it
+replaces and lays out the top again from the patched RTL, with the floorplan, pins, tiles' tree and settings of the
+top that it replaces. Release 3.2 holds the tiles' outputs to 35 ps in the top's hold repair, as release 2.1 does,
+since with 25 ps its top left four exchange outputs of every tile without hold cells (run record *Register ring
+handshakes, releases 3.2, 2.2 and 4.1*). The releases are the builds of commit 9abd93d: ``make -k signoff``, ``make -k
+signoff-2-2`` and ``make -k signoff-4-1`` from clean checkouts passed the sign-off of the tile and the new top of
+each, with their goals, the idle goals, flat timing in both modes at SS and FF with every tile port budget, and the
+project's own checks. The engines have 8 x 21,068 + 14,043 = 182,587 placed cells (3.2), 8 x 20,117 + 12,743 = 173,679
+(2.2) and 8 x 14,766 + 13,380 = 131,508 (4.1), with 48 SRAM macros each.

@@ -164,14 +164,17 @@ Runs
        16-cycle core reset started 0 to 99 ``clk`` cycles after a ring update that changes the enable, which covers
        every cycle of a control round trip. Then both resets once with ``test_mode`` raised inside them, and once
        with it lowered again. Each is followed by a status check, and the run ends with weights and a frame.
+   * - ``+test=handshake_resets``
+     - Releases 3.2, 2.2 and 4.1. The rounds of ``ring_reset_status`` and then those of ``core_reset_control`` in one
+       run, which the sign-off configurations list, since the sign-off takes at most twelve runs.
    * - ``+test=ring_reset_status``
-     - Releases 3.2, 2.2 and 4.1. With weights loaded and the status settled, a ring reset of 159 ``cfg_clk`` cycles
+     - Releases 3.2, 2.2 and 4.1, outside the sign-off's list. With weights loaded and the status settled, a ring reset of 159 ``cfg_clk`` cycles
        with a frame header of one flipped signature bit sent 300 ns into it, then a capture at each ``cfg_clk`` edge
        from the third to the twelfth after the release, in turn. Bits 31:2 must read 0 or the current status, which
        has ``packet_error``, and a read a microsecond later must match the model. The same again with a weight
        packet cut after 200 beats in place of the header, so that ``weights_valid`` also falls.
    * - ``+test=core_reset_control``
-     - Releases 3.2, 2.2 and 4.1. With enable and error clear in force, a core reset of 3,321 cycles during which
+     - Releases 3.2, 2.2 and 4.1, outside the sign-off's list. With enable and error clear in force, a core reset of 3,321 cycles during which
        control word 1 (error clear 0) is written 600, 700 or 800 ns after the reset falls, and a header with a bad
        signature waiting at the input from the release on. Two captures from about 260 ns after the header is taken
        must show ``packet_error``, and every status bit must match the model.
@@ -889,3 +892,18 @@ grade's period. In both release builds the top's draw was caught 28 of 30 times 
 terms of the ring's queue entries, ``rst_n`` inverted in ``tile_awake`` in two places and the tile's reset register
 held at 1, the kinds that release 2.0's draw left, with the answers given above. The scan shift through every chain
 of both levels and both four-state checks passed on the layouts of both releases.
+
+Releases 3.2, 2.2 and 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 3.2, 2.2 and 4.1 change the top's RTL by the handshake patch and the top bench by the two reset cases, which
+the new tops' configurations (``c3d_top_3_2``, ``c3d_top_2_2``, ``c3d_top_4_1``) run as the twelfth run,
+``+test=handshake_resets``; the tiles and their benches are those of releases 3.0, 2.0 and 4.0. In the three release
+builds the top's draw was caught 28 of 30 times and 15 of 20 in control logic, with 100% of the top's lines and 99.2%
+of its branches at 16 lanes (99.6% at 8). The survivors are the kinds that release 2.0's draw left, with the answers
+given above: ``error_clear`` inverted in the clear of ``overflow_error``, the test enable of a macro's access gate
+held at 1, two terms of the ring's queue entries, ``rst_n`` inverted in ``tile_awake`` in two places and the tile's
+reset register held at 1. Each draw took one mutant in a handshake sender, in its start condition, which
+``first_frame`` caught. None took the new reset term, whose absence is the RTL without the patch, on which both new
+cases fail. The scan shift through every chain of both levels and both four-state checks passed on the layouts of all
+three releases.

@@ -92,3 +92,9 @@ c3d_top_2_1_4_o35,c3d_top,2.1 trial 4: symmetric; outputs 35 ps; routed (846 hol
 c3d_top_2_1_5_o40,c3d_top,2.1 trial 5: symmetric; outputs 40 ps; routed (903 hold buffers),43.0,0.0,13.3,,0,,,respin_3_1_2_1.rst
 c3d_top_2_1_6_o45,c3d_top,2.1 trial 6: symmetric; outputs 45 ps; routed (945 hold buffers),40.7,0.0,10.3,,0,,,respin_3_1_2_1.rst
 c3d_top_2_1_7_signoff,c3d_top,sign-off of c3d_top_2_1 in the build of 8207911 (PASS),50.2,0.0,4.6,0,0,2056,12809,respin_3_1_2_1.rst
+c3d_top_3_2_1_o25,c3d_top,3.2 trial 1: settings of 3.1 (outputs 25 ps); routed with spares (1474 hold buffers; flat func: 38 misses at SS and 25 at FF),29.2,0.0,1.3,,,,,handshake_3_2_2_2_4_1.rst
+c3d_top_3_2_2_o35,c3d_top,3.2 trial 2: outputs 35 ps; routed with spares (2042 hold buffers; flat func passes at SS and FF),32.7,0.0,13.7,,,,,handshake_3_2_2_2_4_1.rst
+c3d_top_3_2_3_bb970a2,c3d_top,sign-off of c3d_top_3_2 in the build of bb970a2 (FAIL: design; 13 bench runs against 12; 29 other checks passed),,,,,,,,handshake_3_2_2_2_4_1.rst
+c3d_top_3_2_4_signoff,c3d_top,sign-off of c3d_top_3_2 in the build of 9abd93d (PASS),32.7,0.0,13.7,0,0,2169,14043,handshake_3_2_2_2_4_1.rst
+c3d_top_2_2_1_signoff,c3d_top,sign-off of c3d_top_2_2 in the build of 9abd93d (PASS),41.2,0.0,9.5,0,0,2049,12743,handshake_3_2_2_2_4_1.rst
+c3d_top_4_1_1_signoff,c3d_top,sign-off of c3d_top_4_1 in the build of 9abd93d (PASS),45.2,0.0,12.8,0,0,2096,13380,handshake_3_2_2_2_4_1.rst

@@ -176,6 +176,25 @@ c3d_top_2_1,synth_cells,6799
 c3d_top_2_1,timed_endpoints,16784
 c3d_top_2_1,wire_length_um,228735
 c3d_top_2_1_idle,power_mw,127.664
+c3d_top_2_2,bench_frame_cycles,16074
+c3d_top_2_2,bench_lanes,16
+c3d_top_2_2,bench_power_from_ns,3370
+c3d_top_2_2,bench_power_to_ns,67049
+c3d_top_2_2,cell_area_um2,2048.71
+c3d_top_2_2,core_area_um2,128883
+c3d_top_2_2,die_area_um2,131992
+c3d_top_2_2,excepted_endpoints,122
+c3d_top_2_2,exceptions,12
+c3d_top_2_2,frame_cycles_at_16_lanes,16074
+c3d_top_2_2,hold_slack_ns,0.009486
+c3d_top_2_2,max_delays_ns,1.5
+c3d_top_2_2,period_ns,1
+c3d_top_2_2,power_mw,285.29
+c3d_top_2_2,setup_slack_ns,0.041226
+c3d_top_2_2,synth_cells,6800
+c3d_top_2_2,timed_endpoints,16784
+c3d_top_2_2,wire_length_um,229624
+c3d_top_2_2_idle,power_mw,127.677
 c3d_top_3_0,bench_frame_cycles,16074
 c3d_top_3_0,bench_lanes,16
 c3d_top_3_0,bench_power_from_ns,3151
@@ -214,6 +233,44 @@ c3d_top_3_1,synth_cells,6808
 c3d_top_3_1,timed_endpoints,16784
 c3d_top_3_1,wire_length_um,230787
 c3d_top_3_1_idle,power_mw,127.951
+c3d_top_3_2,bench_frame_cycles,16074
+c3d_top_3_2,bench_lanes,16
+c3d_top_3_2,bench_power_from_ns,3151
+c3d_top_3_2,bench_power_to_ns,56259
+c3d_top_3_2,cell_area_um2,2168.99
+c3d_top_3_2,core_area_um2,128883
+c3d_top_3_2,die_area_um2,131992
+c3d_top_3_2,excepted_endpoints,122
+c3d_top_3_2,exceptions,12
+c3d_top_3_2,frame_cycles_at_16_lanes,16074
+c3d_top_3_2,hold_slack_ns,0.013692
+c3d_top_3_2,max_delays_ns,1.2495
+c3d_top_3_2,period_ns,0.833
+c3d_top_3_2,power_mw,317.667
+c3d_top_3_2,setup_slack_ns,0.032701
+c3d_top_3_2,synth_cells,6889
+c3d_top_3_2,timed_endpoints,16784
+c3d_top_3_2,wire_length_um,232241
+c3d_top_3_2_idle,power_mw,128.056
+c3d_top_4_1,bench_frame_cycles,31751
+c3d_top_4_1,bench_lanes,8
+c3d_top_4_1,bench_power_from_ns,3370
+c3d_top_4_1,bench_power_to_ns,129757
+c3d_top_4_1,cell_area_um2,2095.77
+c3d_top_4_1,core_area_um2,114497
+c3d_top_4_1,die_area_um2,117429
+c3d_top_4_1,excepted_endpoints,122
+c3d_top_4_1,exceptions,12
+c3d_top_4_1,frame_cycles_at_16_lanes,15875.5
+c3d_top_4_1,hold_slack_ns,0.01281
+c3d_top_4_1,max_delays_ns,1.5
+c3d_top_4_1,period_ns,1
+c3d_top_4_1,power_mw,224.638
+c3d_top_4_1,setup_slack_ns,0.04524
+c3d_top_4_1,synth_cells,6804
+c3d_top_4_1,timed_endpoints,16790
+c3d_top_4_1,wire_length_um,219050
+c3d_top_4_1_idle,power_mw,127.726
 c3d_top_l8,bench_frame_cycles,31751
 c3d_top_l8,bench_lanes,8
 c3d_top_l8,bench_power_from_ns,3370
