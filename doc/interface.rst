@@ -371,7 +371,7 @@ first, while shifting in the new control word), and updates.
    * - 31:16
      - ``frame_count``
      - read
-     - output frames sent since the core reset, modulo 65,536
+     - output frames sent since the core reset (see Output packets), modulo 65,536
    * - 63:32
      - ``identification``
      - read

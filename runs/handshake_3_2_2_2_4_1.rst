@@ -176,8 +176,11 @@ The builds made the tiles and the replaced tops with the DEF checksums of their 
 (3.2), ``36770860`` (2.2) and ``ee507793`` (4.1) before the spare stage and ``d0f471e7``, ``03604708`` and
 ``05544ec9`` with spares, the same as on the working build, where the 1.2 GHz top was laid out once at five threads
 and once at eight with the same DEF. ``make handoff-3-2``, ``handoff-2-2`` and ``handoff-4-1`` ran on the builds.
-@@REL@@ Sign-off excerpts stand in ``runs/handshake_3_2_2_2_4_1_signoff.txt``, the pictures in
-``doc/images/c3d_top_3_2.png``, ``c3d_top_2_2.png`` and ``c3d_top_4_1.png``.
+Release runs (``signoff run --release``) of the new tops on those builds passed with 31 checks each, in 59 (3.2), 55
+(2.2) and 57 minutes (4.1), side by side; the tiles' release runs were not repeated. The hand-offs wrote 33 files
+each, with 752, 752 and 682 spare and tie cells in ``spares.csv``. Sign-off excerpts stand in
+``runs/handshake_3_2_2_2_4_1_signoff.txt``, the pictures in ``doc/images/c3d_top_3_2.png``, ``c3d_top_2_2.png`` and
+``c3d_top_4_1.png``.
 
 .. list-table::
    :header-rows: 1
