@@ -19,7 +19,7 @@ endif
 
 # folders and makes of the new tops
 # Release 3.2 holds the tiles' outputs to 35 ps, as release 2.1 does. With release 3.1's 25 ps its tiles' tree led
-# the registers by 4 to 7 ps more at SS and 11 to 13 ps more at FF, the hold repair left the gather paths of xg_data
+# the registers by 6 to 7 ps more at SS and 11 to 13 ps more at FF, the hold repair left the gather paths of xg_data
 # bits 0, 1, 2 and 5 of every tile without a hold cell, and those outputs fell up to 59.9 ps under their 0 ps minimum
 # outside the tile in flat timing at SS.
 RESPIN_3_2_TILE_OUTPUT_RESERVE := 35

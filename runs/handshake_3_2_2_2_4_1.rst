@@ -72,12 +72,12 @@ fourth edge read 0 and later ones the current status. ``ring_reset_status`` take
 were run.
 
 A copy of the bench that prints the cycles from the later reset release to the rise of ``in_ready`` (not committed)
-gave 67 to 70 cycles over the 119 releases of the runs ``core_reset``, ``cfg_reset``, ``both_resets``,
-``ring_reset_status`` and ``core_reset_control`` with the fix, at 16 and 8 lanes and both periods; the interface
-states these figures. The same copy, printing every stream transfer, gave the stream figures that *Campbell-C3D
-interface* states, in ``+test=workload`` at 16 and 8 lanes: a weight packet's last beat 1,321 cycles after its
-header and a frame's 193 after its header (1,322 and 194 cycles in all), each output header 38 cycles (16 lanes) and
-70 cycles (8 lanes) before the frame's first data beat, and the 192 data beats in consecutive cycles.
+gave 67 to 70 cycles over the 119 releases of the runs ``first_frame``, ``core_reset``, ``cfg_reset``,
+``both_resets``, ``ring_reset_status`` and ``core_reset_control`` with the fix, at 16 and 8 lanes and both periods;
+the interface states these figures. The same copy, printing every stream transfer, gave the stream figures that
+*Campbell-C3D interface* states, in ``+test=workload`` at 16 and 8 lanes: a weight packet's last beat 1,321 cycles
+after its header and a frame's 193 after its header (1,322 and 194 cycles in all), each output header 38 cycles (16
+lanes) and 70 cycles (8 lanes) before the frame's first data beat, and the 192 data beats in consecutive cycles.
 
 The fix was reviewed by working resets of each length and order through both handshakes from the specification.
 The review corrected two sentences of *Campbell-C3D interface*, section Resets: the core takes control transfers
@@ -130,7 +130,7 @@ itself was rebuilt in the same way for comparison and gave its released DEF (``4
    * - 3.2, first
      - 25 ps
      - 1,474 (719, 304)
-     - 184.6 to 185.0 ps, 87.9 to 89.7 ps
+     - 184.6 to 186.9 ps, 87.9 to 89.7 ps
      - +29.2, +1.3 ps
      - FAIL, 38 and 25 misses
    * - 3.2, taken
@@ -141,7 +141,7 @@ itself was rebuilt in the same way for comparison and gave its released DEF (``4
      - pass, pass
 
 With the changed reset term the first 3.2 top's synthesis came out 81 cells larger (6,889 against 6,808), and its
-tiles' tree fit took a BUFx10 root in place of BUFx12f, which leads the tiles by 4 to 7 ps more at SS and 11 to 13 ps
+tiles' tree fit took a BUFx10 root in place of BUFx12f, which leads the tiles by 6 to 7 ps more at SS and 11 to 13 ps
 more at FF. Its hold repair then left the gather paths of ``xg_data`` bits 0, 1, 2 and 5 of every tile without a hold
 cell (release 3.1 had three on each), and flat timing found them under their 0 ps minimum outside the tile::
 

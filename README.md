@@ -111,7 +111,7 @@ macros rest on their typical-only models and are estimates, as are power and dro
   inputs, 616 before the gather registers). Neither is a sign-off item (so no pending row). Cause of the input
   reserve: the tiles' symmetric tree has three stages of long wires, which scale less between SS and FF than the
   registers' tree, so with the lead set at SS the tiles' registers run behind the top's at FF. Cause of the output
-  reserve: with 25 ps, the tree fit of the new top led the tiles by 4 to 7 ps more at SS, the hold repair left
+  reserve: with 25 ps, the tree fit of the new top led the tiles by 6 to 7 ps more at SS, the hold repair left
   `xg_data` bits 0, 1, 2 and 5 of every tile without hold cells, and flat timing found them up to 59.9 ps under their
   minimum outside the tile (`runs/handshake_3_2_2_2_4_1.rst`). Fitting the rows form on the routed wires was not
   tried (`runs/respin_3_1_2_1.rst`).
