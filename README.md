@@ -39,9 +39,9 @@ together. The release runs (`signoff run --release`) of the new tops passed on t
 59 (3.2), 55 (2.2) and 57 minutes (4.1) beside other runs; the tiles' release runs were not repeated, since the tiles
 and their configurations are those of releases 3.0, 2.0 and 4.0, whose release runs passed. `make handoff-3-2`,
 `handoff-2-2` and `handoff-4-1` wrote their views on those builds. The figures below come from those runs. `.ci/run`
-passed with an empty HOME in a clean clone of 9abd93d in 53 minutes, beside the three builds, and in one of 3ce24e3 in
-32 minutes, beside the release runs; their build and test inputs are those of main's head, whose later commits change
-documents and records.
+passed with an empty HOME in clean clones of 9abd93d in 53 minutes, beside the three builds, of 3ce24e3 in 32 minutes,
+beside the release runs, and of 90257f6 in 25 minutes alone; their build and test inputs are those of main's head,
+whose later commits change documents, records and a comment.
 
 On main, `make -k signoff` builds and signs off release 3.2, `make -k signoff-2-2` release 2.2 and `make -k
 signoff-4-1` release 4.1. Releases 3.1, 2.1 and 4.0 are the builds of 8c2be54, 8207911 and 1fa4a4e and are rebuilt by
